@@ -1,0 +1,288 @@
+Dagupan-DIR interface
+=====================
+
+The slice has four request ports and four response ports to the transaction layer, one snoop port, a credit-based
+link to the memory controller, an AHB-Lite register port, the passing bus and the scan ports. Every port is
+synchronous to ``core_clk`` but the AHB-Lite port, which is synchronous to ``fabric_clk``. Field layouts are given
+in *Dagupan-DIR specification*, section *Formats*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     -
+     - south-west
+     - core clock and its reset, asserted low
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - in
+     - 1
+     -
+     - south-west
+     - fabric clock and its reset, asserted low
+   * - ``reqN_valid``, ``reqN_data`` (N = 0 to 3)
+     - in
+     - 1, 60
+     - core
+     - west
+     - request
+   * - ``reqN_ready``
+     - out
+     - 1
+     - core
+     - west
+     - the port takes the request at this edge
+   * - ``rspN_valid``, ``rspN_data``
+     - out
+     - 1, 24
+     - core
+     - west
+     - response to a request of port N
+   * - ``rspN_ready``
+     - in
+     - 1
+     - core
+     - west
+     - the transaction layer takes the response
+   * - ``snp_valid``, ``snp_data``
+     - out
+     - 1, 64
+     - core
+     - west
+     - back-invalidate snoop
+   * - ``snp_ready``
+     - in
+     - 1
+     - core
+     - west
+     - the transaction layer takes the snoop
+   * - ``mc_req_valid``, ``mc_req_data``
+     - out
+     - 1, 48
+     - core
+     - east
+     - memory request, one cycle, one credit
+   * - ``mc_req_credit``
+     - in
+     - 1
+     - core
+     - east
+     - one-cycle pulse that returns one credit
+   * - ``mc_rsp_valid``, ``mc_rsp_data``
+     - in
+     - 1, 8
+     - core
+     - east
+     - memory response, one cycle, always taken
+   * - ``pass_in``
+     - in
+     - 576
+     - core
+     - north
+     - passing bus from the memory controller
+   * - ``pass_out``
+     - out
+     - 576
+     - core
+     - south
+     - ``pass_in`` one cycle later
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - 
+     - fabric
+     - south-west
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - fabric
+     - south-west
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable and scan mode; low in functional use
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - in, out
+     - 17
+     - chain 16 on fabric, others core
+     - south
+     - scan chains
+
+Handshakes
+----------
+
+A valid/ready transfer completes at a rising edge where both are high. A valid output, once high, stays high with
+its data unchanged until the transfer completes. The slice never makes ``reqN_ready`` depend on ``reqN_valid`` in
+the same cycle, and ``rspN_valid`` and ``snp_valid`` never depend on ``rspN_ready`` or ``snp_ready`` in the same
+cycle. While the core domain is in reset or clearing its macros, ``reqN_ready``, ``rspN_valid``, ``snp_valid`` and
+``mc_req_valid`` are low. ``reqN_ready`` is also low while the enable bit of the control register is clear.
+
+The transaction layer must take responses on each response port without waiting for progress on any other port or
+on the snoop port, and must take snoops without waiting for responses. A response port held not ready may stall
+lookups of the other ports that share a bank with its responses, but they go on once it is ready again.
+
+The memory controller must answer every request, in any order, and must return one credit for each request that it
+has taken from its input buffer. It holds 8 requests after reset. Both it and the transaction layer are reset with
+``core_rst_n``.
+
+Latency
+-------
+
+The hit latency is the number of ``core_clk`` edges from the request handshake to the response handshake, with the
+response port ready and no other traffic. It is 6 on every bank, whatever the cycle in which the request arrives.
+The passing bus has exactly one cycle of latency. A miss takes 6 cycles plus the memory round trip, plus 2 to 6
+cycles for the fill, depending on the bank's other work.
+
+Order and collisions
+--------------------
+
+Requests to different lines are independent, and their responses may return in any order, also on one port.
+Requests to one line are served in the order in which they win the crossbar, and that order is the order of the
+line's directory updates. Between ports, the crossbar order is round-robin and otherwise free. The outcomes where
+requests meet are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - same line on two ports in one cycle
+     - both are served, one after the other, in the bank's round-robin order; each sees the directory as the other left it
+   * - same set, other line, back to back
+     - the second lookup sees the first one's write (the same-set bypass)
+   * - line with an open memory operation (a miss or a victim write)
+     - the request is held in the pending table and served after the operation closes, in arrival order with any other held request of the line
+   * - pending table full
+     - the lookup is retried from its bank's queue until an entry frees; the retry counter counts each retry; order within the line is kept
+   * - fill meets a lookup of its victim
+     - whichever updates first wins; a lookup after the fill's update finds the victim write open and is held until it closes
+   * - memory response closes an entry in the update cycle of a lookup on that line
+     - the entry counts as closed and the lookup is not held behind it
+   * - response port not ready
+     - responses wait in the bank's slot for that port; the bank stops issuing lookups for that port, and lookups behind them in its queue
+   * - snoop port not ready
+     - snoops wait in their bank's snoop slot; each bank stops issuing until its slot drains
+   * - AHB-Lite access while the core domain is in reset
+     - ERROR response, no effect
+   * - AHB-Lite transfer in the first cycle after ``fabric_rst_n`` rises
+     - captured, served after wait states
+   * - ``mc_rsp`` for an entry with no open operation
+     - dropped, memory error logged
+
+A response carries the tag and host of its request, so the transaction layer matches it to its request. The snoops
+of one request carry that request's host and tag, and their count is the response's snoops-sent field. A snoop may
+leave before or after its request's response.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Only word transfers (``ahb_hsize`` 2) are supported; another size,
+or an address that no register has, ends with an ERROR response and no effect. Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x44495230
+     - block identity
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - bit 0 enable (request ports ready), bit 1 hosts clean (a summary of none is trusted)
+   * - 0x008
+     - ``STATUS``
+     - R
+     - 0x0
+     - bit 0 clearing walk done in every bank
+   * - 0x00C
+     - ``PT_OCCUPANCY``
+     - R
+     - 0
+     - pending-table entries in use
+   * - 0x010
+     - ``LOOKUPS``
+     - R, write clears
+     - 0
+     - lookups that finished their update, replays and fills included
+   * - 0x014
+     - ``HITS``
+     - R, write clears
+     - 0
+     - lookups that hit
+   * - 0x018
+     - ``MISSES``
+     - R, write clears
+     - 0
+     - lookups that opened a memory read
+   * - 0x01C
+     - ``HOLDS``
+     - R, write clears
+     - 0
+     - lookups held in the pending table
+   * - 0x020
+     - ``RETRIES``
+     - R, write clears
+     - 0
+     - lookups suppressed for a full table
+   * - 0x024
+     - ``EVICTIONS``
+     - R, write clears
+     - 0
+     - victim summary writes
+   * - 0x028
+     - ``SNOOPS``
+     - R, write clears
+     - 0
+     - snoops sent
+   * - 0x030
+     - ``PARITY_LOG``
+     - R, write clears
+     - 0
+     - bit 31 valid, bit 30 sharer array (else tag array), bits 10:8 bank, bits 7:0 set of the first parity error
+   * - 0x034
+     - ``PARITY_COUNT``
+     - R, write clears
+     - 0
+     - lookups that saw a parity error
+   * - 0x038
+     - ``MEMORY_LOG``
+     - R, write clears
+     - 0
+     - bit 31 valid, bit 8 unexpected response (else error bit), bits 4:0 entry of the first memory error
+   * - 0x03C
+     - ``MEMORY_COUNT``
+     - R, write clears
+     - 0
+     - memory responses with the error bit or with no open operation
+
+Counters wrap at 2\ :sup:`32`. A write to a counter or log clears it whatever the data. Every register is reset by
+``core_rst_n``.
+
+AHB-Lite timing
+---------------
+
+A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Its
+data phase holds ``ahb_hreadyout`` low until the register file has answered across the clocks, which takes about
+four ``fabric_clk`` cycles. ``ahb_hresp`` is OKAY (0) or ERROR (1), with the two-cycle ERROR response of the
+protocol. ``ahb_hreadyout`` is high when no transfer is in its data phase.

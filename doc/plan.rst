@@ -1,0 +1,489 @@
+Dagupan-DIR specification
+=========================
+
+Dagupan-DIR is the coherence directory slice of a 16-host CXL memory accelerator. The chip has eight DDR5
+channels and one slice for each pair of them. The slice takes coherent requests from the transaction layer on
+four request ports, looks each one up in an eight-bank directory held in 16 SRAM macros, answers it on the
+response port of the same number, sends back-invalidate snoops to the hosts that hold the line, and keeps the
+in-memory directory bits of lines that leave the on-die directory. A 576-bit read-data bus of the memory
+controller also passes through the slice with one register stage. The slice is implemented flat in ASAP7 and
+signed off at 1.0 GHz (SS, 0.63 V, 100 C).
+
+The ports, registers and the outcome of every collision are given in the interface specification
+(*Dagupan-DIR interface*). This document gives the function, the pipeline, the clocking and the floorplan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - serves
+     - reset
+   * - ``core_clk``
+     - 1.0 ns
+     - everything but the AHB-Lite slave
+     - ``core_rst_n``
+   * - ``fabric_clk``
+     - 2.5 ns, asynchronous to ``core_clk``
+     - AHB-Lite slave
+     - ``fabric_rst_n``
+
+Both resets are asserted low and asynchronously at their pins. Each passes a two-flop reset synchronizer in its
+own domain, and the logic behind it uses the synchronized reset synchronously, because the kit's scan flops have
+no asynchronous reset. Setup uncertainty is 30 ps on ``core_clk`` and 75 ps on ``fabric_clk``, and hold
+uncertainty is 8 ps on both. In shift mode both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
+
+Minimum reset length. ``core_rst_n`` must stay low for at least 32 ``core_clk`` cycles and ``fabric_rst_n`` for
+at least 16 ``fabric_clk`` cycles (40 ns), with both clocks running. The core figure covers the three cycles of
+its synchronizer, the five-stage lookup pipeline and the four-phase register handshake, whose core side must see
+the request drop. The fabric figure covers its synchronizer and lets the core side of a register handshake that
+was cut by a fabric reset drop its acknowledge (at most six ``core_clk`` cycles) before the fabric side looks at
+it again.
+
+A reset of one domain alone does the following.
+
+* ``core_rst_n`` alone clears the lookup pipeline, the pending table, the snoop and response queues, the
+  registers and the memory link credits. The transaction layer and the memory controller's end of the link are
+  on the core reset tree, so both ends of those interfaces clear together and nothing crosses them while the
+  reset is asserted. After the reset every bank clears its two macros (256 cycles) before ``reqN_ready`` rises.
+  An AHB-Lite transfer that finds the core domain in reset ends with an ERROR response, and the fabric domain is
+  not otherwise disturbed. A core reset also clears the *hosts clean* bit (see the pending table).
+* ``fabric_rst_n`` alone clears the AHB-Lite slave and its half of the register handshake. A register write in
+  flight may or may not have taken effect, and its response is lost with the master's reset. The core domain keeps
+  running.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - request (60)
+     - line address [59:20], opcode [19:16], host [15:12], tag [11:0]
+   * - response (24)
+     - tag [23:12], host [11:8], status [7:4], snoops sent [3:0]
+   * - snoop (64)
+     - line address [63:24], target host [23:20], requesting host [19:16], requester tag [15:4], opcode [3:0]
+   * - memory request (48)
+     - write [47], pending-table entry [46:42], line address [41:2], directory bits [1:0]
+   * - memory response (8)
+     - pending-table entry [7:3], directory bits [2:1], error [0]
+
+Request opcodes are read-shared (0), read-own (1) and evict (2). Every other opcode is rejected with no change of
+state. Snoop opcodes are invalidate (0) and downgrade (1). The response status is ``{grant[1:0], miss, error}``
+with grant shared (0), own (1), evict done (2) and rejected (3). The miss bit says that the line was read from
+memory for this request, and the error bit that a parity or memory error was seen and the answer was made
+conservative.
+
+The in-memory directory bits of a line summarize the hosts' copies of a line that the on-die directory does not
+track: none (0), shared (1) or owned by one host (2). The value 3 is read as owned.
+
+Address hash and SRAM words
+---------------------------
+
+The line address has 40 bits. The set is line [10:3], the stored tag is line [39:11] (29 bits), and the bank is
+line [2:0] XOR the 3-bit fold of line [39:3] (bits 3, 6, 9 and so on XOR into bank bit 0, bits 4, 7, 10 into bit 1,
+bits 5, 8, 11 into bit 2). Folding in the set bits spreads strided traffic over all banks, and a victim's full
+address is still rebuilt from bank, set and tag, since the fold over [39:3] is known from set and tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - word
+   * - ``fakeram_256x128`` (tag array)
+     - way w in bits [32w+31:32w]: tag [28:0], state [30:29], parity [31]
+   * - ``fakeram_256x64`` (sharer array)
+     - way w in bits [15w+14:15w]: sharer field [13:0], parity [14]; pseudo-LRU [62:60] and its parity [63]
+
+Every parity bit is even parity over its group, so an all-zero word is a valid empty set. The state is invalid (0),
+shared (1) or owned (2). A sharer field is a 2-bit count [13:12] and a 12-bit payload. Counts 1 to 3 mean that
+many 4-bit host pointers, pointer i in payload [4i+3:4i]. A count of 0 in a valid way means that payload [7:0] is
+a coarse vector, in which bit i covers hosts 2i and 2i+1. An owned way always has count 1 and its owner in
+pointer 0.
+
+The pseudo-LRU is a three-bit tree. Bit 0 points at the half (ways 0 and 1, or 2 and 3) to replace next, bit 1
+at the way within ways 0 and 1, and bit 2 at the way within ways 2 and 3. Each hit or fill points the bits on its
+way's path away from that way. The victim of a fill is the first invalid way with good parity, else the way that
+the tree names if its parity is good, else the lowest good way.
+
+The macros have no write mask, so each write rewrites the whole set, and they have no reset. Their read data is
+unknown in any cycle after one in which chip enable was low, so read data is used only in the cycle after the read.
+
+Directory function
+------------------
+
+A lookup finds the line in the set by comparing the tags of valid ways with good parity. The table gives the new
+state of the way and the snoops that are sent. Snoop targets never include the requester. "All others" means the
+15 hosts other than the requester, and a coarse vector bit covers two hosts, both snooped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - way before
+     - way after
+     - snoops
+   * - read-shared
+     - shared, pointers
+     - requester added (pointers until three, then the coarse vector of all)
+     - none
+   * - read-shared
+     - shared, coarse
+     - requester's bit set
+     - none
+   * - read-shared
+     - owned by another host
+     - shared by owner and requester
+     - downgrade to the owner
+   * - read-shared
+     - owned by the requester
+     - shared by the requester
+     - none
+   * - read-own
+     - shared
+     - owned by the requester
+     - invalidate every sharer
+   * - read-own
+     - owned by another host
+     - owned by the requester
+     - invalidate the owner
+   * - read-own
+     - owned by the requester
+     - unchanged
+     - none
+   * - evict
+     - shared, pointers, requester among them
+     - requester removed, invalid when none is left
+     - none
+   * - evict
+     - owned by the requester
+     - invalid
+     - none
+   * - evict
+     - any other
+     - unchanged (a coarse vector can't drop one host)
+     - none
+
+A read that misses waits for the line's directory bits from memory and is then filled. The fill installs the line
+over the victim way. Its state follows the table for a read of an invalid way when the summary is none. When the
+summary is shared or owned, the fill installs the all-ones coarse vector (shared) or the requester as owner
+(read-own), and sends a downgrade (read-shared of an owned summary) or an invalidate (read-own of a shared or owned
+summary) to all others. A read-shared of a shared summary sends nothing. The summary is taken as owned when the
+memory response has its error bit, when a way of the set has bad tag parity, or while the *hosts clean* bit is
+clear. That bit is cleared by every core reset and set by software once every host cache is known to hold no line
+of this slice, because after a reset the directory has forgotten owners whose summary still reads none. An evict
+that misses changes nothing and needs no memory access.
+
+A fill whose victim way is valid writes the victim's summary to memory (shared or owned, from its state). A way
+with bad tag parity is never chosen as a victim and is written back exactly as read, with its bad parity, so that
+it keeps forcing the conservative summary. If no way of the set has good parity the fill installs nothing, answers
+as for an owned summary, and writes the summary owned for its own line. A hit whose sharer field has bad parity
+takes the field as the all-ones coarse vector.
+
+Pipeline
+--------
+
+A bank runs each lookup as a read of both macros followed by a write of both, so it accepts one lookup every two
+cycles. Cycle numbers count from the edge at which the request port's handshake completes (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - place
+     - work
+   * - before 0
+     - input
+     - west strip
+     - bank hash ahead of the port's two-entry skid buffer
+   * - 0
+     - crossbar
+     - spine
+     - per-bank round-robin arbiter over the four ports, crossbar mux, request into the bank's three-entry queue at edge 1
+   * - 1
+     - issue
+     - bank
+     - pick a fill or replay from the side register, else the oldest unissued queue entry; macro address and chip enable from local registers; read at edge 2
+   * - 2
+     - read
+     - bank and spine
+     - read data, same-set bypass, tag compare of four ways and parity; in the spine the line is compared with every pending-table entry
+   * - 3
+     - update
+     - bank and spine
+     - pending-table decision and allocation, new set words, snoop targets, response into the bank's slot for its port at edge 4
+   * - 4
+     - write
+     - bank and west strip
+     - write of both macros at edge 5; the response crosses to the port's egress register at edge 5
+   * - 5
+     - egress
+     - west strip
+     - ``rspN_valid`` high; with ``rspN_ready`` high the handshake completes at edge 6
+
+The hit latency, from the request handshake to the response handshake, is therefore 6 cycles on every bank with no
+contention. The 8-cycle limit leaves two cycles for wire stages that the floorplan may need, which would be added
+for every bank alike.
+
+A lookup issued in cycle c reads at edge c+1 and writes at edge c+4. A bank therefore issues in cycle c only if it
+issued nothing in cycle c-1 (one lookup per stage) or in cycle c-3 (read and write on one edge). A bank with no
+lookup in flight issues at once, so the latency does not depend on the cycle's parity. Back to back, lookup k+1
+reads one edge before lookup k writes. When both use one set, the read stage of k+1 takes the write words of k,
+which are registered in the write stage, in place of the macro's data (the same-set bypass), unless the write of k
+was suppressed.
+
+A lookup issues only when every output that it can produce has room: the bank's response slot for its port and
+the bank's snoop slot must be empty and not promised to the lookup in the read or update stage. Issued lookups
+therefore never stall. A queue entry leaves the queue at its lookup's update, not at issue, so that a suppressed
+lookup can issue again.
+
+Pending table
+-------------
+
+One table of ``PT_ENTRIES`` entries sits in the spine. ``PT_ENTRIES`` is 16 (see *Size* below), and the entry
+field of the memory link has room for 32. An entry is one of the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - free
+     - unused
+   * - read
+     - directory-bit read of a missed line open at the memory controller
+   * - fill
+     - read answered, fill waiting for its bank
+   * - write
+     - victim summary write open at the memory controller
+   * - held
+     - a request waiting behind an older entry on its line
+   * - replay
+     - a held request whose line is now clear, waiting for its bank
+
+Read, fill and write are the *open operations*. Every entry keeps the line, the request (opcode, host, tag, port),
+the summary and error bit of its read response, and its age relative to every other entry.
+
+The spine compares the line of each bank's lookup with every entry in the read cycle and decides in the update
+cycle, against the table as it stands after that cycle's closes, so an entry that closes in the same cycle counts
+as closed. An allocation by lookup k is written at the edge where lookup k+1 of the same bank starts its compare,
+and lines never move between banks, so no same-line request can slip past an allocation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lookup
+     - finds
+     - outcome
+   * - from the queue
+     - any entry on its line
+     - new held entry, youngest of the line
+   * - from the queue
+     - hit
+     - answered, set written
+   * - from the queue
+     - miss, evict
+     - answered (evict done), nothing written
+   * - from the queue
+     - miss, read
+     - new read entry
+   * - replay of entry e
+     - an open operation on its line
+     - e held again, keeping its age
+   * - replay of entry e
+     - hit, or evict miss
+     - answered, e freed
+   * - replay of entry e
+     - miss, read
+     - e becomes the line's read
+   * - fill of entry e
+     - (always)
+     - line installed and answered; e becomes the victim's write, or is freed when the victim way was invalid
+
+A held entry becomes a replay when no open operation and no older held or replay entry is on its line, so the held
+requests of one line replay one at a time in arrival order, and a new request behind them waits its turn. Each
+bank owns at most one spare free entry, which the spine refills from the free entries, one bank a cycle in
+round-robin order. A queue lookup that needs an entry when its bank has no spare is suppressed: it writes nothing,
+stays in the queue, and issues again. The younger queue lookup of the same bank in flight (in the read stage) is
+suppressed with it, so both issue again in order. A fill or replay in flight behind a suppressed lookup is not
+suppressed, because it needs no new entry, and it uses the macro's data rather than the suppressed write words.
+Fills and replays are pushed by the spine into a bank's one-entry side register, fills first, and they issue ahead
+of the queue.
+
+A miss holds its entry for the read's round trip R, the fill (about four cycles) and the victim write's round
+trip, so the table absorbs about ``PT_ENTRIES / (2R + 4)`` misses a cycle. The bench's memory model answers every
+request after R = 20 cycles, so 16 entries absorb about 0.36 misses a cycle.
+
+Memory link
+-----------
+
+Memory requests leave from the table: the spine picks the oldest open read or write that has not been sent and
+sends it when it holds a credit. The slice starts with 8 credits after reset, and each ``mc_req_credit`` pulse
+returns one. Responses are always accepted, since each belongs to an open entry. A response to a read turns the
+entry into a fill; a response to a write frees the entry. A response that names an entry with no open operation
+is dropped and logged as a memory error.
+
+Snoops and responses
+--------------------
+
+Each bank has one snoop slot in the spine, which holds the line, requester, tag, opcode and the 16-bit target
+mask. The snoop generator takes the slots in round-robin order and sends one snoop a cycle, lowest target first,
+and frees the slot after its last snoop. Each bank also has one response slot for each port. Each port's egress
+takes one response a cycle from the banks' slots in round-robin order into a two-entry output buffer.
+
+Registers and the passing bus
+-----------------------------
+
+The AHB-Lite slave runs on ``fabric_clk``. Each transfer crosses to the core-domain register file by a four-phase
+request and acknowledge handshake through two-flop synchronizers, with address and data held stable while the
+request is high, and the read data held stable while the acknowledge is high. The slave captures an address phase
+even in the two cycles after ``fabric_rst_n`` rises, and inserts wait states until its synchronized reset has
+released. The registers are listed in *Dagupan-DIR interface*. The passing bus is 576 flip-flops on ``core_clk``
+with no enable and no reset, so ``pass_out`` is ``pass_in`` one cycle later.
+
+Test
+----
+
+Scan is full. Every flop but the first stages of the synchronizers is on a chain. There are 16 core chains and one
+fabric chain, chains never mix clocks, and they are stitched in placement order after placement. The clock gates
+(``ICGx1_ASAP7_75t_R``) take ``scan_en`` as test enable. In scan mode the synchronized resets follow the reset pins.
+Crossings between the two clocks are bounded by ``set_max_delay`` of 1.0 ns.
+
+Size
+----
+
+``PT_ENTRIES`` was planned at 16 and may be set from 8 to 24 after the first synthesis, to bring the cell count
+nearest 50,000. The figure by unit is kept in the run records.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - place
+     - contains
+   * - ``dagupan_dir``
+     - top
+     - the units below, reset synchronizers, scan ports
+   * - ``dir_ingress`` (4)
+     - west strip
+     - bank hash, two-entry skid buffer
+   * - ``dir_spine``
+     - spine
+     - request crossbar, lookup copies, pending table, response slots, snoop slots, memory link, event counts
+   * - ``dir_req_xbar``
+     - spine
+     - per-bank round-robin arbiters and the crossbar mux, inside ``dir_spine``
+   * - ``dir_pending_table``
+     - spine
+     - entries, line compare for eight banks, age and same-line matrices, spares, memory request pick, inside ``dir_spine``
+   * - ``dir_snoop_gen``
+     - spine
+     - snoop slot pick and the snoop port's output buffer, inside ``dir_spine``
+   * - ``dir_bank`` (8)
+     - bank
+     - three-entry queue, side register, issue, read with bypass and compare, update, write, clearing walk
+   * - ``dir_bank_update``
+     - bank
+     - new set words and snoop targets of one lookup (combinational), inside ``dir_bank``
+   * - ``dir_tag_ram``, ``dir_sharer_ram``
+     - bank
+     - wrappers of ``fakeram_256x128`` and ``fakeram_256x64``
+   * - ``dir_egress`` (4)
+     - west strip
+     - response pick over the eight banks' slots, two-entry output buffer
+   * - ``dir_ahb_slave``
+     - west strip, south end
+     - AHB-Lite slave, fabric half of the register handshake
+   * - ``dir_regfile``
+     - spine
+     - core half of the register handshake, control, status, counters and error logs
+   * - ``dir_pass_reg``
+     - middle band, east end
+     - 576-bit passing-bus register
+   * - ``dir_clock_gate``, ``dir_sync``, ``dir_reset_sync``
+     - anywhere
+     - wrappers of ``ICGx1_ASAP7_75t_R``, a two-flop synchronizer and a reset synchronizer
+
+Bank and spine
+~~~~~~~~~~~~~~
+
+A bank exchanges only short fields with the spine. The spine keeps its own copy of every request that it puts into
+a bank's queue or side register, so it forms the responses, snoops and memory requests, and the bank returns only
+its result fields. All signals below are on ``core_clk``; "reg" marks an output taken straight from a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - cycle
+     - meaning
+   * - ``in_valid``, ``in_kind[1:0]``
+     - spine to bank
+     - 0
+     - push into the bank: new request (0) into the queue, fill (1) or replay (2) into the side register
+   * - ``in_set[7:0]``, ``in_tag[28:0]``, ``in_op[1:0]``, ``in_host[3:0]``, ``in_port[1:0]``
+     - spine to bank
+     - 0
+     - request fields (op: read-shared 0, read-own 1, evict 2, rejected 3)
+   * - ``in_summary[1:0]``
+     - spine to bank
+     - 0
+     - fill only: the summary to use, already forced to owned where the specification says so
+   * - ``queue_space`` (reg)
+     - bank to spine
+     - 0
+     - the queue can take a new request this cycle
+   * - ``queue_slot[1:0]`` (reg)
+     - bank to spine
+     - 0
+     - the queue slot that the next new request fills
+   * - ``side_busy`` (reg)
+     - bank to spine
+     - 0
+     - the side register is full
+   * - ``read_valid``, ``read_side``, ``read_slot[1:0]`` (reg)
+     - bank to spine
+     - 2
+     - a lookup is in the read stage, from the side register or from this queue slot
+   * - ``update_valid``, ``update_hit``, ``update_tag_error``, ``update_sharer_error``, ``update_no_way`` (reg)
+     - bank to spine
+     - 3
+     - a lookup is in the update stage, with its hit and parity results
+   * - ``update_snoop_mask[15:0]``, ``update_snoop_op``
+     - bank to spine
+     - 3
+     - snoop targets of the lookup if it commits (combinational in the update cycle)
+   * - ``update_victim_valid``, ``update_victim_tag[28:0]``, ``update_victim_summary[1:0]``
+     - bank to spine
+     - 3
+     - fill only: the valid victim way that the fill replaces and its summary
+   * - ``decide_commit``
+     - spine to bank
+     - 3
+     - the lookup writes its set (combinational, registered by the bank at edge 4)
+   * - ``decide_suppress``
+     - spine to bank
+     - 3
+     - the queue lookup stays in its slot and issues again; the younger queue lookup in the read stage is dropped too
+   * - ``response_busy[3:0]``, ``snoop_busy`` (reg)
+     - spine to bank
+     - any
+     - the bank's response slot for each port, and its snoop slot, hold an entry
+   * - ``init_done`` (reg)
+     - bank to top
+     - any
+     - the clearing walk after reset is finished
+
+A fill's victim line is rebuilt in the spine from the victim tag, the set and the bank. A queue lookup that is not
+suppressed leaves its slot at edge 4. The side register is freed at issue.
