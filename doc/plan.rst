@@ -239,9 +239,10 @@ reads one edge before lookup k writes. When both use one set, the read stage of 
 which are registered in the write stage, in place of the macro's data (the same-set bypass), unless the write of k
 was suppressed.
 
-A lookup issues only when every output that it can produce has room: the bank's response slot for its port and
-the bank's snoop slot must be empty and not promised to the lookup in the read or update stage. Issued lookups
-therefore never stall. A queue entry leaves the queue at its lookup's update, not at issue, so that a suppressed
+A lookup issues only when every output that it can produce has room. The bank's response slot for its port must
+be empty and not promised to a lookup in the update stage. The bank's snoop slot must be empty and not promised to a
+lookup in the update stage that may snoop (a read-own hit, a read-shared hit of an owned way, or a fill whose summary
+calls for snoops), which the read stage registers. Issued lookups therefore never stall. A queue entry leaves the queue at its lookup's update, not at issue, so that a suppressed
 lookup can issue again.
 
 Pending table
@@ -311,8 +312,9 @@ A held entry becomes a replay when no open operation and no older held or replay
 requests of one line replay one at a time in arrival order, and a new request behind them waits its turn. Each
 bank owns at most one spare free entry, which the spine refills from the free entries, one bank a cycle in
 round-robin order. A queue lookup that needs an entry when its bank has no spare is suppressed: it writes nothing,
-stays in the queue, and issues again. The younger queue lookup of the same bank in flight (in the read stage) is
-suppressed with it, so both issue again in order. A fill or replay in flight behind a suppressed lookup is not
+stays in the queue, and issues again. A younger queue lookup of the same bank can only be at issue in that cycle,
+since the bank issues nothing in the cycle after an issue. It is dropped before its read stage, so both issue again in
+order. A fill or replay in flight behind a suppressed lookup is not
 suppressed, because it needs no new entry, and it uses the macro's data rather than the suppressed write words.
 Fills and replays are pushed by the spine into a bank's one-entry side register, fills first, and they issue ahead
 of the queue.
@@ -475,7 +477,7 @@ its result fields. All signals below are on ``core_clk``; "reg" marks an output 
    * - ``decide_suppress``
      - spine to bank
      - 3
-     - the queue lookup stays in its slot and issues again; the younger queue lookup in the read stage is dropped too
+     - the queue lookup stays in its slot and issues again; a younger queue lookup issued in the same cycle is dropped and never shows ``read_valid``
    * - ``response_busy[3:0]``, ``snoop_busy`` (reg)
      - spine to bank
      - any
