@@ -337,8 +337,9 @@ Snoops and responses
 
 Each bank has one snoop slot in the spine, which holds the line, requester, tag, opcode and the 16-bit target
 mask. The snoop generator takes the slots in round-robin order and sends one snoop a cycle, lowest target first,
-and frees the slot after its last snoop. Each bank also has one response slot for each port. Each port's egress
-takes one response a cycle from the banks' slots in round-robin order into a two-entry output buffer.
+and frees the slot after its last snoop into the snoop port's two-entry output buffer in the west strip. Each bank
+also has one response slot for each port. For each port the spine moves one response a cycle from the banks' slots,
+in round-robin order, into that port's two-entry output buffer in the west strip.
 
 Registers and the passing bus
 -----------------------------
@@ -381,7 +382,7 @@ Units
      - bank hash, two-entry skid buffer
    * - ``dir_spine``
      - spine
-     - request crossbar, lookup copies, pending table, response slots, snoop slots, memory link, event counts
+     - request crossbar, lookup copies, pending table, response slots and their pick for each port, snoop slots, memory link, events
    * - ``dir_req_xbar``
      - spine
      - per-bank round-robin arbiters and the crossbar mux, inside ``dir_spine``
@@ -390,7 +391,7 @@ Units
      - entries, line compare for eight banks, age and same-line matrices, spares, memory request pick, inside ``dir_spine``
    * - ``dir_snoop_gen``
      - spine
-     - snoop slot pick and the snoop port's output buffer, inside ``dir_spine``
+     - snoop slot pick, one snoop a cycle, inside ``dir_spine``
    * - ``dir_bank`` (8)
      - bank
      - three-entry queue, side register, issue, read with bypass and compare, update, write, clearing walk
@@ -400,9 +401,9 @@ Units
    * - ``dir_tag_ram``, ``dir_sharer_ram``
      - bank
      - wrappers of ``fakeram_256x128`` and ``fakeram_256x64``
-   * - ``dir_egress`` (4)
+   * - ``dir_out_buffer`` (5)
      - west strip
-     - response pick over the eight banks' slots, two-entry output buffer
+     - two-entry output buffer of each response port and of the snoop port
    * - ``dir_ahb_slave``
      - west strip, south end
      - AHB-Lite slave, fabric half of the register handshake
