@@ -1,0 +1,71 @@
+# Dagupan-DIR sign-off configuration
+include = "signoff/dagupan_dir.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros, with our own models in place of the kit's
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/dir_tb_pkg.sv", "tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "with scan_mode high the reset pins bypass their synchronizers and drive the logic directly, and the tester holds them still while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and passes a two-flop reset synchronizer in its own domain"
+
+# register handshake between the clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.bridge_request"]
+gated_by = ["u_core_reset_sync.second_stage"]
+reason = "request of the register bridge into the core domain, whose synchronizer the core reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.bridge_acknowledge", "u_core_reset_sync.second_stage"]
+reason = "acknowledge of the register bridge, and the core reset status that makes the AHB-Lite slave answer ERROR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bridge_write", "u_ahb_slave.bridge_address", "u_ahb_slave.bridge_write_data"]
+reason = "held by the fabric side while the request is high, and taken only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.bridge_read_data", "u_regfile.bridge_error"]
+reason = "held by the core side while the acknowledge is high, and taken only after the synchronized acknowledge"
+
+# scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, so the synthesized netlist has the scan ports but no chains"
+
+[power]
+workload = "test=workload"
