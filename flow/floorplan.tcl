@@ -1,0 +1,70 @@
+# Outline, rows and tracks from the synthesized area
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_verilog $build_dir/1_synth.v
+link_design $design_name
+read_sdc $::env(FLOW_SDC)
+
+# areas
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set macro_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    incr macro_count
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {$macro_count != 16} {
+  error "expected 16 macros, found $macro_count"
+}
+
+# The width is a whole number of sites and the height a whole number of rows. The row count is kept at
+# 4 modulo 8, because a flipped macro flush with the north edge then has its M4 pins on tracks.
+set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+set rows [expr {int(round(sqrt($core_target / $aspect_ratio) / $row_height))}]
+while {$rows % 8 != 4} {
+  incr rows
+}
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(round($core_height * $aspect_ratio / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+
+puts [format "outline: standard cells %.1f um2, macros %.1f um2 (%d), target core %.1f um2" \
+  $cell_area $macro_area $macro_count $core_target]
+puts [format "outline: core %.3f x %.3f um = %.1f um2, aspect %.4f, utilization %.3f" \
+  $core_width $core_height [expr {$core_width * $core_height}] [expr {$core_width / $core_height}] \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] \
+    [expr {$core_margin_y + $core_height}]] \
+  -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# figures for the later stages and the floorplan check
+set report [open $build_dir/reports/outline.txt w]
+puts $report [format "cell_area_um2 %.2f" $cell_area]
+puts $report [format "macro_area_um2 %.2f" $macro_area]
+puts $report [format "core_target_um2 %.2f" $core_target]
+puts $report [format "core_width_um %.3f" $core_width]
+puts $report [format "core_height_um %.3f" $core_height]
+close $report
+
+write_db $build_dir/2_1_floorplan.odb
