@@ -134,6 +134,11 @@ The transaction layer must take responses on each response port without waiting 
 on the snoop port, and must take snoops without waiting for responses. A response port held not ready may stall
 lookups of the other ports that share a bank with its responses, but they go on once it is ready again.
 
+The transaction layer must also keep the order of a line's messages to each host. It completes a request towards
+its host only after the snoops that the request caused and the earlier requests of the same line have completed,
+and it delivers a snoop of a line to a host only after that host's earlier response on the line. Otherwise a host
+can take ownership and then act on an invalidate meant for an older copy, and two hosts own the line.
+
 The memory controller must answer every request, in any order, and must return one credit for each request that it
 has taken from its input buffer. It holds 8 requests after reset. Both it and the transaction layer are reset with
 ``core_rst_n``.

@@ -131,7 +131,7 @@ state of the way and the snoops that are sent. Snoop targets never include the r
      - snoops
    * - read-shared
      - shared, pointers
-     - requester added (pointers until three, then the coarse vector of all)
+     - requester added (pointers until three, then the coarse vector of the three and the requester)
      - none
    * - read-shared
      - shared, coarse
@@ -350,6 +350,41 @@ request is high, and the read data held stable while the acknowledge is high. Th
 even in the two cycles after ``fabric_rst_n`` rises, and inserts wait states until its synchronized reset has
 released. The registers are listed in *Dagupan-DIR interface*. The passing bus is 576 flip-flops on ``core_clk``
 with no enable and no reset, so ``pass_out`` is ``pass_in`` one cycle later.
+
+Protocol models
+---------------
+
+The pending table decides the order of every line's updates, so the protocol was model-checked in Murphi before
+the bank and table RTL was written. ``make model`` builds both models with rumur and runs them (not in CI). Each
+checks that a line has at most one owner, that every copy holds the last write, that same-line requests are
+served in arrival order, and that every request is answered and the table drains (no deadlock).
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states, time
+   * - ``model/message.m``: hosts, directory, pending table and memory link as messages, one lookup per step;
+       a message that a state doesn't expect is an error
+     - 3 hosts, 2 lines in one set of one way, 2 entries, 2 pointers per field, 4 requests
+     - 1,313,946 states, 30 s
+   * - ``model/pipeline.m``: one bank cycle by cycle (issue, read, update, write, same-set bypass, suppression,
+       closes in the match cycle), the table with all its entries, replays and fills reusing their entries
+     - 1 bank, 1 set of 1 way, 2 lines, 3 hosts, 2 entries, 3-entry queue, 5 requests
+     - 4,369,091 states, 172 s
+
+Both are cut to the smallest size at which requests collide. They leave out parity and memory errors, the *hosts
+clean* bit, link credits, the response and snoop slots (taken as always free), a second bank, and table sizes
+above two entries. The pipeline model keeps the sharer field as a plain host mask, since the message model checks
+its format.
+
+The models found two faults, now fixed and tested (see *Dagupan-DIR design review*, rows M1 and M2). The
+transaction layer must keep the order of a line's messages to each host, which *Dagupan-DIR interface* now states,
+and the younger queue lookup issued in the cycle of a suppression is dropped at issue. Writing them also settled
+these points, which the sections above state: a pointer field that overflows keeps its three hosts and the
+requester in the coarse vector, fills are pushed oldest first and ahead of replays, held requests of one line
+replay one at a time in arrival order, a replay reuses its own entry, and an evict that misses needs no entry.
 
 Test
 ----

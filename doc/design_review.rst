@@ -1,0 +1,243 @@
+Dagupan-DIR design review
+=========================
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases
+through it. A second reading of the plan added six more cases. Each row gives the failing case as found, how bad
+it is, what the plan now says, and the test or run that covers it. A bench case is named by its run (``+test=``)
+and the comment that heads it in the bench. "Open" in the last column means that the run has not been made yet.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A victim write on line V closes in the same cycle in which a lookup of V matches it. The lookup is held
+       behind an entry that is already gone, is never replayed, and leaks its entry.
+     - high
+     - The update decides against the table as it stands after that cycle's closes.
+     - Pipeline model (a memory response may arrive in any cycle). Bench ``table``, case "a victim write that
+       closes around the update of a lookup on its line", which sweeps the response over the lookup's cycles.
+   * - O2
+     - The table is full when lookup k reaches its update and lookup k+1 of the same line is in flight. k+1 opens
+       the line's read first and overtakes k, or the bank waits for every outcome and runs at a quarter rate.
+     - high
+     - Queue entries leave at update, the queue has three entries, and a suppressed lookup drops the younger
+       queue lookup issued in the same cycle. Both issue again in order.
+     - Pipeline model with two entries. Bench ``table``, case "same-line pairs on one port and on two ports"
+       with the table held full.
+   * - O3
+     - Host 4 owns L and L is evicted with summary owned. A read-shared by host 9 misses, the fill installs one
+       pointer and sends no snoop, so host 9 reads stale data and a later read-own leaves two owners.
+     - high
+     - A fill of a shared or owned summary installs the all-ones coarse vector, and a read-shared of an owned
+       summary downgrades every other host.
+     - Message model (ownership and data invariants). Bench ``directed``, case "an owned line evicted from the
+       directory, then read-shared, then read-own".
+   * - O4
+     - Every fill evicts in steady state and its entry stays open for the victim write, so an entry lives about
+       2R + 4 cycles and the table absorbs half the planned miss rate.
+     - medium
+     - The specification gives the absorbed rate as entries / (2R + 4), the bench's round trip R and the
+       workload's miss rate, and the workload run reports the retries of a full table.
+     - Bench ``workload`` (``FIGURE lookups_per_cycle`` and ``FIGURE retries``).
+   * - O5
+     - With fixed read and write edges, a lone hit arriving on the wrong edge waits a cycle, so one bank shows
+       5 or 6 cycles.
+     - medium
+     - No fixed phase. A bank with nothing in flight issues at once.
+     - Bench ``latency``, every bank from both edge parities (``FIGURE hit_latency_spread_cycles``).
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The macros have no reset, so the first lookup after a core reset compares against power-up contents,
+       drives unknowns onto ``mc_req_valid`` and ``snp_valid``, and may evict a junk victim.
+     - high
+     - Every bank writes all 256 sets empty with good parity after each core reset, before ``reqN_ready`` rises,
+       and ``STATUS`` bit 0 shows completion.
+     - Four-state reset simulation (``make xcheck``). Bench runs start from random macro contents. Gate
+       simulation from random contents is open until the full sign-off run.
+   * - L2
+     - A core reset with reads outstanding. Credits and responses arriving during or after the reset are lost
+       or land on reused entries, and the credit count can exceed the controller's buffers.
+     - high
+     - The memory controller's end of the link and the transaction layer are on the core reset tree. The
+       specification states it.
+     - Bench ``resets``, case "core reset alone in mid-traffic", with the memory model reset with the core and
+       requests presented from the first cycle after the reset.
+   * - L3
+     - An AHB-Lite transfer in the first cycle after ``fabric_rst_n`` rises is sampled while the synchronized
+       reset is still asserted, dropped, and answered OKAY.
+     - high
+     - The slave captures the address phase during those cycles and inserts wait states until its synchronized
+       reset has released.
+     - Bench ``resets``, case "fabric reset alone, cutting an AHB transfer in each of its cycles", with an access
+       at the first edge after the reset.
+   * - L4
+     - With 8 entries, a replay finds its line closed and needs a new entry, but none is free and it is no queue
+       head, so it is dropped or hangs, and a later replay overtakes it.
+     - high
+     - A replay reuses its own entry as the line's read, or is held again behind the operation it finds.
+     - Pipeline model (replays reuse their entries). Bench ``table``, case with only eight usable entries, the
+       others held open by memory responses held back.
+   * - L5
+     - ``rsp0_ready`` held low fills every bank's shared response queue with port-0 responses, and the other ports
+       and the snoop port starve.
+     - medium
+     - Each bank keeps one response slot per port, and a lookup issues only when its slot is free.
+     - Bench ``backpressure``, port 0 held for 1,000 cycles while ports 1 to 3 keep their throughput.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - 100 mW on 0.046 mm\ :sup:`2` fed from one point per bump on a 50 um pitch gives about 3.7% static drop on
+       average and 4.2% over a bank, against 3%.
+     - high
+     - Each bump is given as the M9 strap points under its 16 um pad, each rail's bumps 50 um apart, and the M8
+       and M9 straps are sized for 2.5 W/mm\ :sup:`2`.
+     - Static IR drop with the feed points at the full sign-off run. Open.
+   * - B2
+     - From the skid buffer through hash, arbiter and crossbar to the farthest macro's address pins, with the
+       early SRAM clock and an unflipped macro, the path needs about 905 ps against 845 ps.
+     - high
+     - The hash moves ahead of the skid buffer, the crossbar ends in a bank queue, a bank issue stage drives the
+       macros from local registers (hit latency 6), and the north row is flipped so that its address pins face
+       the middle band.
+     - Placed timing at the slow corner of the trial netlist, paths from the skid buffers and to the macro pins
+       (run records).
+   * - B3
+     - The pending-table match and allocate from the farthest bank in one cycle needs about 1,031 ps against
+       955 ps.
+     - medium
+     - The spine compares in the read cycle from its own copy of the lookup, and the update cycle carries only
+       the decision.
+     - Placed timing at the slow corner of the trial netlist, paths through the table (run records).
+   * - B4
+     - The middle band has about 600 usable M4 and M6 tracks, and full messages to and from the east banks need
+       about 824.
+     - medium
+     - The spine keeps each bank's lookup and forms responses, snoops and memory requests, so a bank exchanges
+       about 100 bits, and M6 over the macro rows takes the overflow.
+     - Congestion map and overflow at global route. Open until the first full pass.
+   * - B5
+     - As O4, and the 8 to 24 entry range moves the cell count by only about 5,000 either way.
+     - medium
+     - As O4. The cell count decides the entry count, and the workload run shows what it carries.
+     - As O4, with the cell count by unit in the run records.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the table full, a fill issued behind a suppressed queue lookup is suppressed with it, but a fill was
+       never in the queue, so it is lost and its line never finishes.
+     - high
+     - Only a younger queue lookup is dropped. A fill or replay behind a suppressed lookup completes, using the
+       macro's data rather than the suppressed write words.
+     - Pipeline model. Bench ``table``, case "a fill passes a queue lookup of its own set that the full table
+       keeps suppressing".
+   * - R2
+     - A core reset alone forgets an owner whose memory summary still reads none, so a later read-own is granted
+       with no snoop and two hosts own the line.
+     - high
+     - A summary of none is taken as owned until software sets the *hosts clean* bit of ``CONTROL``, which every
+       core reset clears.
+     - Bench ``errors``, case "after a core reset with hosts clean still clear, a summary of none is not
+       trusted".
+   * - R3
+     - Held requests of one line replayed in index order let an old evict remove a live sharer, and a new
+       request can overtake held ones.
+     - high
+     - Held requests of a line replay one at a time in arrival order, and a new request is held while an older
+       one of its line is still held.
+     - Message model (replay order). Bench ``directed``, case "held requests of one line replay in arrival
+       order behind an open victim write".
+   * - R4
+     - A flipped tag bit turns an owned line into a miss whose memory summary reads none, so a second owner is
+       granted with no snoop. A memory response with its error bit has the same gap.
+     - high
+     - A miss in a set with bad tag parity, or with a memory error, is answered as owned. Bad sharer parity is
+       taken as the all-ones coarse vector. A bad way is kept with its bad parity.
+     - Bench ``errors``, cases on tag parity, memory error bits and sharer parity.
+   * - R5
+     - A response port that is not ready stops lookups of other ports queued behind it in a bank, against a
+       promise of the plan, and a transaction layer that waits on the other port deadlocks.
+     - medium
+     - The promise is replaced by an interface rule: the transaction layer takes responses on each port without
+       waiting for progress on any other port.
+     - Bench ``backpressure``, case "port 0 held while the others use every bank: they may stall, and must go on
+       afterwards".
+   * - R6
+     - The hash left out the set bits, so a 512-byte stride over an aligned buffer hit one bank at 0.5 lookups a
+       cycle.
+     - medium
+     - The bank is line [2:0] XOR the fold of line [39:3].
+     - Bench ``directed``, case "strided lines over every bank at full rate" (``FIGURE
+       strided_lookups_per_cycle``), and ``errors`` case "strided lines reach every bank".
+
+Protocol model findings
+-----------------------
+
+The two protocol models found two faults in the plan before the bank and table RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A host completes read-own of L and then sees an invalidate of L that belongs to an older request of
+       another host, or completes before a snoop it caused was answered, so two hosts hold L.
+     - high
+     - An interface rule: the transaction layer completes a request only after the snoops that it caused and
+       the earlier requests of its line have completed, and delivers a snoop of a line to a host only after that
+       host's earlier response on the line.
+     - Message model. The bench's host model follows the rule and checks it on every response and snoop
+       (every run).
+   * - M2
+     - A younger queue lookup issued in the cycle of a suppression reads, is compared and escapes the
+       suppression, so it overtakes the suppressed lookup of its line.
+     - high
+     - The younger lookup is dropped at issue and issues again in order.
+     - Pipeline model. Bench ``table``, case "same-line pairs on one port and on two ports".
