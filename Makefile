@@ -13,8 +13,10 @@ RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.jso
 all: place
 
 # RTL checks
+# the macro and cell models only resolve the instances, so their own warnings are off
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Irtl --top-module $(TOP) $(RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Irtl --top-module $(TOP) \
+	  tests/lint.vlt tb/dir_tb_pkg.sv tb/models/*.v $(RTL)
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
