@@ -72,7 +72,7 @@ module dagupan_dir
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int PT_ENTRIES = 16;
+  localparam int PT_ENTRIES = 8;
 
   logic                              core_reset_n;
   logic                              fabric_reset_n;

@@ -313,6 +313,35 @@ module dir_bank
 
   assign lru_good = ~^sharer_words[63:60];
 
+  // Fill victim: the first free way with good parity, else the pseudo-LRU way if its parity is good, else the lowest
+  // good way. It is picked here in the read cycle, so that the update cycle only selects its tag on the way to the
+  // spine.
+  logic [WAYS-1:0] way_valid;
+  logic [WAYS-1:0] free_way;
+  logic [2:0]      lru;
+  logic [WAYS-1:0] tree_way;
+  logic [WAYS-1:0] victim_way;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_valid[w] = |tag_words[32*w+29 +: 2];
+    end
+  end
+
+  assign free_way = tag_good & ~way_valid;
+  assign lru      = sharer_words[62:60];
+  assign tree_way = lru[0] ? (lru[2] ? 4'b1000 : 4'b0100) : (lru[1] ? 4'b0010 : 4'b0001);
+
+  always_comb begin
+    if (|free_way) begin
+      victim_way = free_way & (~free_way + WAYS'(1));
+    end else if (lru_good && |(tree_way & tag_good)) begin
+      victim_way = tree_way;
+    end else begin
+      victim_way = tag_good & (~tag_good + WAYS'(1));
+    end
+  end
+
   // Snoop slot promise. We register whether this lookup can produce a snoop, so the next issue does not wait on the
   // update stage's snoop targets.
   logic read_own;
@@ -357,7 +386,7 @@ module dir_bank
   logic [WAYS-1:0]   update_hit_way;
   logic [WAYS-1:0]   update_tag_good;
   logic [WAYS-1:0]   update_sharer_good;
-  logic              update_lru_good;
+  logic [WAYS-1:0]   update_victim_way;
   logic [SET_W-1:0]  update_set;
   logic [TAG_W-1:0]  update_tag;
   logic [1:0]        update_op;
@@ -378,7 +407,7 @@ module dir_bank
     update_hit_way      <= hit_way;
     update_tag_good     <= tag_good;
     update_sharer_good  <= sharer_good;
-    update_lru_good     <= lru_good;
+    update_victim_way   <= victim_way;
     update_set          <= read_set;
     update_tag          <= read_tag;
     update_op           <= read_op;
@@ -406,7 +435,7 @@ module dir_bank
     .hit_way          (update_hit_way),
     .tag_good         (update_tag_good),
     .sharer_good      (update_sharer_good),
-    .lru_good         (update_lru_good),
+    .victim_way       (update_victim_way),
     .new_tag_words    (new_tag_words),
     .new_sharer_words (new_sharer_words),
     .snoop_mask       (snoop_mask),

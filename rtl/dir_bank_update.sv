@@ -1,6 +1,6 @@
 // New set words of one lookup and the snoops that go with them. The way to change is the hit way, or for a fill the
-// victim picked from free ways, the pseudo-LRU tree and parity. Ways other than that one are written back as read,
-// so a way with bad tag parity keeps its bad parity.
+// victim that the read stage picked from free ways, the pseudo-LRU tree and parity. Ways other than that one are
+// written back as read, so a way with bad tag parity keeps its bad parity.
 module dir_bank_update
   import dir_pkg::*;
 (
@@ -14,7 +14,7 @@ module dir_bank_update
   input  logic [WAYS-1:0]        hit_way,
   input  logic [WAYS-1:0]        tag_good,
   input  logic [WAYS-1:0]        sharer_good,
-  input  logic                   lru_good,
+  input  logic [WAYS-1:0]        victim_way,
   output logic [127:0]           new_tag_words,
   output logic [63:0]            new_sharer_words,
   output logic [HOSTS-1:0]       snoop_mask,
@@ -220,28 +220,11 @@ module dir_bank_update
   assign snoop_op = !own;
 
   // fill victim
-  logic [WAYS-1:0] free;
-  logic [WAYS-1:0] first_free;
-  logic [WAYS-1:0] first_good;
   logic [2:0]      lru;
-  logic [WAYS-1:0] tree_way;
   logic [WAYS-1:0] victim;
 
-  assign free       = tag_good & ~way_valid;
-  assign first_free = free & (~free + WAYS'(1));
-  assign first_good = tag_good & (~tag_good + WAYS'(1));
-  assign lru        = sharer_words[62:60];
-  assign tree_way   = lru[0] ? (lru[2] ? 4'b1000 : 4'b0100) : (lru[1] ? 4'b0010 : 4'b0001);
-
-  always_comb begin
-    if (|free) begin
-      victim = first_free;
-    end else if (lru_good && |(tree_way & tag_good)) begin
-      victim = tree_way;
-    end else begin
-      victim = first_good;
-    end
-  end
+  assign lru    = sharer_words[62:60];
+  assign victim = victim_way;
 
   always_comb begin
     victim_tag = '0;

@@ -157,9 +157,15 @@ module dir_pending_table
   assign rsp_bits  = rsp_data_q[2:1];
   assign rsp_error = rsp_data_q[0];
 
-  always_comb begin
+  // The entry number is decoded ahead of the port register, because the closes it gives reach every decision
+  // of the update cycle.
+  always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      rsp_hit[e] = rsp_valid_q && rsp_entry == 5'(e);
+      if (!rst_n) begin
+        rsp_hit[e] <= 1'b0;
+      end else begin
+        rsp_hit[e] <= mc_rsp_valid && mc_rsp_data[7:3] == 5'(e);
+      end
     end
   end
 
@@ -465,7 +471,7 @@ module dir_pending_table
     offer_port    <= pick_port;
     offer_op      <= pick_op;
     offer_error   <= pick_error;
-    if (pick_error || pick_bits == 2'd3 || (!hosts_clean && pick_bits == SUM_NONE)) begin
+    if (pick_error || pick_bits == 2'd3 || !hosts_clean) begin
       offer_summary <= SUM_OWNED;
     end else begin
       offer_summary <= pick_bits;
