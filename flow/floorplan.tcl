@@ -10,7 +10,8 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 read_verilog $build_dir/1_synth.v
 link_design $design_name
-read_sdc $::env(FLOW_SDC)
+read_constraints $::env(FLOW_SDC)
+check_constrained func
 
 # areas
 set block [ord::get_db_block]
@@ -51,6 +52,7 @@ puts [format "outline: core %.3f x %.3f um = %.1f um2, aspect %.4f, utilization 
 
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "outline: die %.3f x %.3f um, aspect %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] \
@@ -65,6 +67,8 @@ puts $report [format "macro_area_um2 %.2f" $macro_area]
 puts $report [format "core_target_um2 %.2f" $core_target]
 puts $report [format "core_width_um %.3f" $core_width]
 puts $report [format "core_height_um %.3f" $core_height]
+puts $report [format "die_width_um %.3f" $die_width]
+puts $report [format "die_height_um %.3f" $die_height]
 close $report
 
 write_db $build_dir/2_1_floorplan.odb

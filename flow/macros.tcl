@@ -139,4 +139,5 @@ for {set column 0} {$column < 4} {incr column} {
 }
 close $report
 
+check_macros
 write_db $build_dir/2_2_macros.odb

@@ -35,7 +35,6 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters 
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies 1
 
 write_db $build_dir/2_4_pdn.odb

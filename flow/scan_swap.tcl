@@ -115,4 +115,5 @@ foreach path [array names synchronizer_path] {
 }
 
 global_connect
+check_supplies
 write_db $build_dir/2_5_scan.odb

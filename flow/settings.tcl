@@ -8,7 +8,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeram_256x128 fakeram_256x64}
 set macro_lefs {}
 set macro_libs {}
@@ -16,8 +17,9 @@ foreach master $macro_masters {
   lappend macro_lefs $platform_dir/lef/$master.lef
   lappend macro_libs $platform_dir/lib/NLDM/$master.lib
 }
+# Synthesis maps to LVT and RVT. SLVT is read so that setup repair may use it on at most a quarter of the cells.
 set slow_libs {}
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
                  OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
                  SEQ_${vt}_SS_nldm_220123.lib} {
@@ -29,8 +31,9 @@ foreach vt {LVT RVT} {
 set target_utilization 0.5
 set aspect_ratio 1.25
 # The north and south edges keep a margin for the pins of the passing bus, which otherwise block the supply
-# vias of the edge rows. It is a whole number of rows and of M4 pitches.
-set core_margin_x 0.0
+# vias of the edge rows. It is a whole number of rows and of M4 pitches. The east and west margins are 1.25
+# times as wide, so that the die keeps the core's aspect ratio.
+set core_margin_x 2.7
 set core_margin_y 2.16
 set site_name asap7sc7p5t
 set site_width 0.054
@@ -81,6 +84,9 @@ set synchronizer_modules {dir_sync dir_reset_sync}
 
 # placement
 set place_density 0.62
+set slvt_pattern *_ASAP7_75t_SL
+set slvt_max_share 0.25
+set pass_rows 24
 set num_threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 
 # Read the kit, the macros and a stage database, with the func constraints when asked.
@@ -90,6 +96,113 @@ proc load_stage {odb {with_sdc 1}} {
   }
   read_db $odb
   if {$with_sdc} {
-    read_sdc $::env(FLOW_SDC)
+    read_constraints $::env(FLOW_SDC)
   }
+}
+
+# A name in the SDC that matches nothing is only a warning to OpenSTA, and the paths that it was meant for
+# are then timed wrongly or not at all. Any warning while the file is read stops the stage.
+proc read_constraints {sdc} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} message]
+  set warnings [sta::redirect_string_end]
+  puts -nonewline $warnings
+  if {$failed} {
+    error "$sdc: $message"
+  }
+  if {[regexp {WARNING|Warning} $warnings]} {
+    error "$sdc: [llength [regexp -all -inline {WARNING[^\n]*} $warnings]] warnings while reading, see above"
+  }
+}
+
+# Every port has a delay, and in the functional mode every endpoint is timed.
+# In shift, OpenSTA sends no edge through a clock gate whose test enable is held high, and case analysis
+# turns off the D pin of every scan flop, so most endpoints show as unconstrained there. The sign-off
+# early run times shift in full.
+proc check_constrained {mode} {
+  set checks {-no_input_delay -no_output_delay -no_clock -multiple_clock -loops -generated_clocks}
+  if {$mode eq "func"} {
+    lappend checks -unconstrained_endpoints
+  }
+  sta::redirect_string_begin
+  check_setup -verbose {*}$checks
+  set findings [sta::redirect_string_end]
+  if {[string trim $findings] ne ""} {
+    set lines [split [string trim $findings] \n]
+    puts [join [lrange $lines 0 40] \n]
+    error "$mode: check_setup found [llength $lines] lines of problems"
+  }
+  puts "constraints: $mode clean ([join $checks { }])"
+}
+
+# Macros firm, inside the core, on the site and manufacturing grids, in a legal orientation, and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set faults {}
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site != 0} {
+      lappend faults "$name is off the site grid"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {[$inst getOrient] ni {R0 R180 MX MY}} {
+      lappend faults "$name is turned [$inst getOrient]"
+    }
+    foreach {other other_box} $placed {
+      if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin] &&
+          [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend placed $name $box
+  }
+  if {[llength $faults] > 0} {
+    error "illegal macros: [join $faults {; }]"
+  }
+  puts "macros: [expr {[llength $placed] / 2}] legal"
+}
+
+# Every supply pin on a net of its kind, and with_grid also both grids connected, which takes a minute or two
+proc check_supplies {{with_grid 0}} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] unconnected supply pins: [join [lrange $faults 0 9] {, }]"
+  }
+  if {$with_grid} {
+    foreach net {VDD VSS} {
+      if {![check_power_grid -net $net]} {
+        error "$net grid is not connected"
+      }
+    }
+  }
+  puts "supplies: every supply pin connected"
 }

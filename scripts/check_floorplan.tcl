@@ -1,7 +1,7 @@
-# Floorplan and scan targets on a placed database: openroad -exit scripts/check_floorplan.tcl [ODB]
+# Floorplan and scan targets on a placed database: CHECK_ODB=ODB openroad -exit scripts/check_floorplan.tcl
 source flow/settings.tcl
 
-set odb [expr {[llength $argv] > 0 ? [lindex $argv end] : "$build_dir/3_place.odb"}]
+set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/3_place.odb"}]
 if {![file exists $odb]} {
   puts "FAIL database: $odb does not exist"
   puts "0 passed, 1 failed"
@@ -65,7 +65,9 @@ verdict outline [expr {abs($core_width - $outline(core_width_um)) < 0.001 && abs
   [format "core %.3f x %.3f um, floorplan stage %.3f x %.3f" $core_width $core_height \
     $outline(core_width_um) $outline(core_height_um)]
 set aspect [expr {$core_width / $core_height}]
-verdict aspect [expr {abs($aspect - $aspect_ratio) <= 0.005}] [format "%.4f (target %.2f)" $aspect $aspect_ratio]
+set die_aspect [expr {double([$die xMax] - [$die xMin]) / ([$die yMax] - [$die yMin])}]
+verdict aspect [expr {abs($aspect - $aspect_ratio) <= 0.005 && abs($die_aspect - $aspect_ratio) <= 0.005}] \
+  [format "core %.4f, die %.4f (target %.2f)" $aspect $die_aspect $aspect_ratio]
 
 # macros: north row banks 0 to 3, south row banks 4 to 7
 set macro_faults {}
@@ -118,6 +120,7 @@ verdict macros [expr {[llength $macros] == 16 && [llength $macro_faults] == 0}] 
 set halo_x [expr {round($macro_halo_x * $dbu) - 1}]
 set halo_y [expr {round($macro_halo_y * $dbu) - 1}]
 set keepout_faults {}
+set channel_fills {}
 foreach inst $macros {
   set box [$inst getBBox]
   set lx [expr {[$box xMin] - $halo_x}]
@@ -165,9 +168,35 @@ foreach name [array names bank_box] {
   if {!$limited} {
     lappend keepout_faults "bank $bank channel has no density limit"
   }
+
+  # fill of the channel's rows by placed cells
+  set channel_ly [expr {max([$bank_box($name) yMin], [$bank_box($bank,$sharer) yMin])}]
+  set channel_uy [expr {min([$bank_box($name) yMax], [$bank_box($bank,$sharer) yMax])}]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set lx [expr {max([$row_box xMin], $channel_lx)}]
+    set ux [expr {min([$row_box xMax], $channel_ux)}]
+    if {$ux > $lx && [$row_box yMin] >= $channel_ly && [$row_box yMax] <= $channel_uy} {
+      set row_area [expr {$row_area + [um [expr {$ux - $lx}]] * [um [$row_box dy]]}]
+    }
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] >= $channel_lx && [$box xMax] <= $channel_ux && [$box yMin] >= $channel_ly &&
+        [$box yMax] <= $channel_uy && [[$inst getMaster] getType] eq "CORE"} {
+      set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
+    }
+  }
+  set fill [expr {$row_area > 0 ? 100.0 * $used / $row_area : 0}]
+  lappend channel_fills [format "%d:%.0f%%" $bank $fill]
+  if {$fill > $channel_density} {
+    lappend keepout_faults [format "bank %d channel rows %.0f%% full" $bank $fill]
+  }
 }
 verdict keepouts [expr {[llength $keepout_faults] == 0}] \
-  [expr {[llength $keepout_faults] ? [join [lrange $keepout_faults 0 9] "; "] : "halo $macro_halo_x x $macro_halo_y um around every macro, channels at most $channel_density%"}]
+  [expr {[llength $keepout_faults] ? [join [lrange $keepout_faults 0 9] "; "] : "halo $macro_halo_x x $macro_halo_y um around every macro, channel rows filled [join [lsort $channel_fills] { }] (at most $channel_density%)"}]
 
 # pins: edge, layer, and the passing bus over the east bank columns
 set pass_lx 1e9

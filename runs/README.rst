@@ -1,0 +1,126 @@
+Runs
+====
+
+Each run of the flow that decided something is listed here, failed ones too. Slacks are at the slow corner in
+the functional mode, with ideal clocks and parasitics estimated from the placement. Hold is the worst hold slack
+there. Runs on an uncommitted tree name the commit that they started from and the record that describes the
+change. Area is the design area with the 16 macros (16,854 µm²) from ``report_design_area``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS, ps
+     - TNS, ps
+     - hold, ps
+     - overflow
+     - DRC
+     - area, µm²
+   * - synth-16
+     - 96c131c
+     - synthesis, 80,409 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27,184
+   * - synth-8
+     - 96c131c, ``PT_ENTRIES`` = 8
+     - synthesis, 67,799 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25,790
+   * - synth-24
+     - 96c131c, ``PT_ENTRIES`` = 24
+     - stopped in ``fsm_extract`` after 105 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - place-1
+     - 96c131c and flow changes
+     - detailed placement, DPL-0036
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - place-2
+     - 96c131c and flow changes
+     - global placement, GPL-0305
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - place-3
+     - 96c131c and flow changes
+     - supply check in placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - place-4
+     - 96c131c and flow changes
+     - placed
+     - -512.05
+     - -265,830
+     - 30.69
+     - not run
+     - not run
+     - 28,911
+   * - place-5
+     - a036d5d, 8 entries and timing changes
+     - placed
+     - -5.49
+     - -202
+     - 32.90
+     - 0
+     - not run
+     - 27,297
+   * - place-6
+     - as place-5, scan enable free
+     - electrical repair, RSZ-3006
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - place-7
+     - as place-6, passing bus released
+     - placed
+     - -6.63
+     - -170
+     - 33.37
+     - 0
+     - not run
+     - 27,367
+
+Shift mode met setup in every placed run (141.88 ps in place-7). Overflow is the total of a global route on the
+placed cells with a layer adjustment of 0.25 (``make congestion``): place-7 routed 854,904 µm of wire with no
+overflow on any layer, at most 34% usage on M3. No detailed route has been run, so there is no DRC count.
+
+Records:
+
+* *Cell count of the first synthesis* (``cell_count.rst``): synth-16, synth-8 and synth-24, and the entry count.
+* *Legalization of the first placement* (``place_legalization.rst``): place-1 to place-3.
+* *Placed timing* (``place_timing.rst``): place-4 to place-7.
+* *Checks of the flow through placement* (``flow_checks.rst``): the CI checks on broken inputs, the floorplan
+  check and the sign-off early run.
+
+``place.png`` shows place-7: macros in grey, bank logic in blue, the pending table in red, the spine lanes in
+pink, the crossbar and snoop generator in orange, ingress and egress in green, the register file and AHB-Lite
+slave in purple and the passing-bus row in brown.
