@@ -212,6 +212,30 @@ Second reading
      - Bench ``directed``, case "strided lines over every bank at full rate" (``FIGURE
        strided_lookups_per_cycle``), and ``errors`` case "strided lines reach every bank".
 
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The first workload run at 8 entries gave 1.44 lookups a cycle against 2.0. Banks had nothing to issue 47% of
+       the time while 77% of port cycles waited: a port's oldest request waited for a full bank queue and held up
+       the one behind it, a single snoop slot per bank stopped its bank during long snoop bursts, and every one of
+       the 8 entries sat as some bank's spare, so a retried bank found nothing free.
+     - high
+     - The crossbar sees both entries of each port buffer (the younger only for another bank), each bank has a
+       two-entry snoop queue, and spares go first to retried banks, taken back from idle banks when nothing else
+       is free. Queue depth, pipeline and hit latency are unchanged.
+     - Bench ``workload`` (2.121 lookups a cycle, seed 1) and every other run, which passed on seeds 1 to 3.
+       Placed timing of the changed crossbar and table is in the run records.
+
 Protocol model findings
 -----------------------
 

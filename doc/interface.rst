@@ -148,8 +148,9 @@ Latency
 
 The hit latency is the number of ``core_clk`` edges from the request handshake to the response handshake, with the
 response port ready and no other traffic. It is 6 on every bank, whatever the cycle in which the request arrives.
-The passing bus has exactly one cycle of latency. A miss takes 6 cycles plus the memory round trip, plus 2 to 6
-cycles for the fill, depending on the bank's other work.
+The passing bus has exactly one cycle of latency. A miss takes 13 cycles plus the memory round trip with no other
+traffic: 6 edges from the request handshake to the memory request, then 2 to the bank's side register and 5 through
+the bank to the response handshake. It takes longer when the fill waits for its bank.
 
 Order and collisions
 --------------------
@@ -179,9 +180,11 @@ requests meet are these.
    * - response port not ready
      - responses wait in the bank's slot for that port; the bank stops issuing lookups for that port, and lookups behind them in its queue
    * - snoop port not ready
-     - snoops wait in their bank's snoop slot; each bank stops issuing until its slot drains
+     - snoops wait in their bank's two-entry snoop queue; a bank stops issuing while its queue cannot take another entry
    * - AHB-Lite access while the core domain is in reset
      - ERROR response, no effect
+   * - AHB-Lite address phase less than 2 ``core_clk`` plus 2 ``fabric_clk`` cycles after ``core_rst_n`` rises
+     - either ERROR with no effect, or served, since the core reset status is still crossing the clocks
    * - AHB-Lite transfer in the first cycle after ``fabric_rst_n`` rises
      - captured, served after wait states
    * - ``mc_rsp`` for an entry with no open operation

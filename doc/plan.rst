@@ -170,7 +170,9 @@ state of the way and the snoops that are sent. Snoop targets never include the r
      - unchanged (a coarse vector can't drop one host)
      - none
 
-A read that misses waits for the line's directory bits from memory and is then filled. The fill installs the line
+A request with an unknown opcode is answered as rejected in its own lookup, changes nothing, needs no pending-table
+entry and is never held behind its line. A read that misses waits for the line's directory bits from memory and is
+then filled. The fill installs the line
 over the victim way. Its state follows the table for a read of an invalid way when the summary is none. When the
 summary is shared or owned, the fill installs the all-ones coarse vector (shared) or the requester as owner
 (read-own), and sends a downgrade (read-shared of an owned summary) or an invalidate (read-own of a shared or owned
@@ -202,11 +204,11 @@ cycles. Cycle numbers count from the edge at which the request port's handshake 
    * - before 0
      - input
      - west strip
-     - bank hash ahead of the port's two-entry skid buffer
+     - bank hash ahead of the port's two-entry buffer
    * - 0
      - crossbar
      - spine
-     - per-bank round-robin arbiter over the four ports, crossbar mux, request into the bank's three-entry queue at edge 1
+     - per-bank round-robin arbiter over the four ports, each offering the older of its two entries that names the bank, crossbar mux, request into the bank's three-entry queue at edge 1
    * - 1
      - issue
      - bank
@@ -240,10 +242,17 @@ which are registered in the write stage, in place of the macro's data (the same-
 was suppressed.
 
 A lookup issues only when every output that it can produce has room. The bank's response slot for its port must
-be empty and not promised to a lookup in the update stage. The bank's snoop slot must be empty and not promised to a
-lookup in the update stage that may snoop (a read-own hit, a read-shared hit of an owned way, or a fill whose summary
-calls for snoops), which the read stage registers. Issued lookups therefore never stall. A queue entry leaves the queue at its lookup's update, not at issue, so that a suppressed
-lookup can issue again.
+be empty and not promised to a lookup in the update stage. The bank's two-entry snoop queue must have a free entry
+that is not promised to a lookup in the update stage that may snoop (a read-own hit, a read-shared hit of an owned
+way, or a fill whose summary calls for snoops), which the read stage registers. Issued lookups therefore never
+stall. A queue entry leaves the queue at its lookup's update, not at issue, so that a suppressed lookup can issue
+again.
+
+The crossbar sees both entries of each port's buffer. A port offers a bank its older entry if that one names the
+bank, else its younger one, so a request waiting for a full bank queue does not hold up a younger request of the
+same port to another bank, and requests of one port to one bank (and so to one line) still leave in order. This,
+the two-entry snoop queues and the spare rule of the pending table were added after the first workload run gave
+1.44 lookups a cycle at 8 entries (see *Dagupan-DIR design review*, row T1).
 
 Pending table
 -------------
@@ -311,7 +320,9 @@ and lines never move between banks, so no same-line request can slip past an all
 A held entry becomes a replay when no open operation and no older held or replay entry is on its line, so the held
 requests of one line replay one at a time in arrival order, and a new request behind them waits its turn. Each
 bank owns at most one spare free entry, which the spine refills from the free entries, one bank a cycle in
-round-robin order. A queue lookup that needs an entry when its bank has no spare is suppressed: it writes nothing,
+round-robin order, first among banks whose lookups were retried for want of a spare. With 8 entries every entry can
+end up as some bank's spare, so when a retried bank has no spare and no other entry is free, the spine takes back the
+spare of a bank that is neither retried nor allocating in that cycle. A queue lookup that needs an entry when its bank has no spare is suppressed: it writes nothing,
 stays in the queue, and issues again. A younger queue lookup of the same bank can only be at issue in that cycle,
 since the bank issues nothing in the cycle after an issue. It is dropped before its read stage, so both issue again in
 order. A fill or replay in flight behind a suppressed lookup is not
@@ -321,7 +332,17 @@ of the queue.
 
 A miss holds its entry for the read's round trip R, the fill (about four cycles) and the victim write's round
 trip, so the table absorbs about ``PT_ENTRIES / (2R + 4)`` misses a cycle. The bench's memory model answers every
-request after R = 20 cycles, so 16 entries absorb about 0.36 misses a cycle.
+request after R = 20 cycles, so the 8 entries absorb about 0.18 misses a cycle.
+
+The sustained workload of the bench sends a request on every port in every cycle that the port is ready, to a
+bank picked at random. Each bank has a pool of 40 sets with 3 lines each, read once before the measurement, and
+4% of requests go to new lines of those sets. Each line has three usual hosts, and 5% of requests come from any
+host. A host that holds the line evicts it 8% of the time and asks for ownership 10% of the time, a host that
+doesn't asks for ownership 10% of the time and evicts 2% of the time, and 1% of requests carry an unknown opcode.
+The memory round trip is 20 cycles. The workload must reach 2.0 lookups a cycle over a window of 6,000 cycles.
+The run prints its responses, memory reads, victim writes, snoops and retries. At 8 entries (seed 1) it gives
+2.121 lookups a cycle with 1,482 memory reads among 14,538 responses (a miss rate of about 10%, warm-up
+included) and 227 retries.
 
 Memory link
 -----------
@@ -335,9 +356,10 @@ is dropped and logged as a memory error.
 Snoops and responses
 --------------------
 
-Each bank has one snoop slot in the spine, which holds the line, requester, tag, opcode and the 16-bit target
-mask. The snoop generator takes the slots in round-robin order and sends one snoop a cycle, lowest target first,
-and frees the slot after its last snoop into the snoop port's two-entry output buffer in the west strip. Each bank
+Each bank has a two-entry snoop queue in the spine, whose entries hold the line, requester, tag, opcode and the
+16-bit target mask. The snoop generator takes the banks in round-robin order and each bank's entries in order,
+sends one snoop a cycle, lowest target first, and frees the entry after its last snoop into the snoop port's
+two-entry output buffer in the west strip. Each bank
 also has one response slot for each port. For each port the spine moves one response a cycle from the banks' slots,
 in round-robin order, into that port's two-entry output buffer in the west strip.
 
@@ -414,7 +436,7 @@ Units
      - the units below, reset synchronizers, scan ports
    * - ``dir_ingress`` (4)
      - west strip
-     - bank hash, two-entry skid buffer
+     - bank hash, two-entry buffer whose entries both reach the crossbar
    * - ``dir_spine``
      - spine
      - request crossbar, lookup copies, pending table, response slots and their pick for each port, snoop slots, memory link, events
@@ -426,7 +448,7 @@ Units
      - entries, line compare for eight banks, age and same-line matrices, spares, memory request pick, inside ``dir_spine``
    * - ``dir_snoop_gen``
      - spine
-     - snoop slot pick, one snoop a cycle, inside ``dir_spine``
+     - two-entry snoop queue of each bank, bank pick, one snoop a cycle, inside ``dir_spine``
    * - ``dir_bank`` (8)
      - bank
      - three-entry queue, side register, issue, read with bypass and compare, update, write, clearing walk
@@ -517,7 +539,11 @@ its result fields. All signals below are on ``core_clk``; "reg" marks an output 
    * - ``response_busy[3:0]``, ``snoop_busy`` (reg)
      - spine to bank
      - any
-     - the bank's response slot for each port, and its snoop slot, hold an entry
+     - the bank's response slot for each port holds an entry, and its snoop queue is full
+   * - ``snoop_half`` (reg)
+     - spine to bank
+     - any
+     - the bank's snoop queue holds one entry
    * - ``init_done`` (reg)
      - bank to top
      - any

@@ -84,6 +84,10 @@ module dagupan_dir
   logic [PORTS-1:0][2:0]             head_bank;
   logic [PORTS-1:0][REQ_W-1:0]       head_data;
   logic [PORTS-1:0]                  head_pop;
+  logic [PORTS-1:0]                  next_valid;
+  logic [PORTS-1:0][2:0]             next_bank;
+  logic [PORTS-1:0][REQ_W-1:0]       next_data;
+  logic [PORTS-1:0]                  next_pop;
 
   // spine to banks
   logic [BANKS-1:0]                  in_valid;
@@ -98,6 +102,7 @@ module dagupan_dir
   logic [BANKS-1:0]                  decide_suppress;
   logic [BANKS-1:0][PORTS-1:0]       response_busy;
   logic [BANKS-1:0]                  snoop_busy;
+  logic [BANKS-1:0]                  snoop_half;
 
   // banks to spine
   logic [BANKS-1:0]                  queue_space;
@@ -181,10 +186,14 @@ module dagupan_dir
     .req_valid  (req0_valid),
     .req_data   (req0_data),
     .head_pop   (head_pop[0]),
+    .next_pop   (next_pop[0]),
     .req_ready  (req0_ready),
     .head_valid (head_valid[0]),
     .head_bank  (head_bank[0]),
-    .head_data  (head_data[0])
+    .head_data  (head_data[0]),
+    .next_valid (next_valid[0]),
+    .next_bank  (next_bank[0]),
+    .next_data  (next_data[0])
   );
 
   dir_ingress u_ingress1 (
@@ -194,10 +203,14 @@ module dagupan_dir
     .req_valid  (req1_valid),
     .req_data   (req1_data),
     .head_pop   (head_pop[1]),
+    .next_pop   (next_pop[1]),
     .req_ready  (req1_ready),
     .head_valid (head_valid[1]),
     .head_bank  (head_bank[1]),
-    .head_data  (head_data[1])
+    .head_data  (head_data[1]),
+    .next_valid (next_valid[1]),
+    .next_bank  (next_bank[1]),
+    .next_data  (next_data[1])
   );
 
   dir_ingress u_ingress2 (
@@ -207,10 +220,14 @@ module dagupan_dir
     .req_valid  (req2_valid),
     .req_data   (req2_data),
     .head_pop   (head_pop[2]),
+    .next_pop   (next_pop[2]),
     .req_ready  (req2_ready),
     .head_valid (head_valid[2]),
     .head_bank  (head_bank[2]),
-    .head_data  (head_data[2])
+    .head_data  (head_data[2]),
+    .next_valid (next_valid[2]),
+    .next_bank  (next_bank[2]),
+    .next_data  (next_data[2])
   );
 
   dir_ingress u_ingress3 (
@@ -220,10 +237,14 @@ module dagupan_dir
     .req_valid  (req3_valid),
     .req_data   (req3_data),
     .head_pop   (head_pop[3]),
+    .next_pop   (next_pop[3]),
     .req_ready  (req3_ready),
     .head_valid (head_valid[3]),
     .head_bank  (head_bank[3]),
-    .head_data  (head_data[3])
+    .head_data  (head_data[3]),
+    .next_valid (next_valid[3]),
+    .next_bank  (next_bank[3]),
+    .next_data  (next_data[3])
   );
 
   // spine
@@ -237,6 +258,9 @@ module dagupan_dir
     .head_valid            (head_valid),
     .head_bank             (head_bank),
     .head_data             (head_data),
+    .next_valid            (next_valid),
+    .next_bank             (next_bank),
+    .next_data             (next_data),
     .queue_space           (queue_space),
     .queue_slot            (queue_slot),
     .side_busy             (side_busy),
@@ -259,6 +283,7 @@ module dagupan_dir
     .mc_rsp_valid          (mc_rsp_valid),
     .mc_rsp_data           (mc_rsp_data),
     .head_pop              (head_pop),
+    .next_pop              (next_pop),
     .in_valid              (in_valid),
     .in_kind               (in_kind),
     .in_set                (in_set),
@@ -271,6 +296,7 @@ module dagupan_dir
     .decide_suppress       (decide_suppress),
     .response_busy         (response_busy),
     .snoop_busy            (snoop_busy),
+    .snoop_half            (snoop_half),
     .response_push         (response_push),
     .response_data         (response_data),
     .snoop_push            (snoop_push),
@@ -312,6 +338,7 @@ module dagupan_dir
     .decide_suppress       (decide_suppress[0]),
     .response_busy         (response_busy[0]),
     .snoop_busy            (snoop_busy[0]),
+    .snoop_half            (snoop_half[0]),
     .queue_space           (queue_space[0]),
     .queue_slot            (queue_slot[0]),
     .side_busy             (side_busy[0]),
@@ -347,6 +374,7 @@ module dagupan_dir
     .decide_suppress       (decide_suppress[1]),
     .response_busy         (response_busy[1]),
     .snoop_busy            (snoop_busy[1]),
+    .snoop_half            (snoop_half[1]),
     .queue_space           (queue_space[1]),
     .queue_slot            (queue_slot[1]),
     .side_busy             (side_busy[1]),
@@ -382,6 +410,7 @@ module dagupan_dir
     .decide_suppress       (decide_suppress[2]),
     .response_busy         (response_busy[2]),
     .snoop_busy            (snoop_busy[2]),
+    .snoop_half            (snoop_half[2]),
     .queue_space           (queue_space[2]),
     .queue_slot            (queue_slot[2]),
     .side_busy             (side_busy[2]),
@@ -417,6 +446,7 @@ module dagupan_dir
     .decide_suppress       (decide_suppress[3]),
     .response_busy         (response_busy[3]),
     .snoop_busy            (snoop_busy[3]),
+    .snoop_half            (snoop_half[3]),
     .queue_space           (queue_space[3]),
     .queue_slot            (queue_slot[3]),
     .side_busy             (side_busy[3]),
@@ -452,6 +482,7 @@ module dagupan_dir
     .decide_suppress       (decide_suppress[4]),
     .response_busy         (response_busy[4]),
     .snoop_busy            (snoop_busy[4]),
+    .snoop_half            (snoop_half[4]),
     .queue_space           (queue_space[4]),
     .queue_slot            (queue_slot[4]),
     .side_busy             (side_busy[4]),
@@ -487,6 +518,7 @@ module dagupan_dir
     .decide_suppress       (decide_suppress[5]),
     .response_busy         (response_busy[5]),
     .snoop_busy            (snoop_busy[5]),
+    .snoop_half            (snoop_half[5]),
     .queue_space           (queue_space[5]),
     .queue_slot            (queue_slot[5]),
     .side_busy             (side_busy[5]),
@@ -522,6 +554,7 @@ module dagupan_dir
     .decide_suppress       (decide_suppress[6]),
     .response_busy         (response_busy[6]),
     .snoop_busy            (snoop_busy[6]),
+    .snoop_half            (snoop_half[6]),
     .queue_space           (queue_space[6]),
     .queue_slot            (queue_slot[6]),
     .side_busy             (side_busy[6]),
@@ -557,6 +590,7 @@ module dagupan_dir
     .decide_suppress       (decide_suppress[7]),
     .response_busy         (response_busy[7]),
     .snoop_busy            (snoop_busy[7]),
+    .snoop_half            (snoop_half[7]),
     .queue_space           (queue_space[7]),
     .queue_slot            (queue_slot[7]),
     .side_busy             (side_busy[7]),

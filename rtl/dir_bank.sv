@@ -20,6 +20,7 @@ module dir_bank
   input  logic                   decide_suppress,
   input  logic [PORTS-1:0]       response_busy,
   input  logic                   snoop_busy,
+  input  logic                   snoop_half,
   output logic                   queue_space,
   output logic [1:0]             queue_slot,
   output logic                   side_busy,
@@ -210,7 +211,7 @@ module dir_bank
   // macros at the next edge, so either one blocks issue.
   assign pick_valid  = side_valid || unissued != 2'd0;
   assign port_free   = !response_busy[pick_port] && !(update_valid && update_port == pick_port);
-  assign snoop_free  = !snoop_busy && !update_snoop_possible;
+  assign snoop_free  = !snoop_busy && !(snoop_half && update_snoop_possible);
   assign issue       = pick_valid && init_done && !read_valid && !write_commit && port_free && snoop_free;
   assign issue_queue = issue && !side_valid;
 

@@ -30,6 +30,7 @@ module dir_pending_table
 
   // update outcomes of every bank
   input  logic [BANKS-1:0]                  alloc,
+  input  logic [BANKS-1:0]                  retry,
   input  logic [BANKS-1:0]                  alloc_read,
   input  logic [BANKS-1:0]                  side_held,
   input  logic [BANKS-1:0]                  side_read,
@@ -323,11 +324,22 @@ module dir_pending_table
     assign waiting[i] = |(same[i] & (is_open | ((is_held | is_replay) & prior[i])));
   end
 
-  // spares, one free entry a cycle to a bank without one
+  // Spares: one free entry a cycle to a bank without one, first to a bank whose lookup was retried for want of a
+  // spare. With a small table every entry can end up as some bank's spare, so when a retried bank has none and no
+  // other entry is free, the spare of a bank that is not asking for one is taken back.
+  logic [BANKS-1:0]   starved;
+  logic [BANKS-1:0]   wanting;
   logic [BANKS-1:0]   refill_bank;
   logic [ENTRIES-1:0] refill_entry;
   logic [2:0]         refill_last;
   logic               refill;
+  logic [BANKS-1:0]   donor;
+  logic [BANKS-1:0]   revoke_bank;
+  logic [ENTRIES-1:0] revoke_entry;
+  logic [2:0]         revoke_last;
+  logic               revoke;
+
+  assign wanting = |(starved & ~spare_valid) ? (starved & ~spare_valid) : ~spare_valid;
 
   always_comb begin
     logic found;
@@ -336,7 +348,7 @@ module dir_pending_table
     found       = 1'b0;
     for (int k = 1; k <= BANKS; k++) begin
       candidate = refill_last + 3'(k);
-      if (!found && !spare_valid[candidate]) begin
+      if (!found && wanting[candidate]) begin
         refill_bank[candidate] = 1'b1;
         found                  = 1'b1;
       end
@@ -346,17 +358,53 @@ module dir_pending_table
   assign refill_entry = lowest(is_free & ~spare);
   assign refill       = |refill_bank && |refill_entry;
 
+  assign donor = spare_valid & ~starved & ~alloc;
+
+  always_comb begin
+    logic found;
+    logic [2:0] candidate;
+    revoke_bank = '0;
+    found       = 1'b0;
+    for (int k = 1; k <= BANKS; k++) begin
+      candidate = revoke_last + 3'(k);
+      if (!found && donor[candidate]) begin
+        revoke_bank[candidate] = 1'b1;
+        found                  = 1'b1;
+      end
+    end
+  end
+
+  assign revoke = |(starved & ~spare_valid) && !(|(is_free & ~spare)) && |revoke_bank;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      revoke_entry[e] = revoke && spare[e] && revoke_bank[bank[e]];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_valid <= '0;
+      starved     <= '0;
       refill_last <= '0;
+      revoke_last <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        if (alloc[b]) begin
+        if (alloc[b] || (revoke && revoke_bank[b])) begin
           spare_valid[b] <= 1'b0;
         end else if (refill && refill_bank[b]) begin
           spare_valid[b] <= 1'b1;
           refill_last    <= 3'(b);
+        end
+
+        if (retry[b]) begin
+          starved[b] <= 1'b1;
+        end else if (refill && refill_bank[b]) begin
+          starved[b] <= 1'b0;
+        end
+
+        if (revoke && revoke_bank[b]) begin
+          revoke_last <= 3'(b);
         end
       end
     end
@@ -624,7 +672,7 @@ module dir_pending_table
           in_side[e] <= 1'b0;
         end
 
-        if (allocate[e]) begin
+        if (allocate[e] || revoke_entry[e]) begin
           spare[e] <= 1'b0;
         end else if (refill && refill_entry[e]) begin
           spare[e] <= 1'b1;

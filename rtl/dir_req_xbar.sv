@@ -10,6 +10,9 @@ module dir_req_xbar
   input  logic [PORTS-1:0]                head_valid,
   input  logic [PORTS-1:0][2:0]           head_bank,
   input  logic [PORTS-1:0][REQ_W-1:0]     head_data,
+  input  logic [PORTS-1:0]                next_valid,
+  input  logic [PORTS-1:0][2:0]           next_bank,
+  input  logic [PORTS-1:0][REQ_W-1:0]     next_data,
   input  logic [BANKS-1:0]                queue_space,
   input  logic                            side_valid,
   input  logic [2:0]                      side_bank,
@@ -21,6 +24,7 @@ module dir_req_xbar
   input  logic [1:0]                      side_port,
   input  logic [1:0]                      side_summary,
   output logic [PORTS-1:0]                head_pop,
+  output logic [PORTS-1:0]                next_pop,
   output logic [BANKS-1:0]                new_push,
   output logic [BANKS-1:0][RTAG_W-1:0]    new_rtag,
   output logic [BANKS-1:0]                side_push,
@@ -34,33 +38,41 @@ module dir_req_xbar
   output logic [BANKS-1:0][1:0]           in_summary
 );
 
-  // port fields
-  logic [PORTS-1:0][SET_W-1:0]  port_set;
-  logic [PORTS-1:0][TAG_W-1:0]  port_tag;
-  logic [PORTS-1:0][1:0]        port_op;
-  logic [PORTS-1:0][HOST_W-1:0] port_host;
-  logic [PORTS-1:0][RTAG_W-1:0] port_rtag;
+  // fields of both entries of each port, the older one first
+  logic [PORTS-1:0][1:0][REQ_W-1:0]  entry_data;
+  logic [PORTS-1:0][1:0][SET_W-1:0]  entry_set;
+  logic [PORTS-1:0][1:0][TAG_W-1:0]  entry_tag;
+  logic [PORTS-1:0][1:0][1:0]        entry_op;
+  logic [PORTS-1:0][1:0][HOST_W-1:0] entry_host;
+  logic [PORTS-1:0][1:0][RTAG_W-1:0] entry_rtag;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    logic [3:0] opcode;
+    assign entry_data[p][0] = head_data[p];
+    assign entry_data[p][1] = next_data[p];
 
-    assign opcode       = head_data[p][19:16];
-    assign port_set[p]  = head_data[p][30:23];
-    assign port_tag[p]  = head_data[p][59:31];
-    assign port_host[p] = head_data[p][15:12];
-    assign port_rtag[p] = head_data[p][11:0];
+    for (genvar k = 0; k < 2; k++) begin : g_entry
+      logic [3:0] opcode;
 
-    // Unknown opcodes travel as op 3 and are answered as rejected.
-    assign port_op[p] = (opcode == OP_READ_SHARED || opcode == OP_READ_OWN || opcode == OP_EVICT) ?
-                        opcode[1:0] : 2'd3;
+      assign opcode           = entry_data[p][k][19:16];
+      assign entry_set[p][k]  = entry_data[p][k][30:23];
+      assign entry_tag[p][k]  = entry_data[p][k][59:31];
+      assign entry_host[p][k] = entry_data[p][k][15:12];
+      assign entry_rtag[p][k] = entry_data[p][k][11:0];
+
+      // Unknown opcodes travel as op 3 and are answered as rejected.
+      assign entry_op[p][k] = (opcode == OP_READ_SHARED || opcode == OP_READ_OWN || opcode == OP_EVICT) ?
+                              opcode[1:0] : 2'd3;
+    end
   end
 
   // per-bank arbiter and mux
-  logic [BANKS-1:0][PORTS-1:0] grant_all;
+  logic [BANKS-1:0][PORTS-1:0] grant_head;
+  logic [BANKS-1:0][PORTS-1:0] grant_next;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic              open;
     logic [PORTS-1:0]  request;
+    logic [PORTS-1:0]  take_next;
     logic [PORTS-1:0]  grant;
     logic [1:0]        last;
     logic [SET_W-1:0]  set;
@@ -74,8 +86,11 @@ module dir_req_xbar
     assign open         = queue_space[b] && !side_push[b];
 
     always_comb begin
+      // The younger entry is a candidate only when the older one names another bank, so one bank never
+      // takes a port's requests out of order.
       for (int p = 0; p < PORTS; p++) begin
-        request[p] = head_valid[p] && head_bank[p] == 3'(b) && open;
+        take_next[p] = !(head_valid[p] && head_bank[p] == 3'(b));
+        request[p]   = open && (take_next[p] ? next_valid[p] && next_bank[p] == 3'(b) : 1'b1);
       end
     end
 
@@ -114,17 +129,18 @@ module dir_req_xbar
       rtag = '0;
       for (int p = 0; p < PORTS; p++) begin
         if (grant[p]) begin
-          set  = set | port_set[p];
-          tag  = tag | port_tag[p];
-          op   = op | port_op[p];
-          host = host | port_host[p];
+          set  = set | entry_set[p][take_next[p]];
+          tag  = tag | entry_tag[p][take_next[p]];
+          op   = op | entry_op[p][take_next[p]];
+          host = host | entry_host[p][take_next[p]];
           port = port | 2'(p);
-          rtag = rtag | port_rtag[p];
+          rtag = rtag | entry_rtag[p][take_next[p]];
         end
       end
     end
 
-    assign grant_all[b]  = grant;
+    assign grant_head[b] = grant & ~take_next;
+    assign grant_next[b] = grant & take_next;
     assign new_push[b]   = |grant;
     assign new_rtag[b]   = rtag;
     assign in_valid[b]   = side_push[b] || new_push[b];
@@ -139,8 +155,10 @@ module dir_req_xbar
 
   always_comb begin
     head_pop = '0;
+    next_pop = '0;
     for (int b = 0; b < BANKS; b++) begin
-      head_pop = head_pop | grant_all[b];
+      head_pop = head_pop | grant_head[b];
+      next_pop = next_pop | grant_next[b];
     end
   end
 

@@ -1,13 +1,13 @@
-// Snoop generator. Each bank has one snoop slot, written by a committed lookup that has targets. The generator
-// serves one slot at a time, chosen round robin, and sends one snoop a cycle to its lowest remaining target. The
-// next slot is chosen in the cycle of the last snoop, so back-to-back slots leave no gap.
+// Snoop generator. Each bank has a two-entry snoop queue, written by committed lookups that have targets. The
+// generator serves one entry at a time, banks in round-robin order and each bank's entries in order, and sends one
+// snoop a cycle to the entry's lowest remaining target. The next entry is chosen in the cycle of the last snoop,
+// so back-to-back entries leave no gap.
 module dir_snoop_gen
   import dir_pkg::*;
 (
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            scan_en,
-  input  logic [BANKS-1:0]                stage_valid,
   input  logic [BANKS-1:0]                write,
   input  logic [BANKS-1:0][SET_W-1:0]     write_set,
   input  logic [BANKS-1:0][TAG_W-1:0]     write_tag,
@@ -17,78 +17,89 @@ module dir_snoop_gen
   input  logic [BANKS-1:0][HOSTS-1:0]     write_mask,
   input  logic                            snoop_space,
   output logic [BANKS-1:0]                snoop_busy,
+  output logic [BANKS-1:0]                snoop_half,
   output logic                            snoop_push,
   output logic [SNP_W-1:0]                snoop_data
 );
 
-  // slots
-  logic [BANKS-1:0]               slot_valid;
-  logic [BANKS-1:0][SET_W-1:0]    slot_set;
-  logic [BANKS-1:0][TAG_W-1:0]    slot_tag;
-  logic [BANKS-1:0][HOST_W-1:0]   slot_host;
-  logic [BANKS-1:0][RTAG_W-1:0]   slot_rtag;
-  logic [BANKS-1:0]               slot_op;
-  logic [BANKS-1:0][HOSTS-1:0]    slot_mask;
-  logic [BANKS-1:0]               current;
-  logic [HOSTS-1:0]               remaining;
-  logic [HOSTS-1:0]               target;
-  logic                           last;
-  logic                           finish;
+  // queues
+  logic [BANKS-1:0][1:0][SET_W-1:0]  entry_set;
+  logic [BANKS-1:0][1:0][TAG_W-1:0]  entry_tag;
+  logic [BANKS-1:0][1:0][HOST_W-1:0] entry_host;
+  logic [BANKS-1:0][1:0][RTAG_W-1:0] entry_rtag;
+  logic [BANKS-1:0][1:0]             entry_op;
+  logic [BANKS-1:0][1:0][HOSTS-1:0]  entry_mask;
+  logic [BANKS-1:0]                  write_pointer;
+  logic [BANKS-1:0]                  read_pointer;
+  logic [BANKS-1:0][1:0]             count;
+  logic [BANKS-1:0]                  current;
+  logic [HOSTS-1:0]                  remaining;
+  logic [HOSTS-1:0]                  target;
+  logic                              last;
+  logic                              finish;
 
-  assign snoop_busy = slot_valid;
+  for (genvar b = 0; b < BANKS; b++) begin : g_queue
+    assign snoop_busy[b] = count[b] == 2'd2;
+    assign snoop_half[b] = count[b] == 2'd1;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_slot
-    logic slot_clk;
+    for (genvar k = 0; k < 2; k++) begin : g_entry
+      logic entry_clk;
 
-    // An empty slot takes the fields of every lookup in its bank's update stage, and its valid bit says
-    // whether they count.
-    dir_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (stage_valid[b] && !slot_valid[b]),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
+      dir_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write[b] && write_pointer[b] == 1'(k)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
 
-    logic [SET_W-1:0]  entry_set;
-    logic [TAG_W-1:0]  entry_tag;
-    logic [HOST_W-1:0] entry_host;
-    logic [RTAG_W-1:0] entry_rtag;
-    logic              entry_op;
+      logic [SET_W-1:0]  held_set;
+      logic [TAG_W-1:0]  held_tag;
+      logic [HOST_W-1:0] held_host;
+      logic [RTAG_W-1:0] held_rtag;
+      logic              held_op;
 
-    always_ff @(posedge slot_clk) begin
-      entry_set  <= write_set[b];
-      entry_tag  <= write_tag[b];
-      entry_host <= write_host[b];
-      entry_rtag <= write_rtag[b];
-      entry_op   <= write_op[b];
-    end
+      always_ff @(posedge entry_clk) begin
+        held_set  <= write_set[b];
+        held_tag  <= write_tag[b];
+        held_host <= write_host[b];
+        held_rtag <= write_rtag[b];
+        held_op   <= write_op[b];
+      end
 
-    assign slot_set[b]  = entry_set;
-    assign slot_tag[b]  = entry_tag;
-    assign slot_host[b] = entry_host;
-    assign slot_rtag[b] = entry_rtag;
-    assign slot_op[b]   = entry_op;
+      assign entry_set[b][k]  = held_set;
+      assign entry_tag[b][k]  = held_tag;
+      assign entry_host[b][k] = held_host;
+      assign entry_rtag[b][k] = held_rtag;
+      assign entry_op[b][k]   = held_op;
 
-    always_ff @(posedge clk) begin
-      if (!slot_valid[b]) begin
-        slot_mask[b] <= write_mask[b];
-      end else if (snoop_push && current[b]) begin
-        slot_mask[b] <= remaining & ~target;
+      // The mask of the entry being served loses each target as its snoop leaves.
+      always_ff @(posedge clk) begin
+        if (write[b] && write_pointer[b] == 1'(k)) begin
+          entry_mask[b][k] <= write_mask[b];
+        end else if (snoop_push && current[b] && read_pointer[b] == 1'(k)) begin
+          entry_mask[b][k] <= remaining & ~target;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        slot_valid[b] <= 1'b0;
-      end else if (write[b]) begin
-        slot_valid[b] <= 1'b1;
-      end else if (finish && current[b]) begin
-        slot_valid[b] <= 1'b0;
+        write_pointer[b] <= 1'b0;
+        read_pointer[b]  <= 1'b0;
+        count[b]         <= '0;
+      end else begin
+        if (write[b]) begin
+          write_pointer[b] <= !write_pointer[b];
+        end
+        if (finish && current[b]) begin
+          read_pointer[b] <= !read_pointer[b];
+        end
+        count[b] <= count[b] + 2'(write[b]) - 2'(finish && current[b]);
       end
     end
   end
 
-  // current slot
+  // entry being served
   logic [2:0]        current_bank;
   logic [SET_W-1:0]  current_set;
   logic [TAG_W-1:0]  current_tag;
@@ -108,12 +119,12 @@ module dir_snoop_gen
     for (int b = 0; b < BANKS; b++) begin
       if (current[b]) begin
         current_bank = current_bank | 3'(b);
-        current_set  = current_set | slot_set[b];
-        current_tag  = current_tag | slot_tag[b];
-        current_host = current_host | slot_host[b];
-        current_rtag = current_rtag | slot_rtag[b];
-        current_op   = current_op | slot_op[b];
-        remaining    = remaining | slot_mask[b];
+        current_set  = current_set | entry_set[b][read_pointer[b]];
+        current_tag  = current_tag | entry_tag[b][read_pointer[b]];
+        current_host = current_host | entry_host[b][read_pointer[b]];
+        current_rtag = current_rtag | entry_rtag[b][read_pointer[b]];
+        current_op   = current_op | entry_op[b][read_pointer[b]];
+        remaining    = remaining | entry_mask[b][read_pointer[b]];
       end
     end
   end
@@ -138,15 +149,21 @@ module dir_snoop_gen
   assign snoop_data = {current_tag, current_set, low_bits(current_bank, current_set, current_tag), target_host,
                        current_host, current_rtag, 3'b000, current_op};
 
-  // next slot, round robin
+  // next entry, banks in round-robin order
   logic [BANKS-1:0] waiting;
   logic [BANKS-1:0] next;
   logic [2:0]       next_bank;
   logic [2:0]       previous;
   logic             choose;
 
-  assign waiting = slot_valid & ~current;
-  assign choose  = !(|current) || finish;
+  // A bank waits while it holds an entry that is not being served.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      waiting[b] = count[b] == 2'd2 || (count[b] == 2'd1 && !current[b]);
+    end
+  end
+
+  assign choose = !(|current) || finish;
 
   always_comb begin
     logic found;

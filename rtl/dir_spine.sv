@@ -17,6 +17,10 @@ module dir_spine
   input  logic [PORTS-1:0][2:0]           head_bank,
   input  logic [PORTS-1:0][REQ_W-1:0]     head_data,
   output logic [PORTS-1:0]                head_pop,
+  input  logic [PORTS-1:0]                next_valid,
+  input  logic [PORTS-1:0][2:0]           next_bank,
+  input  logic [PORTS-1:0][REQ_W-1:0]     next_data,
+  output logic [PORTS-1:0]                next_pop,
 
   // banks
   input  logic [BANKS-1:0]                queue_space,
@@ -47,6 +51,7 @@ module dir_spine
   output logic [BANKS-1:0]                decide_suppress,
   output logic [BANKS-1:0][PORTS-1:0]     response_busy,
   output logic [BANKS-1:0]                snoop_busy,
+  output logic [BANKS-1:0]                snoop_half,
 
   // egress
   input  logic [PORTS-1:0]                response_space,
@@ -105,6 +110,9 @@ module dir_spine
     .head_valid   (head_valid),
     .head_bank    (head_bank),
     .head_data    (head_data),
+    .next_valid   (next_valid),
+    .next_bank    (next_bank),
+    .next_data    (next_data),
     .queue_space  (queue_space),
     .side_valid   (offer_valid),
     .side_bank    (offer_bank),
@@ -116,6 +124,7 @@ module dir_spine
     .side_port    (offer_port),
     .side_summary (offer_summary),
     .head_pop     (head_pop),
+    .next_pop     (next_pop),
     .new_push     (new_push),
     .new_rtag     (new_rtag),
     .side_push    (side_push),
@@ -140,7 +149,6 @@ module dir_spine
   logic [BANKS-1:0][1:0]              lookup_port;
   logic [BANKS-1:0][1:0]              lookup_op;
   logic [BANKS-1:0][4:0]              read_entry;
-  logic [BANKS-1:0]                   stage_valid;
   logic [BANKS-1:0]                   stage_queue;
   logic [BANKS-1:0]                   stage_fill;
   logic [BANKS-1:0][SET_W-1:0]        stage_set;
@@ -223,7 +231,6 @@ module dir_spine
       .response_valid        (response_valid[b]),
       .response_word         (response_word[b]),
       .snoop_write           (snoop_write[b]),
-      .stage_valid           (stage_valid[b]),
       .stage_set             (stage_set[b]),
       .stage_tag             (stage_tag[b]),
       .stage_host            (stage_host[b]),
@@ -263,6 +270,7 @@ module dir_spine
     .stage_queue           (stage_queue),
     .stage_fill            (stage_fill),
     .alloc                 (alloc),
+    .retry                 (decide_suppress),
     .alloc_read            (alloc_read),
     .side_held             (side_held),
     .side_read             (side_read),
@@ -354,7 +362,6 @@ module dir_spine
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .stage_valid (stage_valid),
     .write       (snoop_write),
     .write_set   (stage_set),
     .write_tag   (stage_tag),
@@ -364,6 +371,7 @@ module dir_spine
     .write_mask  (update_snoop_mask),
     .snoop_space (snoop_space),
     .snoop_busy  (snoop_busy),
+    .snoop_half  (snoop_half),
     .snoop_push  (snoop_push),
     .snoop_data  (snoop_data)
   );

@@ -78,7 +78,6 @@ module dir_spine_lane
 
   // snoop slot write
   output logic                            snoop_write,
-  output logic                            stage_valid,
   output logic [SET_W-1:0]                stage_set,
   output logic [TAG_W-1:0]                stage_tag,
   output logic [HOST_W-1:0]               stage_host,
@@ -229,6 +228,8 @@ module dir_spine_lane
     update_fill  <= read_side && copy_fill;
     update_error <= copy_error;
   end
+
+  logic stage_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
