@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
-.PHONY: all lint bench mutants model xcheck ci early check-floorplan signoff clean
+.PHONY: all lint bench mutants model xcheck ci early check-floorplan clean
 
 all: place
 

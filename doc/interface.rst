@@ -198,7 +198,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Only word transfers (``ahb_hsize`` 2) are supported; another size,
-or an address that no register has, ends with an ERROR response and no effect. Reserved bits read 0.
+or an address that no register has, ends with an ERROR response and no effect, and a read ended so returns 0.
+Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1

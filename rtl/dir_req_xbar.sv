@@ -46,9 +46,30 @@ module dir_req_xbar
   logic [PORTS-1:0][1:0][HOST_W-1:0] entry_host;
   logic [PORTS-1:0][1:0][RTAG_W-1:0] entry_rtag;
 
+  logic [PORTS-1:0][SET_W-1:0]   older_set;
+  logic [PORTS-1:0][SET_W-1:0]   younger_set;
+  logic [PORTS-1:0][TAG_W-1:0]   older_tag;
+  logic [PORTS-1:0][TAG_W-1:0]   younger_tag;
+  logic [PORTS-1:0][1:0]         older_op;
+  logic [PORTS-1:0][1:0]         younger_op;
+  logic [PORTS-1:0][HOST_W-1:0]  older_host;
+  logic [PORTS-1:0][HOST_W-1:0]  younger_host;
+  logic [PORTS-1:0][RTAG_W-1:0]  older_rtag;
+  logic [PORTS-1:0][RTAG_W-1:0]  younger_rtag;
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     assign entry_data[p][0] = head_data[p];
     assign entry_data[p][1] = next_data[p];
+    assign older_set[p]   = entry_set[p][0];
+    assign younger_set[p] = entry_set[p][1];
+    assign older_tag[p]   = entry_tag[p][0];
+    assign younger_tag[p] = entry_tag[p][1];
+    assign older_op[p]   = entry_op[p][0];
+    assign younger_op[p] = entry_op[p][1];
+    assign older_host[p]   = entry_host[p][0];
+    assign younger_host[p] = entry_host[p][1];
+    assign older_rtag[p]   = entry_rtag[p][0];
+    assign younger_rtag[p] = entry_rtag[p][1];
 
     for (genvar k = 0; k < 2; k++) begin : g_entry
       logic [3:0] opcode;
@@ -129,12 +150,12 @@ module dir_req_xbar
       rtag = '0;
       for (int p = 0; p < PORTS; p++) begin
         if (grant[p]) begin
-          set  = set | entry_set[p][take_next[p]];
-          tag  = tag | entry_tag[p][take_next[p]];
-          op   = op | entry_op[p][take_next[p]];
-          host = host | entry_host[p][take_next[p]];
+          set  = set | (take_next[p] ? younger_set[p] : older_set[p]);
+          tag  = tag | (take_next[p] ? younger_tag[p] : older_tag[p]);
+          op   = op | (take_next[p] ? younger_op[p] : older_op[p]);
+          host = host | (take_next[p] ? younger_host[p] : older_host[p]);
           port = port | 2'(p);
-          rtag = rtag | entry_rtag[p][take_next[p]];
+          rtag = rtag | (take_next[p] ? younger_rtag[p] : older_rtag[p]);
         end
       end
     end

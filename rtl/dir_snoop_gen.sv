@@ -38,9 +38,34 @@ module dir_snoop_gen
   logic                              last;
   logic                              finish;
 
+  logic [BANKS-1:0][SET_W-1:0]  first_set;
+  logic [BANKS-1:0][SET_W-1:0]  second_set;
+  logic [BANKS-1:0][TAG_W-1:0]  first_tag;
+  logic [BANKS-1:0][TAG_W-1:0]  second_tag;
+  logic [BANKS-1:0][HOST_W-1:0] first_host;
+  logic [BANKS-1:0][HOST_W-1:0] second_host;
+  logic [BANKS-1:0][RTAG_W-1:0] first_rtag;
+  logic [BANKS-1:0][RTAG_W-1:0] second_rtag;
+  logic [BANKS-1:0]             first_op;
+  logic [BANKS-1:0]             second_op;
+  logic [BANKS-1:0][HOSTS-1:0]  first_mask;
+  logic [BANKS-1:0][HOSTS-1:0]  second_mask;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
     assign snoop_busy[b] = count[b] == 2'd2;
     assign snoop_half[b] = count[b] == 2'd1;
+    assign first_set[b]  = entry_set[b][0];
+    assign second_set[b] = entry_set[b][1];
+    assign first_tag[b]  = entry_tag[b][0];
+    assign second_tag[b] = entry_tag[b][1];
+    assign first_host[b]  = entry_host[b][0];
+    assign second_host[b] = entry_host[b][1];
+    assign first_rtag[b]  = entry_rtag[b][0];
+    assign second_rtag[b] = entry_rtag[b][1];
+    assign first_op[b]  = entry_op[b][0];
+    assign second_op[b] = entry_op[b][1];
+    assign first_mask[b]  = entry_mask[b][0];
+    assign second_mask[b] = entry_mask[b][1];
 
     for (genvar k = 0; k < 2; k++) begin : g_entry
       logic entry_clk;
@@ -119,12 +144,12 @@ module dir_snoop_gen
     for (int b = 0; b < BANKS; b++) begin
       if (current[b]) begin
         current_bank = current_bank | 3'(b);
-        current_set  = current_set | entry_set[b][read_pointer[b]];
-        current_tag  = current_tag | entry_tag[b][read_pointer[b]];
-        current_host = current_host | entry_host[b][read_pointer[b]];
-        current_rtag = current_rtag | entry_rtag[b][read_pointer[b]];
-        current_op   = current_op | entry_op[b][read_pointer[b]];
-        remaining    = remaining | entry_mask[b][read_pointer[b]];
+        current_set  = current_set | (read_pointer[b] ? second_set[b] : first_set[b]);
+        current_tag  = current_tag | (read_pointer[b] ? second_tag[b] : first_tag[b]);
+        current_host = current_host | (read_pointer[b] ? second_host[b] : first_host[b]);
+        current_rtag = current_rtag | (read_pointer[b] ? second_rtag[b] : first_rtag[b]);
+        current_op   = current_op | (read_pointer[b] ? second_op[b] : first_op[b]);
+        remaining    = remaining | (read_pointer[b] ? second_mask[b] : first_mask[b]);
       end
     end
   end
