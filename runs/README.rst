@@ -108,6 +108,15 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 0
      - not run
      - 27,367
+   * - place-8
+     - b005b51, throughput changes
+     - placed
+     - -24.96
+     - -325
+     - 33.62
+     - 0
+     - not run
+     - 28,262
 
 Shift mode met setup in every placed run (141.88 ps in place-7). Overflow is the total of a global route on the
 placed cells with a layer adjustment of 0.25 (``make congestion``): place-7 routed 854,904 µm of wire with no
@@ -120,7 +129,9 @@ Records:
 * *Placed timing* (``place_timing.rst``): place-4 to place-7.
 * *Checks of the flow through placement* (``flow_checks.rst``): the CI checks on broken inputs, the floorplan
   check and the sign-off early run.
+* *Workload throughput at 8 entries* (``throughput.rst``): the bench runs before and after the crossbar, snoop
+  queue and spare changes, and place-8.
 
-``place.png`` shows place-7: macros in grey, bank logic in blue, the pending table in red, the spine lanes in
+``place.png`` shows place-8 (``make picture``): macros in grey, bank logic in blue, the pending table in red, the spine lanes in
 pink, the crossbar and snoop generator in orange, ingress and egress in green, the register file and AHB-Lite
 slave in purple and the passing-bus row in brown.

@@ -107,3 +107,52 @@ entries) and was stopped, so no figure above 16 entries was measured.
 The banks (32,709 against 24,000 planned) and the table (24,561 against 10,000) account for most of the excess
 over the plan's estimate. The timing changes made since add about 340 cells at 8 entries (68,138 in the current
 netlist).
+
+The throughput changes (see *Workload throughput at 8 entries*) bring the slice to 75,637 cells at commit
+b005b51, still at 8 entries. By unit, from ``build/flow/reports/cells_by_module.txt`` of that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area µm²
+   * - top, reset synchronizers
+     - 33
+     - 3.3
+   * - ``dir_ahb_slave``
+     - 423
+     - 55.1
+   * - ``dir_bank`` (8)
+     - 33,112
+     - 4,357.8
+   * - ``dir_ingress`` (4)
+     - 2,640
+     - 348.4
+   * - ``dir_pass_reg``
+     - 1,152
+     - 193.2
+   * - ``dir_regfile``
+     - 2,221
+     - 299.1
+   * - ``dir_out_buffer`` (5)
+     - 1,244
+     - 177.7
+   * - ``dir_spine``, own logic
+     - 1,649
+     - 180.4
+   * - ``dir_spine_lane`` (8)
+     - 10,325
+     - 1,562.9
+   * - ``dir_snoop_gen``
+     - 4,489
+     - 671.8
+   * - ``dir_pending_table``
+     - 12,302
+     - 1,336.9
+   * - ``dir_req_xbar``
+     - 6,047
+     - 587.8
+   * - total
+     - 75,637
+     - 9,774.6
