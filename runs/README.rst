@@ -129,6 +129,8 @@ Records:
 * *Placed timing* (``place_timing.rst``): place-4 to place-7.
 * *Checks of the flow through placement* (``flow_checks.rst``): the CI checks on broken inputs, the floorplan
   check and the sign-off early run.
+* *Mutants on the bench* (``mutants.rst``): the mutants check, the tests added for its survivors and the
+  survivors that remain.
 * *Workload throughput at 8 entries* (``throughput.rst``): the bench runs before and after the crossbar, snoop
   queue and spare changes, and place-8.
 

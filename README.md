@@ -50,7 +50,10 @@ Open:
 * scan stitching, clock tree, routing, GDS, the power grid's IR drop and the whole sign-off run;
 * the cell count, which is about 50% above the plan's estimate even at the smallest table (see
   ``runs/cell_count.rst``);
-* coverage, which is measured from RTL freeze on.
+* coverage, which is measured from RTL freeze on;
+* six surviving mutants (four of the 30 over all modules, two of the 20 in control logic), which the bars allow
+  but which are listed with their reasons in ``runs/mutants.rst``;
+* gate-level simulation from random macro contents, which comes with the full sign-off run.
 
 The design is not signed off.
 
