@@ -257,7 +257,7 @@ the two-entry snoop queues and the spare rule of the pending table were added af
 Pending table
 -------------
 
-One table of ``PT_ENTRIES`` entries sits in the spine. ``PT_ENTRIES`` is 16 (see *Size* below), and the entry
+One table of ``PT_ENTRIES`` entries sits in the spine. ``PT_ENTRIES`` is 8 (see *Size* below), and the entry
 field of the memory link has room for 32. An entry is one of the following.
 
 .. list-table::
@@ -420,7 +420,16 @@ Size
 ----
 
 ``PT_ENTRIES`` was planned at 16 and may be set from 8 to 24 after the first synthesis, to bring the cell count
-nearest 50,000. The figure by unit is kept in the run records.
+nearest 50,000. The first synthesis gave 80,409 standard cells at 16 entries and 67,799 at 8, with about 1,590
+cells for each entry, so ``PT_ENTRIES`` is 8, the accepted value nearest 50,000. The banks (about 4,100 cells each)
+and the table are both well above the early estimate, and 50,000 cells can't be reached within the accepted
+range. The throughput changes of the crossbar, snoop queues and spares bring the slice to 75,637 cells. The figures
+by unit are kept in the run records (*Cell count of the first synthesis*).
+
+The outline follows from the synthesized area. At 8 entries the standard cells take 9,775 um\ :sup:`2` and the 16
+macros 16,854 um\ :sup:`2`, so 50% starting utilization needs a core of 53,257 um\ :sup:`2`. At 1.25 : 1 and snapped to
+sites and rows that is a core of 257.85 x 206.28 um, and with the edge margins for the pins a die of 263.25 x 210.60 um. The outline is
+frozen at RTL freeze.
 
 Units
 -----
