@@ -427,9 +427,9 @@ range. The throughput changes of the crossbar, snoop queues and spares bring the
 by unit are kept in the run records (*Cell count of the first synthesis*).
 
 The outline follows from the synthesized area. At 8 entries the standard cells take 9,775 um\ :sup:`2` and the 16
-macros 16,854 um\ :sup:`2`, so 50% starting utilization needs a core of 53,257 um\ :sup:`2`. At 1.25 : 1 and snapped to
-sites and rows that is a core of 257.85 x 206.28 um, and with the edge margins for the pins a die of 263.25 x 210.60 um. The outline is
-frozen at RTL freeze.
+macros 16,854 um\ :sup:`2`, so 50% starting utilization needs a core of 53,257 um\ :sup:`2`. At 1.25 : 1 and
+snapped to sites and rows that is a core of 257.85 x 206.28 um, and with the edge margins for the pins a die of
+263.25 x 210.60 um. The outline is frozen at RTL freeze.
 
 Units
 -----
