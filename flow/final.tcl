@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and parasitics, and the routed timing by corner
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_corners $build_dir/5_3_fill.odb
+load_corners $build_dir/5_4_eco.odb
 set_thread_count $num_threads
 
 # The database and the DEF go out before extraction, which drops the router's patches.
@@ -24,6 +24,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef -corner slow $build_dir/final.spef
 read_spef -corner fast $build_dir/final.spef
+# The port delays count from the mean clock arrival at the registers, which the parasitics move.
+read_constraints $::env(FLOW_SDC)
 
 set report $build_dir/reports/6_timing_func.txt
 report_worst_slack -max
