@@ -500,6 +500,31 @@ Once the tree is built, the SDC is read again, so that the port delays count fro
 Setup is repaired in the functional mode. Hold is repaired with the slow and the fast corner loaded together and with
 ``scan_en`` and ``scan_mode`` free, so that the scan paths between neighbouring flops are repaired as well.
 
+Routing and ECO
+---------------
+
+Global routing uses M2 to M7 for signals and M4 to M7 for the clock trees; M8 and M9 carry only the supply straps.
+Every layer's capacity is reduced by a quarter, and M2's by half, since M2 also carries the cell rails and most pin
+access. Setup, slew and hold are repaired once more on global-route parasitics, and then the design is routed in
+detail and filled with decap and filler cells of all three threshold flavours.
+
+The last repairs are an ECO stage on the routed and filled database, judged on extracted parasitics rather than
+on estimates. It changes only the threshold flavour of cells, since an LVT, RVT or SLVT cell has the same layout
+above the implant, so no wire and no logic cell moves:
+
+1. Extract the routed wires and read the parasitics for the slow and the fast corner; read the SDC again, since
+   the port delays count from the mean clock arrival at the registers, which the parasitics move.
+2. Remove the fillers, which follow their neighbours' implant.
+3. Repair setup by threshold swaps alone (5 ps margin).
+4. Give the driver of every pin over its slew limit the SLVT flavour of its cell, for up to three rounds.
+5. Stop with an error if any cell was added, removed or resized to another drive; place the fillers again.
+
+Adding cells on the routed database did not serve at this size. A first version of the stage inserted 32 buffers
+and rerouted the 69 nets that they touched: the detailed router's first pass had grown past 42 GB and counted over
+a million violations at 30% when it was stopped, so misses that need a new cell go back to the repairs before
+detailed routing. The stage writes the swapped cells and its slack before and after to the report
+``5_4_eco.txt``. The final database, netlist, parasitics and GDS are written from its result.
+
 Power grid
 ----------
 

@@ -1,12 +1,13 @@
-# ECO on the routed and filled database: timing and slew repair on extracted parasitics, then placement of the
-# new and resized cells only, and detailed routing of the nets whose pins changed or moved.
-# With FLOW_ECO_DRY=1 it stops after the repairs and writes nothing, for a quick look at what it would change.
+# ECO on the routed and filled database, judged on extracted parasitics. Every change is a swap between threshold
+# flavours of the same cell, whose layout differs only in the implant, so no wire and no logic cell moves; the
+# fillers are placed again around the swapped cells.
+# Detailed routing of new cells on the routed database does not serve at this size: its first pass took over
+# 40 GB and reported a million violations before it was stopped (see the run record of route-2's ECO).
 source flow/corners.tcl
 set ::clock_tree_built 1
 load_corners $build_dir/5_3_fill.odb
 set_thread_count $num_threads
 set block [ord::get_db_block]
-set dry [expr {[info exists ::env(FLOW_ECO_DRY)] && $::env(FLOW_ECO_DRY)}]
 set report [open $build_dir/reports/5_4_eco.txt w]
 proc note {text} {
   puts $text
@@ -37,138 +38,101 @@ proc timing_summary {when} {
 timing_summary "before"
 report_check_types -max_slew -violators
 
-# what the database holds now: the master and place of each cell, and the pins of each signal net
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-proc snapshot {} {
-  set cells [dict create]
-  foreach inst [$::block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  set nets [dict create]
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    dict set nets [$net getName] [net_pins $net]
-  }
-  return [list $cells $nets]
-}
-
-# repairs
+# The fillers match the threshold implant of their neighbours, so they are placed again after the swaps.
 remove_fillers
-lassign [snapshot] cells_before nets_before
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# The global router follows every swap through the database's callbacks and crashes unless it has been started;
+# it only rewrites the guides of the swapped cells' nets, and the wires stay as they are.
 global_route -start_incremental
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_buffer_percent 1
-timing_summary "after repair, before placement"
 
-# Cells that kept their master and place are locked, so that the legalizer moves only the new and resized ones.
-set locked {}
+# SLVT share, against the limit of a quarter of the cells
+set slvt_count 0
+set cell_count 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
-    continue
-  }
-  if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_* $master] && ![regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+    incr cell_count
+    if {[string match $slvt_pattern $master]} {
+      incr slvt_count
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+note "SLVT share before: $slvt_count of $cell_count standard cells"
 
-# what changed
-lassign [snapshot] cells_after nets_after
-set added {}
-set resized {}
-set moved {}
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name]} {
-    lappend added [list $name [lindex $state 0]]
-  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
-    lappend resized [list $name [lindex [dict get $cells_before $name] 0] [lindex $state 0]]
-  } elseif {[dict get $cells_before $name] ne $state} {
-    lappend moved [list $name]
-  }
+# the master and flavour of each cell before the repairs
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-set removed {}
-dict for {name state} $cells_before {
-  if {![dict exists $cells_after $name]} {
-    lappend removed [list $name [lindex $state 0]]
-  }
-}
-# A net is rerouted when its pins changed, or when one of its cells is new, moved or resized to another drive.
-# A swap between threshold flavours keeps the cell's layout above the implant, so its wires stay.
 proc base_cell {master} {
   return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
 }
-set touched_cells [dict create]
-foreach entry [concat $added $moved] {
-  dict set touched_cells [lindex $entry 0] 1
-}
-foreach entry $resized {
-  lassign $entry name from to
-  set state [dict get $cells_before $name]
-  if {[base_cell $from] ne [base_cell $to] || [lrange $state 1 2] ne [lrange [dict get $cells_after $name] 1 2]} {
-    dict set touched_cells $name 1
-  }
-}
-set reroute [dict create]
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set reroute $name 1
-  }
-}
-foreach name [dict keys $touched_cells] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set reroute [$net getName] 1
+
+# setup: threshold swaps only
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
+timing_summary "after setup swaps"
+
+# slew: the driver of each pin over its limit takes the SLVT flavour of its cell
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
     }
   }
+  return [lsort -unique $pins]
 }
-set reroute [dict keys $reroute]
-note "cells added [llength $added], resized [llength $resized], moved [llength $moved], removed [llength $removed];\
-  nets to reroute [llength $reroute]"
-foreach {title list} [list added $added resized $resized moved $moved removed $removed] {
-  foreach entry $list {
-    note "  $title [join $entry { }]"
+for {set round 1} {$round <= 3} {incr round} {
+  set swapped 0
+  foreach pin_name [slew_pins] {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      set master [[$inst getMaster] getName]
+      set twin [[ord::get_db] findMaster "[base_cell $master]_ASAP7_75t_SL"]
+      if {$twin ne "NULL" && $master ne [$twin getName]} {
+        $inst swapMaster $twin
+        incr swapped
+      }
+    }
+  }
+  note "slew round $round: $swapped drivers swapped to SLVT"
+  if {$swapped == 0} {
+    break
   }
 }
+timing_summary "after slew swaps"
 
-if {$dry} {
-  close $report
-  exit
-}
-
-foreach name $reroute {
-  set net [$block findNet $name]
-  # hierarchical names hold slashes, so each name is looked up as it is
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# what changed
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters_before $name]} {
+    error "the ECO added $name ($master), which would need placement and routing"
+  }
+  set before [dict get $masters_before $name]
+  if {$before ne $master} {
+    if {[base_cell $before] ne [base_cell $master]} {
+      error "the ECO resized $name from $before to $master, which would need routing"
+    }
+    note "  swapped $name $before -> $master"
+    incr changed
   }
 }
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_4_congestion.rpt
-set_routing_layers -signal ${signal_min_layer}-${signal_max_layer} -clock ${clock_min_layer}-${signal_max_layer}
-detailed_route -output_drc $build_dir/reports/5_4_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# fill again
+if {[dict size $masters_before] != [llength [$block getInsts]]} {
+  error "the ECO removed cells"
+}
+note "cells swapped: $changed"
+report_check_types -max_slew -violators
+report_checks -path_delay min -corner slow -format full_clock_expanded
+global_route -end_incremental
 set fillers {}
 foreach vt {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
