@@ -510,14 +510,16 @@ detail and filled with decap and filler cells of all three threshold flavours.
 
 The last repairs are an ECO stage on the routed and filled database, judged on extracted parasitics rather than
 on estimates. It changes only the threshold flavour of cells, since an LVT, RVT or SLVT cell has the same layout
-above the implant, so no wire and no logic cell moves:
+above the implant, so no wire and no logic cell moves. It runs in two sessions:
 
-1. Extract the routed wires and read the parasitics for the slow and the fast corner; read the SDC again, since
-   the port delays count from the mean clock arrival at the registers, which the parasitics move.
-2. Remove the fillers, which follow their neighbours' implant.
-3. Repair setup by threshold swaps alone (5 ps margin).
-4. Give the driver of every pin over its slew limit the SLVT flavour of its cell, for up to three rounds.
-5. Stop with an error if any cell was added, removed or resized to another drive; place the fillers again.
+1. The first session extracts the routed wires, reads the parasitics for the slow and the fast corner and the SDC
+   again (its port delays count from the mean clock arrival at the registers, which the parasitics move), lets the
+   resizer repair setup by threshold swaps alone (5 ps margin) and writes the list of swaps. It never writes a
+   database: the resizer's cell swap destroys the wires of the swapped cell's nets.
+2. The second session reads the same parasitics and SDC, removes the fillers (they follow their neighbours'
+   implant), applies the listed swaps with the database's own master swap, which keeps the wires, and gives the
+   driver of every pin over its slew limit the SLVT flavour of its cell, for up to three rounds. It stops with an
+   error if any cell was added, removed or resized to another drive, and places the fillers again.
 
 Adding cells on the routed database did not serve at this size. A first version of the stage inserted 32 buffers
 and rerouted the 69 nets that they touched: the detailed router's first pass had grown past 42 GB and counted over

@@ -2,7 +2,7 @@
 # flavours of the same cell, whose layout differs only in the implant, so no wire and no logic cell moves; the
 # fillers are placed again around the swapped cells.
 # Detailed routing of new cells on the routed database does not serve at this size: its first pass took over
-# 40 GB and reported a million violations before it was stopped (see the run record of route-2's ECO).
+# 40 GB and reported a million violations before it was stopped (run record "ECO on the routed database").
 source flow/corners.tcl
 set ::clock_tree_built 1
 load_corners $build_dir/5_3_fill.odb
@@ -15,11 +15,13 @@ proc note {text} {
   flush $::report
 }
 
-# Parasitics of the routed wires, for both corners. The SDC is read again afterwards, since its port delays
-# count from the mean clock arrival at the registers, which the parasitics move.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_4_eco_before.spef
+# The first session extracts the routed wires and chooses the setup swaps (flow/eco_swaps.tcl); this one reads
+# its parasitics for both corners and applies its swaps. The SDC is read again after the parasitics, since its port
+# delays count from the mean clock arrival at the registers, which the parasitics move.
+set ::env(FLOW_ECO_ODB) $build_dir/5_3_fill.odb
+set ::env(FLOW_ECO_SPEF) $build_dir/5_4_eco_before.spef
+set ::env(FLOW_ECO_SWAPS) $build_dir/reports/5_4_eco_swaps.txt
+exec openroad -no_init -no_splash -threads $num_threads -exit flow/eco_swaps.tcl > $build_dir/logs/5_4_eco_swaps.log 2>@1
 read_spef -corner slow $build_dir/5_4_eco_before.spef
 read_spef -corner fast $build_dir/5_4_eco_before.spef
 read_constraints $::env(FLOW_SDC)
@@ -40,8 +42,8 @@ report_check_types -max_slew -violators
 
 # The fillers match the threshold implant of their neighbours, so they are placed again after the swaps.
 remove_fillers
-# The global router follows every swap through the database's callbacks and crashes unless it has been started;
-# it only rewrites the guides of the swapped cells' nets, and the wires stay as they are.
+# The global router follows every swap through the database's callbacks and crashes unless it has been started.
+# It is never ended, since no wire is to change.
 global_route -start_incremental
 
 # SLVT share, against the limit of a quarter of the cells
@@ -67,11 +69,20 @@ proc base_cell {master} {
   return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
 }
 
-# setup: threshold swaps only
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
+# setup: the first session's swaps, each between flavours of one cell
+set swap_file [open $::env(FLOW_ECO_SWAPS)]
+foreach entry [split [string trim [read $swap_file]] \n] {
+  if {$entry eq ""} {
+    continue
+  }
+  lassign $entry name from to
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from || [base_cell $from] ne [base_cell $to]} {
+    error "setup swap $entry does not apply to the routed database"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $to]
+}
+close $swap_file
 timing_summary "after setup swaps"
 
 # slew: the driver of each pin over its limit takes the SLVT flavour of its cell
@@ -132,7 +143,6 @@ if {[dict size $masters_before] != [llength [$block getInsts]]} {
 note "cells swapped: $changed"
 report_check_types -max_slew -violators
 report_checks -path_delay min -corner slow -format full_clock_expanded
-global_route -end_incremental
 set fillers {}
 foreach vt {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

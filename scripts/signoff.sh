@@ -22,8 +22,15 @@ run_check() {
   fi
 }
 
+# The first whole run has no recorded figures to compare with, so it writes them to runs/signoff.csv, which is then
+# committed; every later run compares with that file.
+record=""
+if [ ! -f runs/signoff.csv ]; then
+  record="--record"
+fi
+
 # The signoff command exits 0 on OPEN as well, so its verdict in report.json decides.
-run_check signoff bash -c "signoff run signoff/dagupan_dir.toml --out $out; test -f $out/report.json && \
+run_check signoff bash -c "signoff run signoff/dagupan_dir.toml --out $out $record; test -f $out/report.json && \
   python3 -c \"import json,sys; sys.exit(json.load(open('$out/report.json'))['verdict'] != 'PASS')\""
 run_check scan_shift bash tests/scan_shift.sh build/flow/final.v build/flow/reports/scan_chains.txt
 run_check xcheck bash tests/xcheck.sh

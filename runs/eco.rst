@@ -1,0 +1,89 @@
+ECO on the routed database
+==========================
+
+Route-2 (see *First full pass*) missed setup by 10.9 ps on 16 endpoints, hold by 12.7 ps on one SI pin and the
+slew limit on 51 pins, all at SS in sign-off. These runs add an ECO stage between fill and the final database
+(``flow/eco.tcl``, ``make route``), each on route-2's filled database in the working build.
+
+What the flow saw
+-----------------
+
+The final report of route-2 read -10.85 ps of setup and -7.18 ps of hold, against sign-off's -10.85 and -12.67. The
+SDC sets the port delays from the mean clock arrival at the registers, and the report had read it before the
+parasitics. Read again after them, the stage's own timer gave sign-off's figures::
+
+    before: setup -10.85 ps (TNS -74.2), hold -12.52 ps, 51 slew and 0 capacitance violations
+
+The final report now reads the SDC after the parasitics as well.
+
+eco-1: new cells and incremental routing (stopped)
+--------------------------------------------------
+
+Commit 61c8e32. Repairs on the extracted parasitics (slew with 10% margin, setup and hold with 5 ps margin), then
+legalization with every unchanged cell locked, the wires of the touched nets destroyed, incremental global route
+and detailed route. Before routing the repairs looked sound::
+
+    [INFO RSZ-0038] Inserted 8 buffers in 7 nets.
+    [INFO RSZ-0051] Resized 22 instances: 1 up, 0 up match, 0 down, 21 VT
+    [INFO RSZ-0032] Inserted 24 hold buffers.
+    after repair, before placement: setup 5.33 ps (TNS 0.0), hold 5.08 ps, 0 slew and 0 capacitance violations
+    cells added 32, resized 22, moved 0, removed 0; nets to reroute 69
+
+The detailed router did not keep to the 69 nets. Its first pass walked the whole die::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:02:46, memory = 20113.82 (MB).
+        Completing 20% with 0 violations.
+        elapsed time = 00:07:12, memory = 36757.96 (MB).
+        Completing 30% with 1292166 violations.
+        elapsed time = 00:08:53, memory = 42283.99 (MB).
+
+It was stopped there, with the machine's memory used up (43 GB resident of 47). A full detailed route of this block
+takes 2 h 14 min and 36 GB, so an ECO that needs routing costs as much as routing again. Fixes that need a new
+cell belong to the repairs before detailed routing.
+
+eco-2: threshold swaps only
+---------------------------
+
+Commit 826ecce. An LVT, RVT and SLVT cell of one kind share their layout above the implant, so a swap moves no wire.
+The stage repairs setup with ``repair_timing -sequence vt_swap``, gives the driver of each pin over its slew limit
+the SLVT flavour, places the fillers again (they follow their neighbours' implant) and stops with an error if a
+cell was added, removed or resized to another drive::
+
+    [INFO RSZ-0051] Resized 27 instances: 0 up, 0 up match, 0 down, 27 VT
+    after setup swaps: setup 5.17 ps (TNS 0.0), hold -12.52 ps, 51 slew and 0 capacitance violations
+    slew round 1: 1 drivers swapped to SLVT
+    after slew swaps: setup 5.17 ps (TNS 0.0), hold -12.52 ps, 0 slew and 0 capacitance violations
+    cells swapped: 28
+    [INFO DPL-0001] Placed 142606 filler instances.
+
+The 51 slew misses were all loads of one net in bank 1, driven by ``u_bank1/place16556`` (BUFx5, RVT to SLVT).
+The final report then read +5.44 ps of setup and -12.53 ps of hold. Two earlier tries of this version stopped on
+a missing wire model for the resizer (``RSZ-0089``) and on a crash in the global router's callback during the
+first swap (``grt::GlobalRouter::addDirtyNet``), which ``global_route -start_incremental`` ahead of the swaps
+avoids.
+
+The hold miss stays: it needs a delay cell after ``scan_in_buffer_6``, whose RVT flavour is already the slowest.
+
+eco-3 and eco-4: swaps that keep the wires
+------------------------------------------
+
+Sign-off on eco-2's GDS failed LVS and parasitics on the nets of the swapped cells::
+
+    FAIL  lvs          5 of 7 items passed, 337 s
+            fail gds/wires: 18 wires, vias or pins of the database are missing from the GDS: on M2 at 118.554 65.223 um, ...
+            fail opens: 77 of 95794 nets open: u_bank1/net16556 (u_bank1/_3432_/B on M1 at 98.091 161.343 um does not reach u_bank1/_3427_/B), ...
+    FAIL  parasitics   0 of 3 items passed, 449 s
+            fail SS: 77 of 95387 loaded nets have no or partial parasitics (unrouted or open?): head_bank\[7\], ...
+
+Ending the incremental global route was suspected first, since it reroutes the nets of swapped cells; without it
+(eco-3, commit in the README) 75 nets were still open. Extraction in the same session was suspected next and moved
+to a session of its own, with the same 75 opens. The databases then showed the cause: the net from
+``u_spine/u_table/_19218_`` (swapped by the resizer, XOR2x2 RVT to SLVT) had 55 wire shapes in the filled database
+and none after the ECO, while ``u_bank1/net16556``, whose driver the stage had swapped by the database's own
+``swapMaster``, kept all 1,412. The resizer's cell swap destroys the wires of the swapped cell's nets.
+
+In eco-4 the resizer only chooses: a first session extracts, runs ``repair_timing -sequence vt_swap`` and writes
+the list of swaps (``flow/eco_swaps.tcl``) without writing a database, and the second session applies them with
+``swapMaster`` on the routed database.
