@@ -137,13 +137,53 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 0
      - 29,396
 
-For route-2, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS, DRC is sign-off's
-deck, and area is the cells with the macros from sign-off's placement check. At global route the same run read
+   * - eco-1
+     - 61c8e32, on route-2's database
+     - ECO detailed route, stopped at 42 GB
+     - +5.3 (before routing)
+     - 0
+     - +5.1 (before routing)
+     - 
+     - 1,292,166 in the router at 30%
+     - 
+   * - eco-2, eco-3
+     - 826ecce (eco-2) and an uncommitted change (eco-3, ``eco.rst``), on route-2's database
+     - GDS and sign-off; lvs fails on 77 and 75 open nets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-4
+     - 35f2b15, on route-2's database
+     - GDS and sign-off's lvs, parasitics and timing
+     - +5.2
+     - 0
+     - -12.7
+     - 0
+     - 
+     - 
+   * - clean-1
+     - 35f2b15, clean checkout
+     - GDS, whole sign-off (SIGNOFF OPEN) and own scripts, 259.5 min
+     - +5.2
+     - 0
+     - -12.7
+     - 0
+     - 0
+     - 29,396
+
+For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
+DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the
+ECO stage alone, run again on route-2's filled database in the working build; clean-1 started at commit 826ecce and
+was fast-forwarded to 35f2b15 during its global route, before any stage whose inputs differ between the two
+(``eco.rst``). At global route, route-2 read
 -7.54 ps (TNS -14 ps) and +7.81 ps of hold.
 
 Shift mode met setup in every placed run (141.88 ps in place-7). Overflow is the total of a global route on the
 placed cells with a layer adjustment of 0.25 (``make congestion``): place-7 routed 854,904 µm of wire with no
-overflow on any layer, at most 34% usage on M3. No detailed route has been run, so there is no DRC count.
+overflow on any layer, at most 34% usage on M3. The placed runs have no DRC count.
 
 Records:
 
@@ -156,6 +196,8 @@ Records:
   survivors that remain.
 * *First full pass* (``route.rst``): route-1 and route-2, scan stitching, the clock trees, global and detailed
   routing, the hold buffers and an IR estimate before routing.
+* *ECO on the routed database* (``eco.rst``): eco-1 to eco-4, and clean-1, the first ``make signoff`` from a clean
+  checkout.
 * *Workload throughput at 8 entries* (``throughput.rst``): the bench runs before and after the crossbar, snoop
   queue and spare changes, and place-8.
 

@@ -87,3 +87,40 @@ and none after the ECO, while ``u_bank1/net16556``, whose driver the stage had s
 In eco-4 the resizer only chooses: a first session extracts, runs ``repair_timing -sequence vt_swap`` and writes
 the list of swaps (``flow/eco_swaps.tcl``) without writing a database, and the second session applies them with
 ``swapMaster`` on the routed database.
+
+clean-1: the first make signoff from a clean checkout
+-----------------------------------------------------
+
+A clean clone of commit 826ecce with an empty build folder and an empty HOME ran ``make signoff NUM_CORES=8``.
+During its global route the clone was fast-forwarded to 35f2b15, which changes only the ECO stage, the sign-off
+script, the pending list and documents; no input of a stage before the ECO stage differs between the two commits,
+and the stages hash their inputs by content, so the run is the one a clean checkout of 35f2b15 makes. Synthesis,
+placement, stitch, clock-tree and global-route logs read the same slacks, buffer counts and wire lengths as
+route-2's, and the synthesized netlist differs only in its source-path attributes.
+
+The run took 259.5 min in all, detailed routing 2 h 20 min of it. Its ECO report equals eco-4's byte for byte
+(28 swaps, setup +5.17 ps). Sign-off ended::
+
+    OPEN  slack        30 of 36 items passed, 253 s
+    OPEN  clocks       13 of 16 items passed, 1735 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN dagupan_dir (not signed off): 26 passed; open: slack, clocks; ...
+
+and the own scripts: scan shift PASS (127 s, Icarus), four-state reset PASS (685 cycles), final checks PASS (SLVT
+2,366 of 94,498 cells, 2.504%; outline; M8 and M9 straps; 17 chains). ``make signoff`` exits 1, since only PASS is
+signed off.
+
+Worst slack by mode and corner (ps), setup / hold:
+
+=====  ==============  ==============  ==============
+mode   SS              TT              FF
+=====  ==============  ==============  ==============
+func   +5.2 / -12.7    +207.4 / -10.2  +279.0 / -9.9
+shift  +91.9 / -12.7   +375.6 / -10.2  +529.7 / -9.9
+=====  ==============  ==============  ==============
+
+The worst setup path at SS runs from ``u_bank4/update_tag_words[62]`` to ``u_spine/u_table/open_q[5]``; every hold
+miss is the one path from ``scan_in[6]`` to the SI pin of ``u_spine/u_snoop/g_queue[4].g_entry[1].held_rtag[1]``.
+Power 127.7 mW, IR drop 1.53% on VDD and 1.24% on VSS (estimates), DRC 0, LVS 0 opens and 0 shorts, 857,244 um
+of wire, no router marker. The clock figures are insertion 478 ps at SS, port skew 63.6 ps and clock slew 89.0 ps
+at TT.
