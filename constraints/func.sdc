@@ -38,6 +38,11 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Port delays count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
+
+# Hold at the input ports: the flow sets ::flow_port_hold_margin (ps) while it repairs hold before detailed routing,
+# and the earliest input arrival is then that much before the mean. Sign-off and the views leave it unset and read
+# 0. The reason and the figure are in the flow's corner settings.
+set input_min [expr {[info exists ::flow_port_hold_margin] ? -$::flow_port_hold_margin : 0}]
 set core_arrival [at_mean_arrival core_clk]
 set fabric_arrival [at_mean_arrival fabric_clk]
 
@@ -45,7 +50,7 @@ set fabric_arrival [at_mean_arrival fabric_clk]
 set west_inputs [get_ports {req*_valid req*_data* rsp*_ready snp_ready}]
 set west_outputs [get_ports {req*_ready rsp*_valid rsp*_data* snp_valid snp_data*}]
 set_input_delay {*}$core_arrival -max 450 $west_inputs
-set_input_delay {*}$core_arrival -min 0 $west_inputs
+set_input_delay {*}$core_arrival -min $input_min $west_inputs
 set_output_delay {*}$core_arrival -max 450 $west_outputs
 set_output_delay {*}$core_arrival -min 0 $west_outputs
 
@@ -53,13 +58,13 @@ set_output_delay {*}$core_arrival -min 0 $west_outputs
 set link_inputs [get_ports {mc_req_credit mc_rsp_valid mc_rsp_data*}]
 set link_outputs [get_ports {mc_req_valid mc_req_data*}]
 set_input_delay {*}$core_arrival -max 500 $link_inputs
-set_input_delay {*}$core_arrival -min 0 $link_inputs
+set_input_delay {*}$core_arrival -min $input_min $link_inputs
 set_output_delay {*}$core_arrival -max 500 $link_outputs
 set_output_delay {*}$core_arrival -min 0 $link_outputs
 
 # passing bus
 set_input_delay {*}$core_arrival -max 400 [get_ports pass_in*]
-set_input_delay {*}$core_arrival -min 0 [get_ports pass_in*]
+set_input_delay {*}$core_arrival -min $input_min [get_ports pass_in*]
 set_output_delay {*}$core_arrival -max 400 [get_ports pass_out*]
 set_output_delay {*}$core_arrival -min 0 [get_ports pass_out*]
 
@@ -67,7 +72,7 @@ set_output_delay {*}$core_arrival -min 0 [get_ports pass_out*]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_input_delay {*}$fabric_arrival -max 1000 $ahb_inputs
-set_input_delay {*}$fabric_arrival -min 0 $ahb_inputs
+set_input_delay {*}$fabric_arrival -min $input_min $ahb_inputs
 set_output_delay {*}$fabric_arrival -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_arrival -min 0 $ahb_outputs
 
@@ -75,11 +80,11 @@ set_output_delay {*}$fabric_arrival -min 0 $ahb_outputs
 set core_scan_inputs [get_ports {scan_en scan_mode scan_in[15:0]}]
 set core_scan_outputs [get_ports {scan_out[15:0]}]
 set_input_delay {*}$core_arrival -max [expr {0.4 * $core_period}] $core_scan_inputs
-set_input_delay {*}$core_arrival -min 0 $core_scan_inputs
+set_input_delay {*}$core_arrival -min $input_min $core_scan_inputs
 set_output_delay {*}$core_arrival -max [expr {0.4 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_arrival -min 0 $core_scan_outputs
 set_input_delay {*}$fabric_arrival -max [expr {0.4 * $fabric_period}] [get_ports {scan_in[16]}]
-set_input_delay {*}$fabric_arrival -min 0 [get_ports {scan_in[16]}]
+set_input_delay {*}$fabric_arrival -min $input_min [get_ports {scan_in[16]}]
 set_output_delay {*}$fabric_arrival -max [expr {0.4 * $fabric_period}] [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[16]}]
 

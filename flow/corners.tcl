@@ -20,3 +20,17 @@ proc load_corners {odb} {
 # routing (its margin) to +8.2 ps at sign-off, so 4 ps covers twice that drift. The port paths need no more once
 # their delays are read after the parasitics.
 set hold_margin 4
+
+# input-port hold margin
+# In run clean-6 the input-port hold paths (pass_in and the AHB write data) were repaired to +4.0 ps on global-route
+# parasitics and read -13.1 ps at sign-off (FF), a drift of 17.1 ps that the register-to-register paths did not show
+# (their worst was +1.0 ps at TT). While hold is repaired before detailed routing, the earliest input arrival is
+# taken this much before the mean (the SDC reads ::flow_port_hold_margin), on top of the hold margin.
+set port_hold_margin 18
+
+# The SDC with the input-port hold margin, for the hold repair stages
+proc read_constraints_for_hold {} {
+  set ::flow_port_hold_margin $::port_hold_margin
+  read_constraints $::env(FLOW_SDC)
+  unset ::flow_port_hold_margin
+}

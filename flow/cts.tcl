@@ -32,6 +32,83 @@ puts "cts: [dict size $sram_clock_net] SRAM clock pins taken off"
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -distance_between_buffers 60 \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 -repair_clock_nets
+
+# lone flops on trunk nets
+# The builder leaves a few flops on a net that also drives many tree buffers. In run clean-6, eight clock pins sat on
+# such nets, and u_bank2/update_sharer_words[33] had 114 ps of slew at TT on a net that drove 15 BUFx16f over
+# 60 um. Each such flop moves to the leaf net below the nearest buffer of that net, where the builder put its
+# neighbours, so its latency stays that of a leaf. Clock gates stay where they are, since their whole subtree
+# was balanced from there. The move comes before any parasitics are estimated in this session: a pin moved after
+# an estimate kept its old net's slew (161 ps at the slow corner on clean-6's tree database).
+proc tree_buffer_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match "BUF*" [[$inst getMaster] getName]] && [regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+proc flop_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+        [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [tree_buffer_loads $net]] < 2} {
+    continue
+  }
+  foreach pin [flop_clock_pins $net] {
+    lassign [[$pin getInst] getLocation] x y
+    set leaf $net
+    for {set depth 0} {$depth < 12} {incr depth} {
+      set nearest ""
+      set best 1e18
+      foreach buffer [tree_buffer_loads $leaf] {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $buffer
+        }
+      }
+      if {$nearest eq ""} {
+        break
+      }
+      set leaf [output_net $nearest]
+      if {$leaf eq "NULL" || [llength [flop_clock_pins $leaf]] > 0} {
+        break
+      }
+    }
+    if {$leaf eq "NULL" || $leaf eq $net || [llength [flop_clock_pins $leaf]] == 0} {
+      puts "cts: no leaf net found below [$net getName] for [[$pin getInst] getName]"
+      continue
+    }
+    puts "cts: [[$pin getInst] getName] moved from [$net getName] to [$leaf getName]"
+    $pin disconnect
+    $pin connect $leaf
+    incr moved
+  }
+}
+puts "cts: $moved lone flops moved to leaf nets"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_db $build_dir/4_1_tree.odb
@@ -45,6 +122,24 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# clock pin slew, slow corner
+# Sign-off holds clock pins to 60 ps at TT; the slow corner here is the harder reading of the same nets.
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "name==CLK"] {
+  set slew [get_property $pin slew_max]
+  if {$slew > 60} {
+    incr over
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "cts: worst register clock pin slew at the slow corner %.1f ps (%s), %d pins over 60 ps" \
+  $worst_slew $worst_pin $over]
 
 # port registers against the mean arrival, slow corner
 set port_registers [concat \

@@ -21,7 +21,8 @@ estimate_parasitics -global_routing
 
 # The port delays count from the mean clock arrival at the registers, which the routed clock wires move, so the
 # SDC is read again on these parasitics. Read before them, the scan input ports missed hold at sign-off by 13 ps.
-read_constraints $::env(FLOW_SDC)
+# It is read with the input-port hold margin, so the hold slacks that this stage reports count it.
+read_constraints_for_hold
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

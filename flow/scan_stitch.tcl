@@ -244,7 +244,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-read_constraints $::env(FLOW_SDC)
+read_constraints_for_hold
 estimate_parasitics -placement
 report_worst_slack -min
 unset_case_analysis [get_ports {scan_en scan_mode}]
