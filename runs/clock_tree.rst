@@ -223,3 +223,77 @@ the global-route stage reads ``4_5_stitch.odb``, the branch nets are named ``*_c
 ``*_clock_delay_net_N`` and ``*_clock_net``, and the floorplan sets the frozen 764 rows and 4,775 sites. The
 ``pass_in`` hold miss would have been seen by the stitch stage's repair, which read the SDC after its parasitics,
 but it was lost with that stage. The clock slew misses were not traced in this session.
+
+clean-6's two remaining misses, traced
+--------------------------------------
+
+*Clock slew.* In clean-6's final database, ``u_bank2/update_sharer_words[33]`` hangs on
+``clknet_1_1__leaf_u_bank2/update_clk``, a trunk net that drives 15 BUFx16f leaf buffers over about 60 um. The tree
+builder left six flops like it on trunk nets (two in bank 2 and bank 6, four on the ``core_clk`` register tree), and
+two clock gates sit on leaf nets that also drive SRAM branch taps. ``flow/cts.tcl`` now moves each flop that shares
+a net with two or more tree buffers to the leaf net below the nearest of them, and reports the worst register clock
+pin slew at the slow corner. On clean-6's tree database the pin went from 161 ps to 19 ps at the slow corner, and
+the worst register clock pin to 54.1 ps. The move must come before the session's first parasitic estimate: moved
+after one, the pin kept its old net's slew.
+
+*Hold at FF.* The guess above was wrong: the global-route stage had repaired the ``pass_in`` and AHB write-data
+paths to +4.0 ps on its parasitics, and they read -9.8 ps on the extracted design (``5_4_eco.txt``) and -13.1 ps at
+sign-off. The reference register that the port delays count from is ``u_bank6/update_tag_words[2]``, behind a
+clock gate, and the ``u_pass_reg`` flops sit on the ``core_clk`` register tree; the two branches split at the root,
+so the 5% early and late derates act on the whole insertion of both. The routed clock wires move the two
+branches apart by another 14 to 17 ps. The register-to-register paths did not move so far (worst +1.0 ps at TT). The
+flow now repairs hold before detailed routing with the earliest input arrival 18 ps before the mean: the SDC reads
+``::flow_port_hold_margin``, which only the stitch and global-route stages set (commit baff7bf).
+
+clean-7: the release run
+------------------------
+
+A clean clone of baff7bf with an empty build folder and an empty HOME ran ``make views signoff/bumps.toml
+NUM_CORES=8``, so that the views could be committed before the whole sign-off run starts. The tree stage moved
+seven lone flops to leaf nets and read the worst register clock pin slew at 41.7 ps at the slow corner (placement
+parasitics). The port registers of ``core_clk`` are within 31.8 ps of the mean (433.9 ps at the slow corner,
+placement parasitics).
+
+SRAM leads at the tree stage, placement parasitics, slow corner (target 60 ps, window 50 to 70):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - lead, ps
+     - tap
+   * - bank 0 sharer / tag
+     - 11.6 / 56.4
+     - ``delaybuf_54_core_clk`` / ``clkbuf_0_core_clk``
+   * - bank 1 sharer / tag
+     - 47.8 / 48.1
+     - ``clkbuf_2_3_0_core_clk`` / same
+   * - bank 2 sharer / tag
+     - 37.2 / 47.7
+     - ``clkbuf_2_3_0_core_clk`` / ``delaybuf_56_core_clk``
+   * - bank 3 sharer / tag
+     - -33.7 / 51.6
+     - ``delaybuf_13_core_clk`` / ``clkbuf_0_core_clk``
+   * - bank 4 sharer / tag
+     - 65.0 / 54.8
+     - ``wire20229`` (2 delay buffers) / ``clkbuf_0_core_clk``
+   * - bank 5 sharer / tag
+     - 53.7 / 66.8
+     - ``clkbuf_2_0_0_core_clk`` / ``delaybuf_58_core_clk``
+   * - bank 6 sharer / tag
+     - 56.2 / 60.4
+     - ``wire20229`` (1 delay buffer) / ``clkbuf_2_0_0_core_clk``
+   * - bank 7 sharer / tag
+     - 24.2 / 30.4
+     - ``clkbuf_leaf_33_core_clk`` / ``delaybuf_57_core_clk``
+
+Nine of 16 are in the window, against 12 in clean-6, and bank 3's sharer macro is clocked 33.7 ps after its flops.
+Its pin is at (233, 166) um, on the east edge. Of the taps on its nearest flop's clock path, only
+``delaybuf_13_core_clk`` (266.4 ps, 109 um away) and ``clkbuf_leaf_31_core_clk`` (299.3 ps, 51 um) lie within the
+120 um reach, and the target less the 85 ps branch allowance is 216 ps, so the stage took the earlier of the two.
+The branch then cost 124 ps, not 85: the isolating BUFx4 (40 ps) drives 108 um of wire, which arrives with 107 ps
+of slew at the BUFx8 beside the macro (31 ps of wire and 50 ps in the BUFx8). A branch that long needs a stronger
+isolating buffer and a repeater about every 60 um, and with those the reach can grow to the 169 um of
+``clkbuf_0_core_clk`` (175.7 ps), which leaves room for the 60 ps lead. That change is not made in this run. The
+tree stage's setup repair brought the slow corner back to +4.8 ps (from -146.2 ps before it), mostly with 500
+threshold swaps.

@@ -148,3 +148,61 @@ full route does, and not rerouting. eco-1's million violations came after this p
 and were not traced further. A stage that adds a cell therefore needs the changed nets routed apart from the rest,
 for example in a scratch session from the DEF with every other net held as special wiring and the result spliced
 back. That is not built, so misses that need a new cell still go back to the repairs before detailed routing.
+
+eco-6: hold buffers on clean-6's routed design, whole-design detailed route (stopped by the router)
+-------------------------------------------------------------------------------------------------
+
+Script in the working build, not committed; commit baff7bf's flow files. clean-6's final database and its SPEF
+for both corners, the SDC read after them, at 6 threads. The resizer's hold repair (4 ps margin, test inputs free)
+put 137 BUFx2 (RVT) buffers on the 139 endpoints that missed hold (all input-port paths, worst -9.81 ps). Each
+cell other than the new ones was locked, the new ones were legalized (at most 15.7 um moved), the 274 nets of the
+new cells lost their wires, and ``global_route -start_incremental`` / ``-end_incremental`` and ``detailed_route``
+followed. The router's first pass took the whole die again, and added violations where no new cell stood::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 20% with 0 violations.
+        elapsed time = 00:12:44, memory = 30828.97 (MB).
+        Completing 60% with 1537 violations.
+        elapsed time = 00:30:32, memory = 36543.33 (MB).
+    [ERROR DRT-1231] Pin u_spine/g_lane\[4\].u_lane/g_response\[0\].slot_word\[18\]$_DFF_P_/SE does not have access point
+
+It stopped after 49 min (37.8 GB peak) on a pin of a net that the ECO had not touched. So a detailed route of the
+whole routed design costs a full first pass and can fail on untouched nets.
+
+eco-7: the other nets parked as special wiring (prototype)
+----------------------------------------------------------
+
+Scripts in the working build, on eco-6's placed database (new buffers placed, their nets without wire). Every
+other net with a wire got a copy of its shapes as special wiring and was marked special, so that the router takes
+its shapes as fixed and routes only the nets without a wire. 84,428 nets and 1,620,939 shapes were parked in
+12 s. The first try stopped at once on ``DRT-0218`` (guide not connected to the design) for parked nets, whose
+global-route guides were still in the database; the second cleared each parked net's guides too::
+
+    park: 84428 nets, 1620939 shapes parked in 14 s
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 164 violations.
+        elapsed time = 00:04:32, memory = 9292.11 (MB).
+    [INFO DRT-0199]   Number of violations = 185.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 90% with 68 violations.
+
+The first pass took 4 min 32 s and 9.3 GB, against 36 min and 31 GB for the first pass of a full route. It was
+stopped during the second pass, when the release run clean-7 began its detailed route and the machine's memory
+could not hold both. The violations were falling (185, then 68 at 90% of the second pass); whether they reach 0
+and whether the unparked database passes LVS and DRC was not seen in this run.
+
+eco-8: the ECO hold stage (stopped for memory)
+----------------------------------------------
+
+The prototype became a flow stage, ``5_5_eco_hold`` (``flow/eco_hold.tcl``, ``flow/eco_extract.tcl``,
+``flow/eco_park.py``, ``flow/eco_route.tcl``), between the swap stage and the final database. It extracts in a
+session of its own, writes the database unchanged when nothing misses hold, and otherwise repairs hold, places the
+new buffers with every other cell locked, parks the other nets, routes, stops with an error if the router leaves
+a violation, places the fillers, unparks (stopping if a parked net lost its wire) and judges the result on its own
+extraction. The first test ran on clean-6's ECO database at 2 threads beside clean-7's detailed route::
+
+    before: hold -9.81 ps (test inputs free), setup 5.11 ps (func)
+    hold buffers added: 138; nets to route: 276
+    eco park: 84428 nets, 1620939 shapes parked in 15 s
+
+Its router reached 8.1 GB in the first pass at 2 threads, and the guard stopped it when the machine had 3 GB left.
