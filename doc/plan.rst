@@ -509,6 +509,11 @@ should see less than half of that wire's share. Leaves are therefore limited to 
 are driven by SLVT buffers from BUFx8 to BUFx16f. The SLVT buffers also shorten the insertion delay, which is the
 part of every path that the 5% derates act on. On placement parasitics the mean insertion delay at SS is 452 ps.
 
+The tree builder leaves a few flops on trunk nets that drive many leaf buffers. Such a net is long and heavily
+loaded, so its flop missed the slew limit (114 ps at TT in run clean-6). After the tree is built, each flop that
+shares a net with two or more tree buffers is moved to the leaf net below the nearest of them, where its latency
+is that of a leaf. Clock gates stay where the builder put them, since their subtrees were balanced from there.
+
 The port budgets count from the mean arrival at the registers, and the registers on port paths must arrive within
 50 ps of that mean. These are the ingress, egress and link registers in the west strip and the spine, most of them
 ungated, and their spread follows from the balance between the gated and ungated branches. The stage reports the
@@ -529,7 +534,11 @@ Once the tree is built, the SDC is read again, so that the port delays count fro
 and setup is repaired in the functional mode. Hold is repaired after the scan chains are stitched (see Test), with
 the slow and the fast corner loaded together and with ``scan_en`` and ``scan_mode`` free, so that the shift paths
 are repaired as well. The margin is 4 ps, twice the 2 ps by which the worst register-to-register hold path moved
-between the last repair before detailed routing and sign-off in run clean-1.
+between the last repair before detailed routing and sign-off in run clean-1. The input-port paths moved further
+in run clean-6 (17.1 ps, from +4.0 ps at global route to -13.1 ps at FF), because the reference register and the
+port registers sit on branches that split at the root and the derates act on their whole insertion. While the
+stitch and global-route stages repair hold, the SDC therefore takes the earliest input arrival 18 ps before the
+mean (``::flow_port_hold_margin``), and sign-off and the views read it as 0.
 
 Routing and ECO
 ---------------
@@ -553,12 +562,15 @@ above the implant, so no wire and no logic cell moves. It runs in two sessions:
    driver of every pin over its slew limit the SLVT flavour of its cell, for up to three rounds. It stops with an
    error if any cell was added, removed or resized to another drive, and places the fillers again.
 
-Adding cells on the routed database did not serve at this size. A first version of the stage inserted 32 buffers
-and rerouted the 69 nets that they touched: the detailed router's first pass had grown past 42 GB and counted over
-a million violations at 30% when it was stopped. With a single inserted buffer the router's track assignment and
-first pass still took in every net of the design (29.6 GB at 20%), so the cost of a new cell is a walk over the
-whole routed design. Misses that need a new cell therefore go back to the repairs before detailed routing. The stage writes the swapped cells and its slack before and after to the report
-``5_4_eco.txt``. The final database, netlist, parasitics and GDS are written from its result.
+Adding cells on the routed database is harder. A detailed route of the whole routed design, even for a single
+new buffer, walks every net (29.6 GB at 20% of its first pass), and with 137 hold buffers it stopped after 49 min
+on a pin that no new cell touched. The ECO hold scripts (``flow/eco_hold.tcl`` and its helpers) therefore park
+every other routed net as special wiring, so that the router keeps its shapes as fixed and routes only the new
+buffers' nets and the nets whose low-metal wires cross the new cells. Their first pass took 5 min instead of 36. No
+test has reached zero violations yet, so the scripts are not in the make chain, and a miss that needs a new cell
+still goes back to the repairs before detailed routing.
+
+The swap stage writes the swapped cells and its slack before and after to the report ``5_4_eco.txt``. The final database, netlist, parasitics and GDS are written from its result.
 
 Power grid
 ----------

@@ -25,6 +25,17 @@ odb.read_db(db, source)
 block = db.getChip().getBlock()
 start = time.time()
 
+
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            yield path_shape.shape
+
+
 if mode == "park":
     margin = 300
     new_boxes = []
@@ -52,20 +63,14 @@ if mode == "park":
         return False
 
     def blocks_new_cell(wire):
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        path_shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(path_shape):
-                shape = path_shape.shape
-                if shape.isVia():
-                    via = shape.getTechVia() or shape.getVia()
-                    layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
-                    if any(over_new_cell(shape, name) for name in layers):
-                        return True
-                elif over_new_cell(shape, shape.getTechLayer().getName()):
+        for shape in wire_shapes(wire):
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                if any(over_new_cell(shape, name) for name in layers):
                     return True
+            elif over_new_cell(shape, shape.getTechLayer().getName()):
+                return True
         return False
 
     parked = []
@@ -80,20 +85,14 @@ if mode == "park":
             released.append(net.getName())
             continue
         swire = odb.dbSWire_create(net, "ROUTED")
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        path_shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(path_shape):
-                shape = path_shape.shape
-                if shape.isVia():
-                    x, y = shape.getViaXY()
-                    odb.dbSBox_create(swire, shape.getTechVia() or shape.getVia(), x, y, "NONE")
-                else:
-                    odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
-                                      shape.yMax(), "NONE")
-                shapes += 1
+        for shape in wire_shapes(wire):
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                odb.dbSBox_create(swire, shape.getTechVia() or shape.getVia(), x, y, "NONE")
+            else:
+                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
+                                  shape.yMax(), "NONE")
+            shapes += 1
         net.clearGuides()
         net.setSpecial()
         parked.append(net.getName())

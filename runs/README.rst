@@ -218,6 +218,42 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 0 at 20%
      - 
+   * - eco-6
+     - baff7bf, on clean-6's final database
+     - 137 hold buffers, whole-design detailed route stopped by DRT-1231 after 49 min (37.8 GB)
+     - 
+     - 
+     - -9.81 before
+     - 
+     - 1,537 at 60%
+     - 
+   * - eco-7
+     - baff7bf, on eco-6's placed database
+     - other nets parked as special wiring, first pass 4 min 32 s (9.3 GB), stopped in the second
+     - 
+     - 
+     - 
+     - 
+     - 68 at 90% of the second pass
+     - 
+   * - eco-8
+     - ECO hold scripts, on clean-6's ECO database
+     - 138 hold buffers; 6 M2 shorts left, then with 923 nets released 231 after the second pass (stopped)
+     - 5.11 before
+     - 
+     - -9.81 before
+     - 
+     - 231
+     - 
+   * - clean-7
+     - baff7bf to 6348a07, clean checkout
+     - GDS, views, whole sign-off and own scripts, see ``clock_tree.rst``
+     - +5.4
+     - 0
+     - -2.8 (FF)
+     - 0
+     - 0
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the
@@ -241,10 +277,10 @@ Records:
   survivors that remain.
 * *First full pass* (``route.rst``): route-1 and route-2, scan stitching, the clock trees, global and detailed
   routing, the hold buffers and an IR estimate before routing.
-* *ECO on the routed database* (``eco.rst``): eco-1 to eco-5, and clean-1, the first ``make signoff`` from a clean
+* *ECO on the routed database* (``eco.rst``): eco-1 to eco-8, and clean-1, the first ``make signoff`` from a clean
   checkout.
-* *Clock trees, SRAM clocks and scan order* (``clock_tree.rst``): tree-A to tree-D, sram-1 to sram-4, clean-5 and
-  the release run clean-6.
+* *Clock trees, SRAM clocks and scan order* (``clock_tree.rst``): tree-A to tree-D, sram-1 to sram-4, clean-5,
+  clean-6 and the release run clean-7.
 * *Workload throughput at 8 entries* (``throughput.rst``): the bench runs before and after the crossbar, snoop
   queue and spare changes, and place-8.
 

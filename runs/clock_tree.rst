@@ -297,3 +297,71 @@ isolating buffer and a repeater about every 60 um, and with those the reach can 
 ``clkbuf_0_core_clk`` (175.7 ps), which leaves room for the 60 ps lead. That change is not made in this run. The
 tree stage's setup repair brought the slow corner back to +4.8 ps (from -146.2 ps before it), mostly with 500
 threshold swaps.
+
+After detailed routing (2 h 42 min at 8 threads, 36.4 GB peak, 0 violations, 864,064 um of wire) the swap stage
+read the extracted design at -25.0 ps of setup and -2.81 ps of hold, and 54 threshold swaps brought setup to
++5.40 ps. The views were built, committed (6348a07) and pulled into the clone, and ``make signoff`` then ran the
+whole sign-off run without rebuilding any stage::
+
+    OPEN  slack        34 of 36 items passed, 466 s
+            fail hold/func/FF: -0.002808 ns (at least 0), u_bank3/update_sharer_words[39]$_DFF_P_/QN to
+                 u_bank2/write_sharer_words[63]$_SDFF_PN0_/SI; 4 of 27591 endpoints miss, by 0.005977 ns in all
+    PASS  clocks       ... slew/func/TT 59.485 ps (at most 60), u_bank2/write_tag_words[79]$_SDFF_PN0_/CLK; 0 of 12884 pins over
+    PASS  rebuilt      views/dagupan_dir.lef equals build/views/dagupan_dir.lef ...
+    SIGNOFF OPEN dagupan_dir (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna,
+      levels, faults, record
+    scan_shift     PASS    154 s
+    xcheck         PASS      2 s
+    final_checks   PASS      5 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-1
+     - clean-6
+     - clean-7
+   * - verdict
+     - OPEN
+     - FAIL
+     - OPEN (hold at FF only)
+   * - setup at SS, func
+     - +5.2 ps
+     - +5.1 ps
+     - +5.4 ps
+   * - worst hold at sign-off
+     - -12.7 ps (SS)
+     - -13.1 ps (FF, 100 endpoints)
+     - -2.8 ps (FF, 4 scan endpoints)
+   * - clock slew at TT, worst and pins over 60 ps
+     - 89.0 ps, 39
+     - 114.1 ps, 9
+     - 59.5 ps, 0
+   * - port-register skew at SS, ``core_clk``
+     - 63.6 ps
+     - 21.6 ps
+     - 45.8 ps
+   * - mean ``core_clk`` insertion at SS
+     - 478 ps
+     - 381 ps
+     - 373 ps
+   * - hold buffers before detailed routing
+     - 11,207
+     - 704
+     - 3,477 (2,746 at the stitch, 731 at global route)
+   * - detailed routing, 8 threads
+     - 2 h 14 min
+     - 2 h 31 min
+     - 2 h 42 min
+   * - placed cells, SLVT share
+     - 94,498, 2.5%
+     - 82,900, 4.9%
+     - 86,003, 5.1%
+
+The input-port hold paths now pass at every corner (the worst output hold is +49.2 ps at FF). The remaining miss
+is four scan shift paths whose repair before routing stood at +3.3 ps, inside the 4 ps margin, and which routing
+moved by about 6 ps. The hold buffers did not fall below 2,000. The 18 ps input-port margin and the late SRAM branch of bank 3 are the
+likely causes, but the buffers were not counted by endpoint in this run.
+The port-register skew rose to 45.8 ps, inside the 50 ps limit but over the 40 ps aim, on
+``u_bank6/write_tag_words[4]`` 45.8 ps ahead of the mean. Detailed routing took longer again, with the extra hold
+buffers on M2.

@@ -191,18 +191,42 @@ stopped during the second pass, when the release run clean-7 began its detailed 
 could not hold both. The violations were falling (185, then 68 at 90% of the second pass); whether they reach 0
 and whether the unparked database passes LVS and DRC was not seen in this run.
 
-eco-8: the ECO hold stage (stopped for memory)
-----------------------------------------------
+eco-8: the ECO hold scripts (not converged)
+-------------------------------------------
 
-The prototype became a flow stage, ``5_5_eco_hold`` (``flow/eco_hold.tcl``, ``flow/eco_extract.tcl``,
-``flow/eco_park.py``, ``flow/eco_route.tcl``), between the swap stage and the final database. It extracts in a
-session of its own, writes the database unchanged when nothing misses hold, and otherwise repairs hold, places the
-new buffers with every other cell locked, parks the other nets, routes, stops with an error if the router leaves
-a violation, places the fillers, unparks (stopping if a parked net lost its wire) and judges the result on its own
-extraction. The first test ran on clean-6's ECO database at 2 threads beside clean-7's detailed route::
+The prototype became four scripts (``flow/eco_hold.tcl``, ``flow/eco_extract.tcl``, ``flow/eco_park.py``,
+``flow/eco_route.tcl``), which run on a build that holds ``5_4_eco.odb``. They are not in the make chain yet. The
+main session extracts in a session of its own and writes the database unchanged when nothing misses hold. Otherwise
+it repairs hold, places the new buffers with every other cell locked, parks the other nets, routes, stops with an
+error if the router leaves a violation, places the fillers, unparks (stopping if a parked net lost its wire) and
+judges the result on its own extraction. Every test ran on clean-6's ECO database::
 
     before: hold -9.81 ps (test inputs free), setup 5.11 ps (func)
     hold buffers added: 138; nets to route: 276
     eco park: 84428 nets, 1620939 shapes parked in 15 s
 
-Its router reached 8.1 GB in the first pass at 2 threads, and the guard stopped it when the machine had 3 GB left.
+The first try, at 2 threads beside clean-7's detailed route, reached 8.1 GB in the router's first pass, and the
+memory guard stopped it when the machine had 3 GB left. The second, at 6 threads after clean-7's route, went from
+185 violations to 6 in three passes and then stayed at 6 shorts on M2 for three more::
+
+    [INFO DRT-0199]   Number of violations = 6.
+    Viol/Layer          M2
+    Short                6
+
+Parked wires cannot move, and some of them ran over the spots where the new buffers had been legalized. The park
+step now also releases every net with a shape from M1 to M3 within 0.3 um of a new cell: such a net loses its wire
+and keeps its guides, so the router reroutes it. On clean-6 that released 923 nets, and the first pass then took
+more memory and left more violations (20.4 GB, 1,507), falling to 231 after the second pass. That test was stopped
+there so that clean-7's sign-off run had the machine's cores. So the scripts cut the first pass from 36 to 5 min,
+but no test has yet reached zero violations, and none has been through LVS and DRC. Only four buffers would be
+needed on clean-7 (its hold miss is on four scan endpoints), which would release far fewer nets than 138 buffers
+did here.
+
+The unpark step's own check was seen to fail once on a bad input: given a list that named ``net2``, a net whose wire
+the park step had released, it stopped without writing a database::
+
+    eco unpark: 4 of 4 nets restored in 0 s
+    eco unpark: 0 parked nets missing, 1 without a wire: ['net2']
+
+The route step's check (no violation left in the router's report) has not yet been seen to fire, since every test
+that ended with violations was stopped before the router finished.

@@ -6,88 +6,85 @@ ports, sends back-invalidate snoops, keeps the in-memory directory bits of lines
 credit-based link to the memory controller, and has AHB-Lite registers. A 576-bit bus of the memory controller
 crosses it with one register stage. The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Routed design, run clean-6](runs/final.png)
+![Routed design, run clean-7](runs/final.png)
 
 Cells of the routed design by unit: macros in grey, banks in blue, the pending table in red, the spine lanes in pink, crossbar and snoop generator in
 orange, ports in green, registers in purple and the passing bus in brown.
 
 ## Targets and results
 
-Figures are from run clean-6, one ``make signoff NUM_CORES=8`` in a clean clone of 8381b23 with an empty build
-folder and an empty HOME, fast-forwarded during the run to ad993a4 (``runs/clock_tree.rst``), unless a row names
-another run. Clean-6 ran every stage to GDS, the views, the whole sign-off run and the project's own scripts, and
-its verdict is SIGNOFF FAIL. The run exposed three faults in the new flow (the global-route stage read the
-database from before the scan stitch, SRAM clock-branch buffers share their names with nets, and the floorplan
-derived the outline from the area), which are fixed in 659cbaf but not yet rerun. The SRAM macros have only a typical
-view, so power, IR drop and every path through a macro are estimates.
+Figures are from run clean-7, unless a row names another run. Clean-7 is a ``make views`` in a clean clone of
+baff7bf with an empty build folder and an empty HOME, then, once its views were committed and pulled in (6348a07,
+which changes no stage input), ``make signoff NUM_CORES=8`` in the same clone. It ran every stage to GDS, the views,
+the whole sign-off run and the project's own scripts. Its verdict is SIGNOFF OPEN, with one check open: hold at
+FF misses by 2.8 ps on four scan shift paths. The SRAM macros have only a typical view, so power, IR drop and every
+path through a macro are estimates.
 
 | target | limit | result | status |
 |---|---|---|---|
-| sustained lookups per cycle, workload run | at least 2.0 | 2.071 (bench, b0cbd06) | met |
-| hit latency, every bank | at most 8 cycles | 6 on each of banks 0 to 7, in the RTL bench and in sign-off's gate-level runs of the synthesized netlist; the final netlist could not be read | met on RTL and synthesized netlist |
+| sustained lookups per cycle, workload run | at least 2.0 | 2.071 | met |
+| hit latency, every bank | at most 8 cycles | 6 on each of banks 0 to 7, in the RTL bench and in sign-off's gate-level runs of the synthesized and the final netlist | met |
 | hit latency spread between banks and edges | 0 | 0 | met |
 | passing bus latency | exactly 1 cycle | 1 | met |
-| outline | frozen die 263.25 x 210.60 um | 265.95 x 212.76 um (56,584 um2) | missed, floorplan fixed, not rerun |
-| setup slack, func | at least 0 at SS, TT and FF | +5.1 ps at SS, +229.8 at TT, +290.7 at FF | met |
-| setup slack, shift | at least 0 | +155.9 ps at SS, +411.3 at TT, +553.0 at FF | met |
-| hold slack, both modes | at least 0 | +1.7 ps at SS, +1.0 at TT, -13.1 at FF on 100 endpoints (92 on ``pass_in``) | missed |
+| outline | frozen die 263.25 x 210.60 um | 263.25 x 210.60 um (55,440 um2) | met |
+| setup slack, func | at least 0 at SS, TT and FF | +5.4 ps at SS, +191.0 at TT, +276.8 at FF | met |
+| setup slack, shift | at least 0 | +157.2 ps at SS, +421.3 at TT, +563.6 at FF | met |
+| hold slack, both modes | at least 0 | +7.8 ps at SS, +3.7 at TT, -2.8 at FF on 4 scan endpoints | missed |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | met |
-| clock slew | at most 60 ps at TT | 114.1 ps, 9 clock pins over (clean-1: 89.0 ps, 39 pins) | missed |
-| clock skew at port registers | 5% of the period | 21.6 ps at worst (clean-1: 63.6 ps) | met |
-| clock insertion, ``core_clk`` mean at SS | planned well below 478 ps | 380.8 ps | met |
-| SLVT share | at most 25% | 4.9% (4,081 of 82,900 cells) | met |
+| clock slew | at most 60 ps at TT | 59.5 ps, no clock pin over (clean-6: 114.1 ps) | met |
+| clock skew at port registers | 5% of the period (aim 40 ps) | 45.8 ps at worst, at SS | met, over the aim |
+| clock insertion, ``core_clk`` mean at SS | planned well below 478 ps | 372.7 ps | met |
+| SLVT share | at most 25% | 5.05% (4,343 of 86,003 cells) | met |
 | routing layers | signals M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker | met |
-| DRC and LVS | no marker beyond a stock block's | 0 markers (119 of 594 windows), 0 opens and 0 shorts | met |
-| static IR drop | within 3% per rail | not measured (the final netlist could not be read); clean-1 gave 1.53% VDD and 1.24% VSS (estimate) | open |
-| scan | about 16 core chains and one fabric chain | chains lost in the routed database (see Status) | missed |
+| DRC and LVS | no marker beyond a stock block's | DRC passes, 0 opens and 0 shorts | met |
+| static IR drop | within 3% per rail | 1.54% on VDD, 1.87% on VSS (estimate) | met |
+| power, workload run at TT | reported | 131.5 mW, 98.6 of it in the macros (estimate) | reported |
+| scan | about 16 core chains and one fabric chain | 16 chains of 799 flops and one of 95, scan shift simulation passes | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | met |
-| hold buffers before detailed routing | below 2,000 | 704, but without the stitch stage's repair (clean-5 had 2,812 with it) | open |
-| detailed routing time, 8 threads | under 1 hour | 2 h 31 min, 0 violations, 819,830 um of wire | missed |
-| cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,879 synthesized, 82,900 placed and routed | plan corrected |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, every failing check in ``signoff/pending`` | open |
+| hold buffers before detailed routing | below 2,000 | 3,477 (2,746 at the stitch, 731 at global route) | missed |
+| detailed routing time, 8 threads | under 1 hour | 2 h 42 min, 0 violations, 864,064 um of wire | missed |
+| cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,879 synthesized, 86,003 placed and routed | plan corrected |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, the hold miss in ``signoff/pending`` | open |
 
 ## Releases
 
 | release | commit | figures from | verdict |
 |---|---|---|---|
-| none yet | | | Release 1.0 waits for a run of the fixed flow: clean-6, the only run of the current RTL, has no scan chains in its routed database and a netlist that Yosys and Icarus refuse, so it is not handed off. |
+| 1.0 (tag ``v1.0``) | 6348a07 | run clean-7 (``runs/signoff.csv`` records its figures) | SIGNOFF OPEN, not signed off: hold at FF misses by 2.8 ps on four scan shift paths |
+
+Release 1.0 is handed off from clean-7's routed database with that miss listed. The views are built by
+``make views`` and are listed under Building and testing. The abstract, the three timing models and the pin order
+are committed in ``views/`` and equal clean-7's build (sign-off's ``rebuilt`` check).
 
 ## Status
 
 Closed:
 
 * the specification (``doc/plan.rst``) with its frozen outline, designed clock trees and SRAM branches, scan order
-  after the tree and the size by unit; the interface (``doc/interface.rst``) with the spare order; the review table
-  (``doc/design_review.rst``, new row T2) and the integration notes (``doc/integration.rst``, clean-6 figures);
-* the RTL, with one fix since clean-1: a spare given to a retried bank is kept until the retry uses it (review row
-  T2, found by the new ``spares`` run);
-* the bench of ten runs (new: per-bank hit latency, spare order, victim pick), 30 of 30 and 20 of 20 mutants and
-  coverage, all in CI;
-* the clock tree stage (SLVT buffers, leaves of 10 flops within 20 um), which cut the port-register skew from 63.6
-  to 21.6 ps and the insertion from 478 to 381 ps at SS;
-* the hand-off views: ``make views`` builds them, ``make update-views`` commits the abstract, the three Liberty
-  models and the pin order of the four neighbour edges (clean-6's, equal to its build), and ``make model-check``
-  compares the SS model with the flat block;
-* CI on a clean checkout of 5eb8d65 with an empty HOME passed in 19 min 32 s, beside the release run's global route.
+  after the tree, the input-port hold margin and the size by unit; the interface (``doc/interface.rst``) with the
+  spare order; the review table (``doc/design_review.rst``) and the integration notes (``doc/integration.rst``);
+* the RTL, with one fix since clean-1 (review row T2);
+* the bench of ten runs, 30 of 30 and 20 of 20 mutants and coverage, all in CI, and the gate-level runs of the
+  synthesized and final netlists, with a hit latency of 6 cycles from every bank;
+* the clock trees: no clock pin over the slew limit since lone flops on trunk nets move to a leaf, port registers
+  within 45.8 ps of the mean, insertion 373 ps at SS;
+* the input-port hold paths (-13.1 ps in clean-6), now repaired with an 18 ps margin before routing;
+* equivalence, crossings, structure, power, IR drop, DRC and LVS, the outline and the scan chains;
+* the hand-off views and release 1.0;
+* CI on a clean checkout of 6348a07 with an empty HOME passed in 24 min 14 s. It ran beside the release run's
+  sign-off and an ECO test, so the machine was loaded.
 
-Open (each sign-off miss is in ``signoff/pending``):
+Open:
 
-* the scan chains: the global-route stage read ``4_cts.odb``, the database from before the new stitch stage, so
-  clean-6 was routed without chains and without the stitch stage's hold repair. ``flow/global_route.tcl`` now reads
-  ``4_5_stitch.odb``;
-* the final netlist: 23 SRAM clock-branch buffers had the names of nets, so Yosys and Icarus refused it, and
-  gatesim, equiv, rtl, structure, crossings, power, ir, the scan shift simulation and part of the parasitics could
-  not run. The nets are renamed;
-* the outline: the floorplan derived it from the synthesized area, and the RTL fix moved it by 8 rows. The
-  floorplan now sets the frozen 764 rows and 4,775 sites;
-* hold at FF on ``pass_in`` (-13.1 ps) and clock slew at TT (114.1 ps on 9 pins);
-* the SRAM clock lead: 12 of 16 macros at 50 to 70 ps ahead of their flops, four short (placement parasitics);
-* detailed routing takes 2 h 31 min, not under an hour, although the hold buffers fell from 11,207 to about
-  2,800; the first-pass violations are at M2 and M3 pin access, not at the hold buffers;
-* an ECO stage that can add a cell: one inserted buffer makes the detailed router walk every guide
-  (``runs/eco.rst``, eco-5);
-* the three flow fixes above are committed but not yet run, and no release has been made.
+* hold at FF, -2.8 ps on four scan shift paths (``signoff/pending``). Their repair before routing stood at
+  +3.3 ps and routing moved them by about 6 ps. This is the third attempt (clean-1 -12.7 ps, clean-6 -13.1 ps);
+* an ECO stage that can add a cell. The ECO hold scripts route only the new cells' nets with every other net
+  parked as special wiring, and cut the first pass from 36 to 5 min, but no test has reached zero violations, so
+  they are outside the make chain (``runs/eco.rst``, eco-6 to eco-8);
+* the SRAM clock lead: 9 of 16 macros in the 50 to 70 ps window at the tree stage, bank 3's sharer macro 33.7 ps
+  late. Its branch needs a stronger isolating buffer and repeaters to reach an earlier tap (``runs/clock_tree.rst``);
+* hold buffers (3,477) and detailed routing (2 h 42 min) are over their targets of 2,000 and one hour.
 
 The design is not signed off.
 
@@ -95,7 +92,7 @@ The design is not signed off.
 
 The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It lints the RTL, runs
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants``, the four-state reset simulation,
-the flow through placement, ``signoff run --early`` on the placed database and the floorplan check. On a clean checkout of 5eb8d65 with an empty HOME it passed in 19 min 32 s, beside a detailed-routing run.
+the flow through placement, ``signoff run --early`` on the placed database and the floorplan check. On a clean checkout of 6348a07 with an empty HOME it passed in 24 min 14 s, beside the release run's sign-off.
 
 | target | what it does |
 |---|---|
@@ -108,7 +105,7 @@ the flow through placement, ``signoff run --early`` on the placed database and t
 | ``make early``, ``make check-floorplan`` | sign-off's early checks and the floorplan check on the placed database |
 | ``make congestion``, ``make picture`` | global route for congestion, and the layout pictures |
 | ``make cts`` | clock trees with the SRAM branches, then scan stitching in order of clock arrival |
-| ``make route``, ``make gds`` | global and detailed routing, fill, the ECO stage, the final database and netlist, and the GDS |
+| ``make route``, ``make gds`` | global and detailed routing, fill, the threshold-swap ECO stage, the final database and netlist, and the GDS |
 | ``make scan-shift``, ``make check-final`` | scan shift simulation of the final netlist, and the targets that the signoff command does not measure |
 | ``make bumps`` | bump feed points for the IR check |
 | ``make views`` | the hand-off views in ``build/views``: GDS, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF by corner, SDC of each mode, and the pin order of the four edges that face a neighbour |
