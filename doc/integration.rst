@@ -6,11 +6,14 @@ layer on the west, the memory controller on the east and the passing bus, which 
 leaves at the south. Ports and the behaviour seen at them are given in *Dagupan-DIR interface*, and the function,
 floorplan and clocking in *Dagupan-DIR specification*.
 
-Every figure below names the run it comes from. Run clean-6 is the release run, a ``make signoff`` from a clean
-checkout, and its database gives the pins, clocks, views and timing below. Its sign-off ended with SIGNOFF FAIL, and
-the misses are listed in `Open items`_. The power and IR-drop figures still come from run clean-1, the first
-``make signoff`` from a clean checkout, because clean-6's sign-off could not read its netlist for them. The SRAM
-macros have a typical view only, so figures marked *estimate* rest on that view (see `Estimates`_).
+Every figure below names the run it comes from. Run clean-7 is the release run, a ``make views`` and a ``make
+signoff`` from a clean checkout, and its database gives the pins, clocks, views, timing, power and IR drop below.
+Before its sign-off the checkout was brought forward to the commit that holds clean-7's own views, which changes no
+input of the flow. The sign-off ended with SIGNOFF OPEN. Every check passed except hold at the fast corner, which is
+listed in `Open items`_. The SS timing model of clean-7 has been compared with the flat block, and one point of that
+comparison is also open. The model's earliest clock-to-output is later than the block's, which makes the parent's
+hold check on the block's outputs optimistic. The SRAM macros have a typical view only, so figures marked *estimate*
+rest on that view (see `Estimates`_).
 
 Clocks
 ------
@@ -21,7 +24,7 @@ insertion delay. The timing models carry the insertion delay as ``min_clock_tree
 ``max_clock_tree_path`` arcs on the clock pins, and every setup, hold and clock-to-output arc of the models counts
 from the pin.
 
-.. list-table:: Clock pins (run clean-6)
+.. list-table:: Clock pins (run clean-7)
    :header-rows: 1
 
    * - pin
@@ -31,18 +34,18 @@ from the pin.
    * - ``core_clk``
      - 1.0 ns
      - south edge, M5, centre 3.276 um from the west corner
-     - 3.29 fF
+     - 2.28 fF
    * - ``fabric_clk``
      - 2.5 ns, asynchronous to ``core_clk``
      - south edge, M5, centre 3.516 um from the west corner
-     - 8.02 fF
+     - 4.27 fF
 
 The table below gives the insertion delay from the clock pin, rising edge, as the timing models give it. These
 figures carry no derate and no driver, since the parent adds both. The mean arrival is the reference of the port
 budgets in the block's constraints. Sign-off counts it from the clock source, through the ``BUFx2`` driver that the
 limits give every port and with the 5% derates.
 
-.. list-table:: Insertion delay in ps (run clean-6)
+.. list-table:: Insertion delay in ps (run clean-7)
    :header-rows: 1
 
    * - clock
@@ -52,49 +55,46 @@ limits give every port and with the 5% derates.
      - mean arrival at the registers, sign-off
    * - ``core_clk``
      - SS
-     - 161.1 (estimate)
-     - 408.9
-     - 380.8
+     - 226.2 (estimate)
+     - 405.7
+     - 372.7
    * - ``core_clk``
      - TT
-     - 120.0 (estimate)
-     - 314.5
-     - 291.3
+     - 166.0 (estimate)
+     - 315.0
+     - 285.5
    * - ``core_clk``
      - FF
-     - 96.8 (estimate)
-     - 267.6
-     - 244.5
+     - 132.7 (estimate)
+     - 273.8
+     - 239.9
    * - ``fabric_clk``
      - SS
-     - 52.0
+     - 41.8
+     - 48.7
      - 66.5
-     - 93.6
    * - ``fabric_clk``
      - TT
-     - 42.9
-     - 56.6
-     - 70.2
+     - 33.3
+     - 39.5
+     - 49.9
    * - ``fabric_clk``
      - FF
-     - 38.4
-     - 52.2
-     - 58.4
+     - 29.1
+     - 34.9
+     - 41.4
 
-The earliest ``core_clk`` arrival is at an SRAM clock pin (the tag macro of bank 0), since each macro is clocked
-ahead of the flops that drive its pins (*Dagupan-DIR specification*, section *Clock trees*). Note that in run
-clean-6 the branch nets to the SRAM clock pins have only partial parasitics (see `Open items`_), so the earliest
-arrival is less certain than the other figures.
+At every corner the earliest ``core_clk`` arrival is at an SRAM clock pin (the sharer macro of bank 4), since each
+macro is clocked ahead of the flops that drive its pins (*Dagupan-DIR specification*, section *Clock trees*).
 
 Port budgets
 ------------
 
 The block's constraints give every port an input or output delay from the mean clock arrival at the block's
-registers (the last column above). In run clean-6 the block meets these budgets at SS and TT. At FF, hold misses at
-100 registers fed from inputs, by 458.7 ps in all. Of these, 92 are passing-bus registers in ``u_pass_reg``, which
-miss by 0.3 to 13.1 ps (from ``pass_in[563]`` at worst), and 8 are ingress and table registers fed from request and
-link inputs, which miss by 1.1 to 4.0 ps (from ``req0_data[8]`` at worst). These misses are open items of the block.
-Every port register is clocked within 21.6 ps of the mean arrival (``core_clk`` at FF, against a limit of 50 ps).
+registers (the last column above). In run clean-7 the block meets these budgets in both modes at every corner. The
+least input slack is 22.5 ps of setup at SS (from ``req1_data[32]``) and 9.9 ps of hold at FF (from
+``req0_data[5]``). Every port register is clocked within 45.8 ps of the mean arrival (``core_clk`` at SS, against a
+limit of 50 ps).
 
 .. list-table:: Port budgets, counted from the mean clock arrival at the block's registers
    :header-rows: 1
@@ -140,9 +140,9 @@ Each neighbour must therefore meet the mirror of its budget. Data into the block
 later than the input delay after the block's mean register clock, and must not change before that clock (min 0).
 An output of the block is valid no later than one period less the output delay after the block's mean register
 clock, so the neighbour's wire and setup must fit in the output delay, and the neighbour may ask for no hold beyond
-the block's clock. In run clean-6 the outputs meet the zero hold budget with at least 102.0 ps of slack at SS
-(``mc_req_data[17]``) and 50.8 ps at FF (``ahb_hresp``), and the least output setup slack is 303.7 ps at SS
-(``rsp3_data[23]``). The scan ports were not timed in clean-6, because its routed database has no scan chains.
+the block's clock. In run clean-7 the outputs meet the zero hold budget with at least 98.3 ps of slack at SS
+(``mc_req_data[17]``) and 49.2 ps at FF (``ahb_hresp``). The least output setup slack at SS is 287.3 ps at the
+functional ports (``req0_ready``) and 96.9 ps at the scan outputs (``scan_out[11]``, in the functional mode).
 
 Resets
 ------
@@ -188,7 +188,7 @@ faces a neighbour, in order from the edge's south-west end, with each pin's laye
 that end and its width along the edge. Pins of one interface are in bit order, and each edge's pins are spread
 evenly over their span with every pin on a track of its layer.
 
-.. list-table:: Pins facing the neighbours (run clean-6)
+.. list-table:: Pins facing the neighbours (run clean-7)
    :header-rows: 1
 
    * - edge
@@ -199,23 +199,23 @@ evenly over their span with every pin on a track of its layer.
    * - west
      - 418
      - M4
-     - 1.260 to 211.500 um
-     - 0.480 to 0.528 um, mean 0.504 um
+     - 1.260 to 209.340 um
+     - 0.480 to 0.528 um, mean 0.499 um
    * - east
      - 59
      - M4
-     - 100.812 to 111.948 um
-     - 0.192 um
+     - 99.756 to 110.892 um
+     - 0.144 to 0.240 um, mean 0.192 um
    * - north
      - 576
      - M5 and M7 in turn
-     - 160.284 to 253.200 um
-     - 0.108 to 0.212 um, mean 0.162 um
+     - 157.596 to 250.448 um
+     - 0.108 to 0.212 um, mean 0.161 um
    * - south (``pass_out`` only)
      - 576
      - M5 and M7 in turn
-     - 160.284 to 253.200 um
-     - 0.108 to 0.212 um, mean 0.162 um
+     - 157.596 to 250.448 um
+     - 0.108 to 0.212 um, mean 0.161 um
 
 On the west edge, from the north end down, the ports come in the order request 0, response 0, request 1,
 response 1, snoop, request 2, response 2, request 3, response 3. Within a port the valid pin comes first, then the
@@ -225,7 +225,7 @@ the link is centred on the middle band. From the north end down it has ``mc_req_
 
 The passing bus lies over bank columns 2 and 3, with bit 0 at the west end. Even bits are on M5 and odd bits on M7,
 so pins of one layer stand about 0.32 um apart. Each ``pass_out[i]`` has the same offset and layer as its
-``pass_in[i]`` (576 of 576 in run clean-6), so the bus can cross the block straight, and the memory controller and
+``pass_in[i]`` (576 of 576 in run clean-7), so the bus can cross the block straight, and the memory controller and
 the host link can use one bit order.
 
 The clocks, resets, AHB-Lite and scan pins sit on the south edge between 3.2 and 20.2 um from the west corner,
@@ -256,20 +256,20 @@ Scan is full and uses the scan flop ``SDFH``, whose only output is inverted, so 
 Every chain has an odd length, so the tester sees ``scan_out[i]`` as the inverse of ``scan_in[i]`` from L cycles
 before. Shift runs with both clocks at 10 ns, with ``scan_en`` and ``scan_mode`` high. With ``scan_mode`` high the
 reset pins drive the logic directly and must be held inactive while shifting. Both ``scan_en`` and ``scan_mode``
-must be held low in functional use. The shift-mode constraints are delivered with the views. Note that the chains
-are not connected in the routed database of run clean-6 (see `Open items`_).
+must be held low in functional use. The shift-mode constraints are delivered with the views. In run clean-7 the
+chains are connected in the routed database, and the scan shift simulation of the final netlist passes on all 17.
 
 Power
 -----
 
 The block has one ``VDD`` and one ``VSS`` net. Its supply pins are its M9 straps, 1.6 um wide and running north to
-south from 2.151 to 210.609 um in run clean-6. ``VSS`` has 33 straps from 2.9 um to 258.9 um (west edges of the
+south from 2.151 to 208.449 um in run clean-7. ``VSS`` has 33 straps from 2.9 um to 258.9 um (west edges of the
 straps) and ``VDD`` 32 straps from 6.9 to 254.9 um, each rail on an 8 um pitch, so the rails alternate every 4 um.
 The parent feeds them from bumps with 16 um pads, 20 for each rail, in a staggered array centred on the die
 (*Dagupan-DIR specification*, section *Power grid*). ``make bumps`` writes the feed points, which are the four
 points under each pad where the bump's own M9 straps cross its M8 straps.
 
-.. list-table:: Static IR drop, run clean-1, at 127.7 mW (estimate)
+.. list-table:: Static IR drop, run clean-7, at 131.5 mW (estimate)
    :header-rows: 1
 
    * - rail
@@ -278,19 +278,18 @@ points under each pad where the bump's own M9 straps cross its M8 straps.
      - worst place
    * - ``VDD``
      - 3%
-     - 1.53% (10.7 mV)
+     - 1.54% (10.8 mV)
      - sharer macro of bank 3
    * - ``VSS``
      - 3%
-     - 1.24% (8.65 mV)
-     - a hold buffer in the spine
+     - 1.87% (13.1 mV)
+     - a ``core_clk`` register-tree buffer in the west strip
 
 The specification's 3% per rail counts from the bump feed points down to the cells, and the block is signed off
 against the whole of it. The drop of the package and of the parent's bumps adds to the block's own, so the
-parent's share is what the block leaves: 1.47% on ``VDD`` and 1.76% on ``VSS`` at these figures. Note that the
-power, and so the drop, rests on the typical SRAM view. These are figures of run clean-1, on its smaller outline.
-The power and IR checks of run clean-6 stopped when they read its netlist (see `Open items`_), so clean-6 has no
-power or IR-drop figures.
+parent's share is what the block leaves: 1.46% on ``VDD`` and 1.13% on ``VSS`` at these figures. The power is that
+of the testbench's workload run at TT in the functional mode. Note that the power, and so the drop, rests on the
+typical SRAM view.
 
 Routing over the block
 ----------------------
@@ -310,7 +309,7 @@ names the command that writes them. ``make update-views`` rebuilds them from the
 into ``views/``, and the sign-off run compares the committed files with the rebuilt ones. The other views are too
 large to commit and are built on demand.
 
-.. list-table:: Views (run clean-6)
+.. list-table:: Views (run clean-7)
    :header-rows: 1
 
    * - view
@@ -319,19 +318,19 @@ large to commit and are built on demand.
      - committed
    * - GDS
      - KLayout, from the final DEF with the kit's cell layouts (the SRAMs are empty cells)
-     - 133.1 MB
+     - 138.9 MB
      - no
    * - netlist
      - ``write_verilog`` of the final database, without filler, decap and tap cells
-     - 16.1 MB
+     - 16.4 MB
      - no
    * - SPEF at SS, TT and FF
      - OpenRCX on the final database. ASAP7 has one set of extraction rules, so the three are the same file.
-     - 146.0 MB each
+     - 157.0 MB each
      - no
    * - SDC of the functional and the shift mode
      - ``write_sdc`` after the block's constraints are read on the extracted design, as sign-off reads them
-     - 0.78 MB and 0.76 MB
+     - 0.75 MB and 0.76 MB
      - no
    * - LEF abstract
      - ``write_abstract_lef -bloat_occupied_layers``, with the M9 obstruction taken out so that the supply pins
@@ -341,7 +340,7 @@ large to commit and are built on demand.
    * - Liberty timing models at SS, TT and FF
      - ``write_timing_model``, one session for each corner, from the extracted design and the functional constraints
        without ``set_driving_cell``
-     - 1.42 MB each
+     - 1.45 MB each
      - yes
    * - pin order of the west, east, north and south edges
      - ``scripts/pin_order.tcl`` on the final database
@@ -350,9 +349,8 @@ large to commit and are built on demand.
 
 The abstract is checked as it is written. Every port must have exactly one pin on the edge that the flow settings
 give it and on a layer from M4 to M7, at the place that the database has, the supply pins must be on M9 only, and
-M1 to M8 must be obstructed. The committed views are those of run clean-6. They were built twice from its final
-database and came out byte for byte the same. The sign-off of clean-6 itself compared its rebuilt views with the
-clean-1 views that its checkout held, so that comparison failed, and it will first hold on a later run.
+M1 to M8 must be obstructed. The committed views are those of run clean-7, and its sign-off found every one equal
+to the view that the run had built.
 
 The timing models leave out what the parent supplies: the driver of every input, clock pins included, the port
 delays, the output loads, the clock uncertainty and the derates. Each model has one delay table for each
@@ -369,11 +367,12 @@ constraints without the input drivers and without clock uncertainty, which the m
 The *flat* column keeps the sign-off derates (5% on cells and nets, 10% on the SRAMs), and the *no derate* column
 takes them off.
 
-In run clean-6 the scan inputs have no timed path, because the routed database has no scan chains (see
-`Open items`_), so ``make model-check`` stops at the scan interface. The table below was made by the same script
-with the scan interface left out, on clean-6's final netlist, parasitics and SS model.
+The table below comes from run clean-7, on its final netlist and parasitics and on the SS model committed in
+``views/``. Its routed database has the scan chains, so the scan interface is compared as well, in the functional
+mode. The earliest ``core_clk`` insertion ends at an SRAM clock pin, so that row is an estimate. The TT and FF
+models have not been compared with the block.
 
-.. list-table:: SS model against the flat block, in ps (run clean-6)
+.. list-table:: SS model against the flat block, in ps (run clean-7)
    :header-rows: 1
 
    * - interface
@@ -384,223 +383,366 @@ with the scan interface left out, on clean-6's final netlist, parasitics and SS 
      - no derate
      - model less flat
    * - request
-     - ``req0_data[32]``
+     - ``req1_data[32]``
      - setup
-     - -48.7
-     - -16.6
-     - -48.7
-     - -32.1
+     - 57.8
+     - 96.7
+     - 57.8
+     - -38.8
    * - request
-     - ``req0_data[32]``
+     - ``req1_data[32]``
      - hold
-     - 247.4
-     - 273.0
-     - 247.4
-     - -25.6
+     - 191.5
+     - 219.2
+     - 191.5
+     - -27.7
    * - request
      - ``req0_ready``
      - clock to output, max
-     - 566.2
-     - 595.0
-     - 566.7
-     - -28.8
+     - 587.5
+     - 617.2
+     - 587.8
+     - -29.8
    * - request
      - ``req0_ready``
      - clock to output, min
-     - 561.7
-     - 511.3
-     - 538.2
+     - 582.2
+     - 530.1
+     - 558.0
+     - 52.0
+   * - response
+     - ``rsp1_ready``
+     - setup
+     - 8.6
+     - 44.2
+     - 8.6
+     - -35.7
+   * - response
+     - ``rsp1_ready``
+     - hold
+     - 175.7
+     - 205.7
+     - 175.7
+     - -30.0
+   * - response
+     - ``rsp3_data[23]``
+     - clock to output, max
+     - 586.3
+     - 616.0
+     - 586.7
+     - -29.7
+   * - response
+     - ``rsp3_data[23]``
+     - clock to output, min
+     - 581.8
+     - 531.9
+     - 559.9
+     - 49.9
+   * - snoop
+     - ``snp_ready``
+     - setup
+     - 18.8
+     - 54.9
+     - 18.8
+     - -36.1
+   * - snoop
+     - ``snp_ready``
+     - hold
+     - 180.3
+     - 210.2
+     - 180.3
+     - -29.9
+   * - snoop
+     - ``snp_data[20]``
+     - clock to output, max
+     - 555.5
+     - 583.6
+     - 555.8
+     - -28.1
+   * - snoop
+     - ``snp_data[20]``
+     - clock to output, min
+     - 554.4
+     - 504.0
+     - 530.5
      - 50.5
-   * - response
-     - ``rsp1_ready``
+   * - memory link
+     - ``mc_rsp_valid``
      - setup
-     - -85.8
-     - -55.4
-     - -85.8
-     - -30.4
-   * - response
-     - ``rsp1_ready``
+     - -62.1
+     - -32.1
+     - -62.1
+     - -30.0
+   * - memory link
+     - ``mc_rsp_valid``
      - hold
-     - 230.9
-     - 257.1
-     - 230.9
-     - -26.3
-   * - response
-     - ``rsp3_data[23]``
-     - clock to output, max
-     - 578.0
-     - 607.3
-     - 578.4
-     - -29.3
-   * - response
-     - ``rsp3_data[23]``
-     - clock to output, min
-     - 572.0
-     - 521.2
-     - 548.7
-     - 50.8
-   * - snoop
-     - ``snp_ready``
-     - setup
-     - -47.2
-     - -14.9
-     - -47.2
-     - -32.3
-   * - snoop
-     - ``snp_ready``
-     - hold
-     - 240.5
-     - 266.4
-     - 240.5
+     - 237.7
+     - 263.6
+     - 237.7
      - -25.9
-   * - snoop
-     - ``snp_data[26]``
-     - clock to output, max
-     - 528.1
-     - 554.8
-     - 528.4
-     - -26.7
-   * - snoop
-     - ``snp_data[26]``
-     - clock to output, min
-     - 520.3
-     - 472.3
-     - 497.1
-     - 48.0
    * - memory link
-     - ``mc_rsp_data[5]``
+     - ``mc_req_valid``
+     - clock to output, max
+     - 515.6
+     - 541.7
+     - 515.9
+     - -26.1
+   * - memory link
+     - ``mc_req_valid``
+     - clock to output, min
+     - 509.9
+     - 466.6
+     - 491.2
+     - 43.3
+   * - passing bus
+     - ``pass_in[437]``
      - setup
-     - -83.9
-     - -54.8
-     - -83.9
-     - -29.1
-   * - memory link
-     - ``mc_rsp_data[5]``
+     - -98.9
+     - -70.4
+     - -98.9
+     - -28.5
+   * - passing bus
+     - ``pass_in[437]``
      - hold
-     - 249.8
-     - 274.1
-     - 249.8
-     - -24.3
-   * - memory link
-     - ``mc_req_data[44]``
+     - 153.2
+     - 182.0
+     - 153.2
+     - -28.7
+   * - passing bus
+     - ``pass_out[215]``
      - clock to output, max
-     - 528.7
-     - 557.3
-     - 530.8
-     - -28.6
-   * - memory link
-     - ``mc_req_data[44]``
+     - 606.1
+     - 640.1
+     - 609.6
+     - -34.0
+   * - passing bus
+     - ``pass_out[215]``
      - clock to output, min
-     - 520.1
-     - 475.7
-     - 500.7
-     - 44.4
-   * - passing bus
-     - ``pass_in[0]``
-     - setup
-     - -175.2
-     - -150.3
-     - -175.2
-     - -25.0
-   * - passing bus
-     - ``pass_in[0]``
-     - hold
-     - 225.2
-     - 250.4
-     - 225.2
-     - -25.3
-   * - passing bus
-     - ``pass_out[262]``
-     - clock to output, max
-     - 600.1
-     - 636.8
-     - 606.4
-     - -36.7
-   * - passing bus
-     - ``pass_out[262]``
-     - clock to output, min
-     - 581.5
-     - 538.9
-     - 567.2
-     - 42.6
+     - 582.3
+     - 536.8
+     - 565.1
+     - 45.5
    * - AHB-Lite
      - ``ahb_hready``
      - setup
-     - 190.2
-     - 204.1
-     - 190.2
-     - -14.0
+     - 205.9
+     - 219.2
+     - 205.9
+     - -13.3
    * - AHB-Lite
      - ``ahb_hready``
      - hold
-     - -6.6
-     - 0.8
-     - -6.6
-     - -7.4
+     - -47.3
+     - -40.2
+     - -47.3
+     - -7.2
    * - AHB-Lite
      - ``ahb_hreadyout``
      - clock to output, max
-     - 239.0
-     - 251.3
-     - 239.4
-     - -12.4
+     - 233.6
+     - 245.8
+     - 234.0
+     - -12.2
    * - AHB-Lite
      - ``ahb_hreadyout``
      - clock to output, min
-     - 232.7
-     - 204.1
-     - 214.8
-     - 28.6
+     - 225.9
+     - 190.9
+     - 201.0
+     - 35.0
+   * - scan
+     - ``scan_in[0]``
+     - setup
+     - -100.6
+     - -70.4
+     - -100.6
+     - -30.3
+   * - scan
+     - ``scan_in[0]``
+     - hold
+     - 166.2
+     - 195.4
+     - 166.2
+     - -29.2
+   * - scan
+     - ``scan_out[11]``
+     - clock to output, max
+     - 816.4
+     - 857.6
+     - 816.8
+     - -41.2
+   * - scan
+     - ``scan_out[11]``
+     - clock to output, min
+     - 813.0
+     - 742.7
+     - 781.8
+     - 70.3
    * - clock
      - ``core_clk``
      - insertion, earliest
-     - 161.1
-     - 153.0
-     - 161.1
-     - 8.1
+     - 226.2 (estimate)
+     - 214.9 (estimate)
+     - 226.2 (estimate)
+     - 11.3 (estimate)
    * - clock
      - ``core_clk``
      - insertion, latest
-     - 408.9
-     - 429.4
-     - 408.9
-     - -20.4
+     - 405.7
+     - 426.0
+     - 405.7
+     - -20.3
    * - clock
      - ``fabric_clk``
      - insertion, earliest
-     - 52.0
-     - 49.4
-     - 52.0
-     - 2.6
+     - 41.8
+     - 39.7
+     - 41.8
+     - 2.1
    * - clock
      - ``fabric_clk``
      - insertion, latest
-     - 66.5
-     - 69.8
-     - 66.5
-     - -3.3
+     - 48.7
+     - 51.2
+     - 48.8
+     - -2.4
 
-Without derates the model equals the flat block within 0.5 ps in setup, hold and clock insertion, and in the latest
-clock-to-output at four of the six outputs. At ``pass_out[262]`` the model is 6.3 ps early and at
-``mc_req_data[44]`` 2.1 ps early. The model puts the parent's load at the output buffer and so leaves out the
-resistance of the wire between that buffer and its pin. With the sign-off derates, 21 of the 28 figures differ by
-more than 2% of the period (20 ps on ``core_clk``, 50 ps on ``fabric_clk``), for two reasons.
+Without derates the model agrees with the flat block in everything but the earliest clock-to-output. Setup, hold
+and clock insertion are equal within 0.1 ps, and the latest clock-to-output is within 0.4 ps at six of the seven
+outputs. At ``pass_out[215]`` the model is 3.5 ps early, for a reason that has not been traced. With the sign-off
+derates, 25 of the 32 figures differ by more than 2% of the period (20 ps on ``core_clk``, 50 ps on
+``fabric_clk``). The seven that stay within it are the four AHB-Lite figures, the earliest ``core_clk`` insertion
+and both ``fabric_clk`` insertions.
 
-The first is the derate. The model carries none, because ``write_timing_model`` sets every derate aside. At
-``core_clk`` ports the flat block needs data 25 to 32 ps earlier and held 24 to 26 ps longer, its latest
-clock-to-output is 27 to 37 ps later and its latest ``core_clk`` insertion 20 ps later, all at SS. The parent's
-own 5% late derate on the model's clock-to-output arcs makes up for those to within 0.5 ps, except at
-``pass_out[262]`` (6.7 ps short) and ``mc_req_data[44]`` (2.2 ps short). It does not reach the model's setup and
-hold values, and the insertion figures serve to balance the parent's tree, which must allow for the 20 ps itself.
-When the parent times the block's inputs on the model it must add 40 ps of setup and of hold margin at SS on
-``core_clk`` ports and 20 ps on ``fabric_clk`` ports, or time the block flat from the netlist and SPEF.
+Most of the difference is the derate, which the model does not carry because ``write_timing_model`` sets every
+derate aside. At the ``core_clk`` ports the flat block needs data 28.5 to 38.8 ps earlier and held 25.9 to 30.0 ps
+longer, and its latest clock-to-output is 26.1 to 41.2 ps later. At the AHB-Lite ports on ``fabric_clk`` these
+differences are 13.3, 7.2 and 12.2 ps. The flat block's clock-to-output and insertion figures are its no-derate
+figures scaled by 1.05 for the latest and 0.95 for the earliest, within 0.1 ps. A parent that applies its own 5%
+late derate to the model's clock-to-output arcs therefore comes within 0.5 ps of the flat figure, except at
+``pass_out[215]``, where it is 3.7 ps short. A cell delay derate does not reach the model's setup and hold arcs,
+which are timing checks, so the parent must add the input margins below itself. The insertion figures serve to
+balance the parent's tree, which must itself allow for the flat block's latest ``core_clk`` insertion coming
+20.3 ps later than the model's and its earliest 11.3 ps earlier (an estimate).
 
-The second is the earliest clock-to-output. The model has one table for each arc, written from the latest arrival,
-so the parent's timer reads the latest clock-to-output for hold as well. The block's earliest output change comes
-43 to 51 ps before the model says at ``core_clk`` ports, and 14 to 24 ps before it even without derates, because
-in the block the early clock reaches the launching flop sooner and the min analysis sees smaller slews. A
-neighbour's hold check against a block output is therefore optimistic on the model and must be judged flat, or
-against the hold budget in `Port budgets`_.
+The earliest clock-to-output does not follow the derate, and this is an open point for the integrator. At every
+output the model's earliest clock-to-output is later than the flat block's, by 35.0 to 70.3 ps with the sign-off
+derates and by 17.2 to 31.2 ps even without them. With the parent's 5% early derate on the model's arcs it is
+still 16.4 to 29.7 ps late.
+
+.. list-table:: Earliest clock-to-output of the SS model against the flat block, in ps (run clean-7)
+   :header-rows: 1
+
+   * - port
+     - model
+     - flat, no derate
+     - model less flat, no derate
+     - model with a 5% early derate, less flat with derates
+   * - ``req0_ready``
+     - 582.2
+     - 558.0
+     - 24.2
+     - 23.0
+   * - ``rsp3_data[23]``
+     - 581.8
+     - 559.9
+     - 21.9
+     - 20.8
+   * - ``snp_data[20]``
+     - 554.4
+     - 530.5
+     - 23.9
+     - 22.7
+   * - ``mc_req_valid``
+     - 509.9
+     - 491.2
+     - 18.7
+     - 17.8
+   * - ``pass_out[215]``
+     - 582.3
+     - 565.1
+     - 17.2
+     - 16.4
+   * - ``ahb_hreadyout``
+     - 225.9
+     - 201.0
+     - 24.9
+     - 23.7
+   * - ``scan_out[11]``
+     - 813.0
+     - 781.8
+     - 31.2
+     - 29.7
+
+On the model, then, a block output appears to change later than it does, and the parent's hold check on that
+output is optimistic by these amounts. The parent must time hold on the block's outputs flat, from the netlist and
+SPEF, or take the model's earliest clock-to-output as earlier by the output hold margin in the table below. At TT
+and FF, where the models have not been compared, hold on the outputs must be timed flat. A neighbour that keeps
+within the zero hold budget of `Port budgets`_ is covered in any case, because sign-off checks that budget on the
+flat block.
+
+We have not traced the cause. What the model shows is that it has one delay table for each edge of each
+clock-to-output arc. At ``req0_ready``, ``ahb_hreadyout`` and ``scan_out[11]`` its latest and earliest figures are
+its rising and falling tables read at the same load, so the model has no table of its own for the earliest path.
+
+The margins below cover the differences above at SS. Each is the largest difference of its group, rounded up to
+5 ps. An input margin is added to the model's setup or hold requirement. An output margin makes the model's latest
+clock-to-output later, or its earliest earlier. The margins rest on the one input and one output of each interface
+that the check times, and the other ports have not been compared.
+
+.. list-table:: Margins for timing the parent on the SS model, in ps (run clean-7)
+   :header-rows: 1
+
+   * - check at the parent
+     - ports
+     - largest model less flat (port)
+     - margin, model without derate
+     - margin, model with the parent's 5% derate
+   * - input setup
+     - ``core_clk`` inputs
+     - -38.8 (``req1_data[32]``)
+     - 40
+     - 40
+   * - input setup
+     - ``fabric_clk`` inputs
+     - -13.3 (``ahb_hready``)
+     - 15
+     - 15
+   * - input hold
+     - ``core_clk`` inputs
+     - -30.0 (``rsp1_ready``)
+     - 30
+     - 30
+   * - input hold
+     - ``fabric_clk`` inputs
+     - -7.2 (``ahb_hready``)
+     - 10
+     - 10
+   * - latest clock-to-output
+     - ``core_clk`` outputs
+     - -41.2 (``scan_out[11]``)
+     - 45
+     - 5
+   * - latest clock-to-output
+     - ``fabric_clk`` outputs
+     - -12.2 (``ahb_hreadyout``)
+     - 15
+     - 5
+   * - earliest clock-to-output, output hold
+     - ``core_clk`` outputs except ``scan_out``
+     - 52.0 (``req0_ready``)
+     - 55
+     - 25
+   * - earliest clock-to-output, output hold
+     - ``scan_out`` on ``core_clk``
+     - 70.3 (``scan_out[11]``)
+     - 75
+     - 30
+   * - earliest clock-to-output, output hold
+     - ``fabric_clk`` outputs
+     - 35.0 (``ahb_hreadyout``)
+     - 35
+     - 25
 
 Note that with ideal clocks OpenSTA takes the model's clock tree path off each of its arcs, as if the parent's
 tree already balanced the block's registers, so figures read on the model before the parent's clock tree is built
@@ -609,48 +751,56 @@ are early by the insertion delay.
 Open items
 ----------
 
-Run clean-6 ended with SIGNOFF FAIL. These are its misses, and every one is an open item of the block.
+Run clean-7 ended with SIGNOFF OPEN. Its only miss is hold at FF, in both modes, and it stands in the pending list.
+The project's own sign-off scripts (scan shift, four-state reset simulation and final checks) passed.
 
-.. list-table:: Sign-off misses of run clean-6
+.. list-table:: Sign-off miss of run clean-7
    :header-rows: 1
 
    * - check
      - result
      - target
-   * - hold at FF, both modes
-     - 100 endpoints miss, worst -13.1 ps (``pass_in[563]`` to ``u_pass_reg``), -458.7 ps in all
+   * - hold at FF, functional and shift mode
+     - 4 endpoints miss, worst -2.8 ps, -6.0 ps in all
      - 0 ps
-   * - clock slew at TT
-     - 114.1 ps at ``u_bank2/update_sharer_words[33]``, 9 of 12,884 clock pins over
-     - 60 ps
-   * - outline
-     - die 265.950 x 212.760 um (56,584 um2)
-     - frozen at 263.250 x 210.600 um (55,441 um2 at most)
-   * - scan chains
-     - no chain is connected in the routed database (12,896 faults in the final checks)
-     - 16 chains of 799 and one of 95
-   * - parasitics at SS, TT and FF
-     - 23 of 84,568 nets partial, all on the SRAM clock branches
-     - none
-   * - committed views
-     - the checkout's clean-1 views differ from the rebuilt ones
-     - the same
 
-The scan chains are stitched after the clock tree, but the global-route stage starts from the tree's database,
-not from the stitched one. In the routed design 12,282 of the 12,879 scan flops have their scan input tied
-straight back to their own output, the ``scan_in`` pins are unconnected and the ``scan_out`` pins are tied low. The
-shift-mode timing of clean-6 therefore says nothing about the chains.
+.. list-table:: Endpoints that miss hold at FF (run clean-7, the same in both modes)
+   :header-rows: 1
 
-On the SRAM clock branches, 23 buffers have an instance name that is also the name of a net. OpenSTA cannot read the
-internal nodes of those nets from the SPEF, and Yosys and Icarus Verilog refuse the final netlist outright. For this
-reason both equivalence checks and the gate simulation, structure, crossing, power and IR checks of clean-6 stopped
-with an error and give no result, and the scan shift simulation did not compile.
+   * - from
+     - to
+     - slack
+   * - ``u_bank3/update_sharer_words[39]``
+     - SI pin of ``u_bank2/write_sharer_words[63]``
+     - -2.8 ps
+   * - ``u_bank5/side_tag[8]``
+     - SI pin of ``u_spine/g_lane[6].u_lane/g_response[3].slot_word[5]``
+     - -1.4 ps
+   * - ``u_bank1/update_victim_way[1]``
+     - SI pin of ``u_bank2/write_tag_words[13]``
+     - -1.0 ps
+   * - ``u_spine/g_lane[2].u_lane/stage_rtag[2]``
+     - D pin of ``u_spine/u_snoop/g_queue[2].g_entry[1].held_rtag[2]``
+     - -0.8 ps
+
+All four are paths between registers inside the block, and no port budget depends on them. The hold repair before
+detailed routing left the worst hold slack at +3.3 ps on the global-route parasitics, and detailed routing then
+moved these paths below zero. The ECO stage after routing swaps only threshold flavours and left hold at -2.8 ps.
+The ECO hold scripts that would add hold buffers on the routed database are built, but they are not yet
+in the flow.
+
+Two further items are open. The SS timing model of clean-7 puts the block's earliest output change 17.2 to 31.2 ps
+later than the flat block does without derates, and 35.0 to 70.3 ps later than it does with the sign-off derates, so
+the parent's hold check on the outputs is optimistic on the model. The cause has not been traced, and the TT and FF
+models have not been compared. Until this is resolved, the parent times hold on the block's outputs flat or adds the
+margins in `Timing model against the block`_. Figures that rest on the SRAMs' typical-only view stay estimates until
+the macros have slow and fast views (see `Estimates`_).
 
 Estimates
 ---------
 
-These figures rest on the SRAMs' typical-only view and are estimates: the power (127.7 mW, run clean-1) and both IR
-drops (run clean-1), the earliest ``core_clk`` insertion, which ends at an SRAM clock pin, and every timing path
-through an SRAM. No port path passes through an SRAM, so the port budgets and the model comparison do not depend on
-it. In sign-off and in the functional constraints the SRAMs get a 10% derate in place of slow and fast views. The
-timing models carry no derate, so their SRAM delays are the typical ones at every corner.
+These figures rest on the SRAMs' typical-only view and are estimates: the power (131.5 mW, run clean-7) and both IR
+drops (run clean-7), the earliest ``core_clk`` insertion, which ends at an SRAM clock pin, and every timing path
+through an SRAM. No port path passes through an SRAM, so the port budgets and the port figures of the model
+comparison do not depend on it. In sign-off and in the functional constraints the SRAMs get a 10% derate in place of
+slow and fast views. The timing models carry no derate, so their SRAM delays are the typical ones at every corner.

@@ -332,7 +332,7 @@ whole sign-off run without rebuilding any stage::
    * - worst hold at sign-off
      - -12.7 ps (SS)
      - -13.1 ps (FF, 100 endpoints)
-     - -2.8 ps (FF, 4 scan endpoints)
+     - -2.8 ps (FF, 4 endpoints, 3 of them SI pins)
    * - clock slew at TT, worst and pins over 60 ps
      - 89.0 ps, 39
      - 114.1 ps, 9
@@ -359,7 +359,7 @@ whole sign-off run without rebuilding any stage::
      - 86,003, 5.1%
 
 The input-port hold paths now pass at every corner (the worst output hold is +49.2 ps at FF). The remaining miss
-is four scan shift paths whose repair before routing stood at +3.3 ps, inside the 4 ps margin, and which routing
+is four register-to-register paths (three into SI pins, one into a D pin) whose repair before routing stood at +3.3 ps, inside the 4 ps margin, and which routing
 moved by about 6 ps. The hold buffers did not fall below 2,000. The 18 ps input-port margin and the late SRAM branch of bank 3 are the
 likely causes, but the buffers were not counted by endpoint in this run.
 The port-register skew rose to 45.8 ps, inside the 50 ps limit but over the 40 ps aim, on

@@ -218,9 +218,7 @@ step now also releases every net with a shape from M1 to M3 within 0.3 um of a n
 and keeps its guides, so the router reroutes it. On clean-6 that released 923 nets, and the first pass then took
 more memory and left more violations (20.4 GB, 1,507), falling to 231 after the second pass. That test was stopped
 there so that clean-7's sign-off run had the machine's cores. So the scripts cut the first pass from 36 to 5 min,
-but no test has yet reached zero violations, and none has been through LVS and DRC. Only four buffers would be
-needed on clean-7 (its hold miss is on four scan endpoints), which would release far fewer nets than 138 buffers
-did here.
+but no test has yet reached zero violations, and none has been through LVS and DRC. On clean-7's ECO database (eco-9, below) the same 4 ps margin asked for 70 buffers.
 
 The unpark step's own check was seen to fail once on a bad input: given a list that named ``net2``, a net whose wire
 the park step had released, it stopped without writing a database::

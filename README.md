@@ -17,7 +17,7 @@ Figures are from run clean-7, unless a row names another run. Clean-7 is a ``mak
 baff7bf with an empty build folder and an empty HOME, then, once its views were committed and pulled in (6348a07,
 which changes no stage input), ``make signoff NUM_CORES=8`` in the same clone. It ran every stage to GDS, the views,
 the whole sign-off run and the project's own scripts. Its verdict is SIGNOFF OPEN, with one check open: hold at
-FF misses by 2.8 ps on four scan shift paths. The SRAM macros have only a typical view, so power, IR drop and every
+FF misses by 2.8 ps on four register-to-register paths, three of them scan shift paths. The SRAM macros have only a typical view, so power, IR drop and every
 path through a macro are estimates.
 
 | target | limit | result | status |
@@ -29,7 +29,7 @@ path through a macro are estimates.
 | outline | frozen die 263.25 x 210.60 um | 263.25 x 210.60 um (55,440 um2) | met |
 | setup slack, func | at least 0 at SS, TT and FF | +5.4 ps at SS, +191.0 at TT, +276.8 at FF | met |
 | setup slack, shift | at least 0 | +157.2 ps at SS, +421.3 at TT, +563.6 at FF | met |
-| hold slack, both modes | at least 0 | +7.8 ps at SS, +3.7 at TT, -2.8 at FF on 4 scan endpoints | missed |
+| hold slack, both modes | at least 0 | +7.8 ps at SS, +3.7 at TT, -2.8 at FF on 4 endpoints (3 scan inputs, 1 data pin) | missed |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | met |
 | clock slew | at most 60 ps at TT | 59.5 ps, no clock pin over (clean-6: 114.1 ps) | met |
 | clock skew at port registers | 5% of the period (aim 40 ps) | 45.8 ps at worst, at SS | met, over the aim |
@@ -51,7 +51,7 @@ path through a macro are estimates.
 
 | release | commit | figures from | verdict |
 |---|---|---|---|
-| 1.0 (tag ``v1.0``) | 6348a07 | run clean-7 (``runs/signoff.csv`` records its figures) | SIGNOFF OPEN, not signed off: hold at FF misses by 2.8 ps on four scan shift paths |
+| 1.0 (tag ``v1.0``) | 6348a07 | run clean-7 (``runs/signoff.csv`` records its figures) | SIGNOFF OPEN, not signed off: hold at FF misses by 2.8 ps on four register-to-register paths |
 
 Release 1.0 is handed off from clean-7's routed database with that miss listed. The views are built by
 ``make views`` and are listed under Building and testing. The abstract, the three timing models and the pin order
@@ -77,14 +77,18 @@ Closed:
 
 Open:
 
-* hold at FF, -2.8 ps on four scan shift paths (``signoff/pending``). Their repair before routing stood at
+* hold at FF, -2.8 ps on four register-to-register paths, three of them into scan inputs
+  (``signoff/pending``). Their repair before routing stood at
   +3.3 ps and routing moved them by about 6 ps. This is the third attempt (clean-1 -12.7 ps, clean-6 -13.1 ps);
 * an ECO stage that can add a cell. The ECO hold scripts route only the new cells' nets with every other net
   parked as special wiring, and cut the first pass from 36 to 5 min, but no test has reached zero violations, so
   they are outside the make chain (``runs/eco.rst``, eco-6 to eco-8);
 * the SRAM clock lead: 9 of 16 macros in the 50 to 70 ps window at the tree stage, bank 3's sharer macro 33.7 ps
   late. Its branch needs a stronger isolating buffer and repeaters to reach an earlier tap (``runs/clock_tree.rst``);
-* hold buffers (3,477) and detailed routing (2 h 42 min) are over their targets of 2,000 and one hour.
+* hold buffers (3,477) and detailed routing (2 h 42 min) are over their targets of 2,000 and one hour;
+* the SS timing model's earliest clock-to-output is 17 to 31 ps later than the flat block's even without derates,
+  so output hold timed on the model is optimistic. The integration notes give the margins the parent must add
+  (``make model-check`` on clean-7's views; the cause is not traced).
 
 The design is not signed off.
 
