@@ -566,8 +566,9 @@ Adding cells on the routed database is harder. A detailed route of the whole rou
 new buffer, walks every net (29.6 GB at 20% of its first pass), and with 137 hold buffers it stopped after 49 min
 on a pin that no new cell touched. The ECO hold scripts (``flow/eco_hold.tcl`` and its helpers) therefore park
 every other routed net as special wiring, so that the router keeps its shapes as fixed and routes only the new
-buffers' nets and the nets whose low-metal wires cross the new cells. Their first pass took 5 min instead of 36. No
-test has reached zero violations yet, so the scripts are not in the make chain, and a miss that needs a new cell
+buffers' nets and the nets whose low-metal wires cross the new cells. Their first pass took 5 min instead of 36, and on run clean-7 the
+route reached zero violations, but the router then crashed while writing back its pin access points. The scripts
+are therefore not in the make chain, and a miss that needs a new cell
 still goes back to the repairs before detailed routing.
 
 The swap stage writes the swapped cells and its slack before and after to the report ``5_4_eco.txt``. The final database, netlist, parasitics and GDS are written from its result.

@@ -245,6 +245,15 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 231
      - 
+   * - eco-9
+     - 078d2c5 scripts, on clean-7's ECO database
+     - 70 hold buffers, 992 nets released, routed to 0 violations in 18 min 52 s, then a crash writing access points
+     - 5.40 before
+     - 
+     - -2.81 before
+     - 
+     - 0 (no database written)
+     - 
    * - clean-7
      - baff7bf to 6348a07, clean checkout
      - GDS, views, whole sign-off and own scripts, see ``clock_tree.rst``
@@ -277,7 +286,7 @@ Records:
   survivors that remain.
 * *First full pass* (``route.rst``): route-1 and route-2, scan stitching, the clock trees, global and detailed
   routing, the hold buffers and an IR estimate before routing.
-* *ECO on the routed database* (``eco.rst``): eco-1 to eco-8, and clean-1, the first ``make signoff`` from a clean
+* *ECO on the routed database* (``eco.rst``): eco-1 to eco-9, and clean-1, the first ``make signoff`` from a clean
   checkout.
 * *Clock trees, SRAM clocks and scan order* (``clock_tree.rst``): tree-A to tree-D, sram-1 to sram-4, clean-5,
   clean-6 and the release run clean-7.

@@ -228,3 +228,26 @@ the park step had released, it stopped without writing a database::
 
 The route step's check (no violation left in the router's report) has not yet been seen to fire, since every test
 that ended with violations was stopped before the router finished.
+
+eco-9: the ECO hold scripts on clean-7 (routed clean, crashed on write-back)
+-----------------------------------------------------------------------------
+
+Commit 078d2c5's scripts, run by hand on a copy of clean-7's ECO database at 8 threads, after clean-7's sign-off::
+
+    before: hold -2.81 ps (test inputs free), setup 5.40 ps (func)
+    hold buffers added: 70; nets to route: 140
+    eco park: 992 nets over the new cells released for routing
+    eco park: 86219 nets, 1657504 shapes parked in 26 s
+
+The 4 ps margin asked for 70 buffers, not only for the four endpoints that miss. The router's passes went from
+2,384 violations to 290, 148, 16, 5, 5 and 0, in 18 min 52 s at a 23.4 GB peak. It then crashed while writing its
+pin access points back to the database::
+
+    Signal 11 received
+     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+So the parked route converges on clean-7, but no routed database came out, and LVS and DRC were not reached. The
+crash is in the write-back of access points, most likely for pins of the parked (special) nets. That was not
+traced in this session. The next things to try are keeping the router from writing access points for those pins,
+and releasing fewer nets (only M1 and M2 within the cell, for instance), which would also shorten the route.

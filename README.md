@@ -81,8 +81,9 @@ Open:
   (``signoff/pending``). Their repair before routing stood at
   +3.3 ps and routing moved them by about 6 ps. This is the third attempt (clean-1 -12.7 ps, clean-6 -13.1 ps);
 * an ECO stage that can add a cell. The ECO hold scripts route only the new cells' nets with every other net
-  parked as special wiring, and cut the first pass from 36 to 5 min, but no test has reached zero violations, so
-  they are outside the make chain (``runs/eco.rst``, eco-6 to eco-8);
+  parked as special wiring. On clean-7 they routed 70 hold buffers to zero violations in 19 min, but the router
+  crashed while writing its pin access points back, so they stay outside the make chain (``runs/eco.rst``, eco-6
+  to eco-9);
 * the SRAM clock lead: 9 of 16 macros in the 50 to 70 ps window at the tree stage, bank 3's sharer macro 33.7 ps
   late. Its branch needs a stronger isolating buffer and repeaters to reach an earlier tap (``runs/clock_tree.rst``);
 * hold buffers (3,477) and detailed routing (2 h 42 min) are over their targets of 2,000 and one hour;
