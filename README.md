@@ -72,8 +72,8 @@ Closed:
 * the input-port hold paths (-13.1 ps in clean-6), now repaired with an 18 ps margin before routing;
 * equivalence, crossings, structure, power, IR drop, DRC and LVS, the outline and the scan chains;
 * the hand-off views and release 1.0;
-* CI on a clean checkout of 6348a07 with an empty HOME passed in 24 min 14 s. It ran beside the release run's
-  sign-off and an ECO test, so the machine was loaded.
+* CI on a clean checkout of 65d2b58 with an empty HOME passed in 15 min 47 s on an otherwise idle machine (24 min
+  14 s on 6348a07 beside the release run's sign-off).
 
 Open:
 
@@ -97,7 +97,7 @@ The design is not signed off.
 
 The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It lints the RTL, runs
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants``, the four-state reset simulation,
-the flow through placement, ``signoff run --early`` on the placed database and the floorplan check. On a clean checkout of 6348a07 with an empty HOME it passed in 24 min 14 s, beside the release run's sign-off.
+the flow through placement, ``signoff run --early`` on the placed database and the floorplan check. On a clean checkout of 65d2b58 with an empty HOME it passed in 15 min 47 s on an otherwise idle machine.
 
 | target | what it does |
 |---|---|
