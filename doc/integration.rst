@@ -12,7 +12,7 @@ Before its sign-off the checkout was brought forward to the commit that holds cl
 input of the flow. The sign-off ended with SIGNOFF OPEN. Every check passed except hold at the fast corner, which is
 listed in `Open items`_. The SS timing model of clean-7 has been compared with the flat block, and one point of that
 comparison is also open. The model's earliest clock-to-output is later than the block's, which makes the parent's
-hold check on the block's outputs optimistic. The SRAM macros have a typical view only, so figures marked *estimate*
+hold check on the block's outputs optimistic; the model writer keeps only the latest path to each output. The SRAM macros have a typical view only, so figures marked *estimate*
 rest on that view (see `Estimates`_).
 
 Clocks
@@ -681,9 +681,13 @@ and FF, where the models have not been compared, hold on the outputs must be tim
 within the zero hold budget of `Port budgets`_ is covered in any case, because sign-off checks that budget on the
 flat block.
 
-We have not traced the cause. What the model shows is that it has one delay table for each edge of each
-clock-to-output arc. At ``req0_ready``, ``ahb_hreadyout`` and ``scan_out[11]`` its latest and earliest figures are
-its rising and falling tables read at the same load, so the model has no table of its own for the earliest path.
+The cause is in the model writer. In the OpenSTA source of ``write_timing_model`` (``MakeTimingModel``, its
+function ``findClkedOutputPaths``), the arrivals of every path at an output are merged into one figure for each
+output edge at the model's own analysis point, the latest, and that figure becomes the output's one delay table for
+the edge. The model's earliest clock-to-output is therefore the lesser of its rising and falling tables for the
+latest path: at ``req0_ready`` its latest and earliest figures differ by 5.3 ps, the block's by 29.8 ps, because the
+block's earliest path is a shorter one. A Liberty arc has no separate table for the earliest path, so no setting of
+the writer mends this; a parent that needs the output hold checks from the model takes the margins below.
 
 The margins below cover the differences above at SS. Each is the largest difference of its group, rounded up to
 5 ps. An input margin is added to the model's setup or hold requirement. An output margin makes the model's latest
@@ -791,8 +795,9 @@ in the flow.
 
 Two further items are open. The SS timing model of clean-7 puts the block's earliest output change 17.2 to 31.2 ps
 later than the flat block does without derates, and 35.0 to 70.3 ps later than it does with the sign-off derates, so
-the parent's hold check on the outputs is optimistic on the model. The cause has not been traced, and the TT and FF
-models have not been compared. Until this is resolved, the parent times hold on the block's outputs flat or adds the
+the parent's hold check on the outputs is optimistic on the model. The model writer keeps one delay table an edge,
+from the latest path to each output (`Timing model against the block`_), and the TT and FF models have not been
+compared. Until this is resolved, the parent times hold on the block's outputs flat or adds the
 margins in `Timing model against the block`_. Figures that rest on the SRAMs' typical-only view stay estimates until
 the macros have slow and fast views (see `Estimates`_).
 

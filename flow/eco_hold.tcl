@@ -3,9 +3,9 @@
 #
 # A detailed route of the whole routed design costs a full first pass (eco-5 and eco-6 in the run record "ECO on the
 # routed database": 36 GB, and the router stopped on a pin that no ECO cell touched). Here every other routed net is
-# parked as special wiring first (flow/eco_park.py), so the router keeps it as fixed and routes only the ECO's nets.
-# With no hold miss the stage writes the database unchanged. It is not yet in the make chain: its first tests are
-# in the run record (eco-8), and it runs by hand on a build that holds 5_4_eco.odb.
+# parked as special wiring first (flow/eco_park.py), so the router keeps it as fixed and routes only the ECO's nets,
+# in a session of its own that starts from DEF (flow/eco_route.tcl); their wiring is then spliced into the placed
+# database. With no hold miss the stage writes the database unchanged.
 source flow/corners.tcl
 set ::clock_tree_built 1
 load_corners $build_dir/5_4_eco.odb
@@ -109,18 +109,21 @@ foreach inst $new_cells {
 }
 close $cell_list
 
-# park, route, unpark
-set parked_list $build_dir/reports/5_5_eco_parked.txt
+# park, route from the parked DEF, splice the routed nets into the placed database, fill
 run $build_dir/logs/5_5_eco_park.log openroad -python -exit flow/eco_park.py park $build_dir/5_5_eco_placed.odb \
-  $build_dir/5_5_eco_parked.odb $parked_list $build_dir/reports/5_5_eco_new_cells.txt
+  $build_dir/5_5_eco_parked.def $build_dir/5_5_eco_parked.guide $build_dir/reports/5_5_eco_new_cells.txt
 note [exec grep "eco park:" $build_dir/logs/5_5_eco_park.log]
-set ::env(FLOW_ECO_ODB) $build_dir/5_5_eco_parked.odb
+set ::env(FLOW_ECO_DEF) $build_dir/5_5_eco_parked.def
+set ::env(FLOW_ECO_GUIDES) $build_dir/5_5_eco_parked.guide
 set ::env(FLOW_ECO_ROUTED) $build_dir/5_5_eco_routed.odb
 run $build_dir/logs/5_5_eco_route.log openroad -no_init -no_splash -threads $num_threads -exit flow/eco_route.tcl
 note [exec grep "eco route:" $build_dir/logs/5_5_eco_route.log]
-run $build_dir/logs/5_5_eco_unpark.log openroad -python -exit flow/eco_park.py unpark $build_dir/5_5_eco_routed.odb \
-  $build_dir/5_5_eco_hold_candidate.odb $parked_list
-note [exec tail -n 1 $build_dir/logs/5_5_eco_unpark.log]
+run $build_dir/logs/5_5_eco_splice.log openroad -python -exit flow/eco_park.py splice $build_dir/5_5_eco_placed.odb \
+  $build_dir/5_5_eco_routed.odb $build_dir/5_5_eco_spliced.odb
+note [exec grep "eco splice:" $build_dir/logs/5_5_eco_splice.log]
+set ::env(FLOW_ECO_ODB) $build_dir/5_5_eco_spliced.odb
+set ::env(FLOW_ECO_FILLED) $build_dir/5_5_eco_hold_candidate.odb
+run $build_dir/logs/5_5_eco_fill.log openroad -no_init -no_splash -threads $num_threads -exit flow/eco_fill.tcl
 
 # the result, judged on its own extraction
 set ::env(FLOW_ECO_ODB) $build_dir/5_5_eco_hold_candidate.odb

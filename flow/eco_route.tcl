@@ -1,14 +1,22 @@
-# ECO hold stage, routing session: detailed route of the nets that have no wire, with every other net parked as
-# special wiring (flow/eco_park.py), then fillers in the free sites.
-# Called by flow/eco_hold.tcl with FLOW_ECO_ODB (parked) and FLOW_ECO_ROUTED set.
+# ECO hold stage, routing session: a detailed route of the nets that have no wire, with every other net parked as
+# special wiring (flow/eco_park.py). The session starts from the parked DEF and its guides, not from a database:
+# started from the database, the router routed eco-9 to no violations and then crashed while it wrote its pin
+# access points back (run record "ECO on the routed database"). It writes a scratch database whose regular wiring
+# flow/eco_park.py splices into the placed one.
+# Called by flow/eco_hold.tcl with FLOW_ECO_DEF, FLOW_ECO_GUIDES and FLOW_ECO_ROUTED set.
 source flow/settings.tcl
-load_stage $::env(FLOW_ECO_ODB) 0
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(FLOW_ECO_DEF)
+read_guides $::env(FLOW_ECO_GUIDES)
 set_thread_count $num_threads
 set_routing_layers -signal ${signal_min_layer}-${signal_max_layer} -clock ${clock_min_layer}-${signal_max_layer}
-file delete -force $build_dir/reports/5_5_eco_hold_drc.rpt
-detailed_route -output_drc $build_dir/reports/5_5_eco_hold_drc.rpt -droute_end_iter 20 -verbose 1
-# The router writes one entry a violation that it could not clear; a clean route leaves the report empty.
 set drc_report $build_dir/reports/5_5_eco_hold_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+# The router writes one entry a violation that it could not clear; a clean route leaves the report empty.
 if {![file exists $drc_report]} {
   error "the ECO route wrote no violation report"
 }
@@ -17,13 +25,4 @@ if {[file size $drc_report] > 0} {
   error "the ECO route left $count violations, see $drc_report"
 }
 puts "eco route: no violations left"
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
 write_db $::env(FLOW_ECO_ROUTED)

@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and parasitics, and the routed timing by corner
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_corners $build_dir/5_4_eco.odb
+load_corners $build_dir/5_5_eco_hold.odb
 set_thread_count $num_threads
 
 # The database and the DEF go out before extraction, which drops the router's patches.

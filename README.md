@@ -89,7 +89,8 @@ Open:
 * hold buffers (3,477) and detailed routing (2 h 42 min) are over their targets of 2,000 and one hour;
 * the SS timing model's earliest clock-to-output is 17 to 31 ps later than the flat block's even without derates,
   so output hold timed on the model is optimistic. The integration notes give the margins the parent must add
-  (``make model-check`` on clean-7's views; the cause is not traced).
+  (``make model-check`` on clean-7's views). The model writer keeps one table an edge, from the latest path to each
+  output, so a Liberty model cannot carry the earliest path.
 
 The design is not signed off.
 
