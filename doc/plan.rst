@@ -564,14 +564,27 @@ above the implant, so no wire and no logic cell moves. It runs in two sessions:
 
 Adding cells on the routed database is harder. A detailed route of the whole routed design, even for a single
 new buffer, walks every net (29.6 GB at 20% of its first pass), and with 137 hold buffers it stopped after 49 min
-on a pin that no new cell touched. The ECO hold scripts (``flow/eco_hold.tcl`` and its helpers) therefore park
-every other routed net as special wiring, so that the router keeps its shapes as fixed and routes only the new
-buffers' nets and the nets whose low-metal wires cross the new cells. Their first pass took 5 min instead of 36, and on run clean-7 the
-route reached zero violations, but the router then crashed while writing back its pin access points. The scripts
-are therefore not in the make chain, and a miss that needs a new cell
-still goes back to the repairs before detailed routing.
+on a pin that no new cell touched. The hold ECO stage after the swaps (``5_5_eco_hold``, ``flow/eco_hold.tcl`` and
+its helpers) therefore routes only the new cells' nets, in five steps:
 
-The swap stage writes the swapped cells and its slack before and after to the report ``5_4_eco.txt``. The final database, netlist, parasitics and GDS are written from its result.
+1. It extracts the swapped database in a session of its own and reads hold with the test inputs free, so that shift
+   paths count. With no hold miss it writes the database unchanged.
+2. It repairs hold with the flow's 4 ps margin (at most 2% new buffers), places the new buffers with every other
+   cell locked, destroys the wires of their nets and routes those globally. This placed database is kept.
+3. A copy of it has every other routed net parked as special wiring, so that the router keeps its shapes as fixed.
+   A net whose M1 to M3 shapes come within 0.3 um of a new cell is released instead: its wire is destroyed and its
+   guides kept, since a fixed wire there can block a new cell's pin. The copy goes out as DEF with a guide file.
+4. A routing session reads the kit's LEFs, that DEF and the guides, routes in detail and stops with an error if the
+   router's violation report is not empty. Started from the database instead, the router crashed while writing its
+   pin access points back (eco-9).
+5. The routed nets' wiring is copied into the placed database, each copy checked shape for shape against its
+   source, and the fillers go back in. The result is extracted again and its hold and setup reported.
+
+On clean-7's database this added 70 buffers, released 992 nets and routed 1,132 in 21.5 min at 24 GB, against
+2 h 42 min for the whole design (eco-10). Releasing the nets near the new cells cost about 2 ps of setup.
+
+The swap stage writes its swaps and slack to ``5_4_eco.txt``, the hold stage its buffers and slack to
+``5_5_eco_hold.txt``. The final database, netlist, parasitics and GDS are written from the hold stage's result.
 
 Power grid
 ----------

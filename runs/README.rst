@@ -254,6 +254,15 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 0 (no database written)
      - 
+   * - eco-10
+     - de6c774 scripts, on eco-9's placed database
+     - route from the parked DEF, 0 violations in 17 min 38 s (23.4 GB), 1,132 nets spliced back, filled
+     - +3.42 after
+     - 
+     - +2.66 after
+     - 
+     - 0 (router)
+     - 
    * - clean-7
      - baff7bf to 6348a07, clean checkout
      - GDS, views, whole sign-off and own scripts, see ``clock_tree.rst``
@@ -286,7 +295,7 @@ Records:
   survivors that remain.
 * *First full pass* (``route.rst``): route-1 and route-2, scan stitching, the clock trees, global and detailed
   routing, the hold buffers and an IR estimate before routing.
-* *ECO on the routed database* (``eco.rst``): eco-1 to eco-9, and clean-1, the first ``make signoff`` from a clean
+* *ECO on the routed database* (``eco.rst``): eco-1 to eco-10, and clean-1, the first ``make signoff`` from a clean
   checkout.
 * *Clock trees, SRAM clocks and scan order* (``clock_tree.rst``): tree-A to tree-D, sram-1 to sram-4, clean-5,
   clean-6 and the release run clean-7.

@@ -359,8 +359,10 @@ whole sign-off run without rebuilding any stage::
      - 86,003, 5.1%
 
 The input-port hold paths now pass at every corner (the worst output hold is +49.2 ps at FF). The remaining miss
-is four register-to-register paths (three into SI pins, one into a D pin) whose repair before routing stood at +3.3 ps, inside the 4 ps margin, and which routing
-moved by about 6 ps. The hold buffers did not fall below 2,000. The 18 ps input-port margin and the late SRAM branch of bank 3 are the
+is four register-to-register paths (three into SI pins, one into a D pin). The global-route stage's last hold
+report read +3.3 ps at worst, but it was read with the 18 ps input-port margin in the constraints, so it bounds
+these paths from below only: each stood at +3.3 ps or more before routing, inside the 4 ps margin, and routing
+moved them by at least 6 ps. The hold buffers did not fall below 2,000. The 18 ps input-port margin and the late SRAM branch of bank 3 are the
 likely causes, but the buffers were not counted by endpoint in this run.
 The port-register skew rose to 45.8 ps, inside the 50 ps limit but over the 40 ps aim, on
 ``u_bank6/write_tag_words[4]`` 45.8 ps ahead of the mean. Detailed routing took longer again, with the extra hold

@@ -251,3 +251,39 @@ So the parked route converges on clean-7, but no routed database came out, and L
 crash is in the write-back of access points, most likely for pins of the parked (special) nets. That was not
 traced in this session. The next things to try are keeping the router from writing access points for those pins,
 and releasing fewer nets (only M1 and M2 within the cell, for instance), which would also shorten the route.
+
+eco-10: the parked route from DEF, and the routed nets spliced back (clean)
+---------------------------------------------------------------------------
+
+The tool notes of the sign-off command report the same crash for a parked route started from a database, and a
+route started from DEF that does not crash. eco-10 took eco-9's placed and parked databases (clean-7, 70 hold
+buffers at the 4 ps margin, 992 nets released) and routed them in a session of its own that read the kit's LEFs, the
+parked design as DEF and the guides of the 1,132 nets to route as a guide file, at 8 threads. The DEF reader refuses
+a placement blockage that is both soft and partial, so the DEF goes out without the eight channel blockages, which
+routing does not read. The router's passes went from 2,373 violations to 288, 153, 12 and 0::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 02:08:32, elapsed time = 00:17:38, memory = 21687.20 (MB), peak = 23389.87 (MB)
+    route_def 1290.16 s 23951228 kB
+
+It wrote its database, and its violation report was empty. The wiring of its 1,132 regular nets was then copied
+into the placed database with ``dbWire.append`` (the wire decoder's patch rectangles cannot be read from Python),
+and each copy was compared shape for shape with its source; every connected regular net of the result has a wire.
+Fillers went in around the new cells, and the result was extracted::
+
+    eco splice: 1132 nets spliced from the routed database in 2 s
+    [INFO DPL-0001] Placed 141117 filler instances.
+    supplies: every supply pin connected
+    after: hold 2.66 ps (test inputs free), setup 3.42 ps (func)
+
+Hold went from -2.81 to +2.66 ps; the worst hold path is now ``u_spine/g_lane[3].u_lane/stage_rtag[6]`` to the D pin
+of ``u_spine/u_snoop/g_queue[3].g_entry[0].held_rtag[6]``, through a hold buffer of the stages before routing. Func
+setup at SS fell from +5.40 to +3.42 ps, since the released nets were routed again.
+
+The splice's completeness check was seen to fail once on a bad input: given the placed database as its routed
+source, in which the 140 ECO nets have no wire, it stopped without writing a database::
+
+    eco splice: 280 faults: u_bank0/_0127_ has no wire after routing; net10816 has no wire after routing; ...
+
+The scripts went into the make chain as stage ``5_5_eco_hold`` (commit de6c774); run clean-8 is its first run
+there and the first with LVS and DRC on an ECO with new cells.
