@@ -562,28 +562,38 @@ above the implant, so no wire and no logic cell moves. It runs in two sessions:
    driver of every pin over its slew limit the SLVT flavour of its cell, for up to three rounds. It stops with an
    error if any cell was added, removed or resized to another drive, and places the fillers again.
 
+The hold ECO stage after it (``5_5_eco_hold``, ``flow/eco_hold.tcl`` and its helpers) extracts the swapped
+database in a session of its own and reads hold with the test inputs free, so that shift paths count. With no hold
+miss it writes the database unchanged. Otherwise it repairs hold by threshold swaps as well, in the other direction:
+each cell on a path under 1 ps, the launching flop first and never the capturing flop (whose hold time and clock pin
+would change), takes the next slower flavour (SLVT to LVT, LVT to RVT). A swap stands only if the endpoint gains,
+the worst hold does not fall, func setup stays at or above the smaller of its value before and 5 ps, and every
+path through the cell keeps 5 ps in func and shift. The target of 1 ps rests on the stage reading the same
+extraction that sign-off reads: no wire moves, and in clean-7 the flow's extracted hold (-2.81 ps) and sign-off's
+(-2.808 ps) agreed. In eco-11, ten launching flops swapped took clean-7's -2.81 ps to +1.17 ps with setup unchanged.
+
 Adding cells on the routed database is harder. A detailed route of the whole routed design, even for a single
 new buffer, walks every net (29.6 GB at 20% of its first pass), and with 137 hold buffers it stopped after 49 min
-on a pin that no new cell touched. The hold ECO stage after the swaps (``5_5_eco_hold``, ``flow/eco_hold.tcl`` and
-its helpers) therefore routes only the new cells' nets, in five steps:
+on a pin that no new cell touched. With the setting ``FLOW_ECO_HOLD_BUFFERS``, and where the swaps do not reach,
+the stage therefore adds hold buffers and routes only their nets:
 
-1. It extracts the swapped database in a session of its own and reads hold with the test inputs free, so that shift
-   paths count. With no hold miss it writes the database unchanged.
-2. It repairs hold with the flow's 4 ps margin (at most 2% new buffers), places the new buffers with every other
+1. It repairs hold with the flow's 4 ps margin (at most 2% new buffers), places the new buffers with every other
    cell locked, destroys the wires of their nets and routes those globally. This placed database is kept.
-3. A copy of it has every other routed net parked as special wiring, so that the router keeps its shapes as fixed.
+2. A copy of it has every other routed net parked as special wiring, so that the router keeps its shapes as fixed.
    A net whose M1 to M3 shapes come within 0.3 um of a new cell is released instead: its wire is destroyed and its
    guides kept, since a fixed wire there can block a new cell's pin. The copy goes out as DEF with a guide file.
-4. A routing session reads the kit's LEFs, that DEF and the guides, routes in detail and stops with an error if the
+3. A routing session reads the kit's LEFs, that DEF and the guides, routes in detail and stops with an error if the
    router's violation report is not empty. Started from the database instead, the router crashed while writing its
    pin access points back (eco-9).
-5. The routed nets' wiring is copied into the placed database, each copy checked shape for shape against its
+4. The routed nets' wiring is copied into the placed database, each copy checked shape for shape against its
    source, and the fillers go back in. The result is extracted again and its hold and setup reported.
 
 On clean-7's database this added 70 buffers, released 992 nets and routed 1,132 in 21.5 min at 24 GB, against
-2 h 42 min for the whole design (eco-10). Releasing the nets near the new cells cost about 2 ps of setup.
+2 h 42 min for the whole design (eco-10), and hold passed at sign-off with LVS clean. But sign-off found 353
+spacing violations (140 DRC markers) between the rerouted nets and the parked ones, which the router does not
+check against special wiring (clean-8). The buffer path is therefore off by default.
 
-The swap stage writes its swaps and slack to ``5_4_eco.txt``, the hold stage its buffers and slack to
+The swap stage writes its swaps and slack to ``5_4_eco.txt``, the hold stage its swaps, buffers and slack to
 ``5_5_eco_hold.txt``. The final database, netlist, parasitics and GDS are written from the hold stage's result.
 
 Power grid

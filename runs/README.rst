@@ -254,6 +254,15 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 0 (no database written)
      - 
+   * - clean-7
+     - baff7bf to 6348a07, clean checkout
+     - GDS, views, whole sign-off and own scripts, see ``clock_tree.rst``
+     - +5.4
+     - 0
+     - -2.8 (FF)
+     - 0
+     - 0
+     - 
    * - eco-10
      - de6c774 scripts, on eco-9's placed database
      - route from the parked DEF, 0 violations in 17 min 38 s (23.4 GB), 1,132 nets spliced back, filled
@@ -263,14 +272,23 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 0 (router)
      - 
-   * - clean-7
-     - baff7bf to 6348a07, clean checkout
-     - GDS, views, whole sign-off and own scripts, see ``clock_tree.rst``
-     - +5.4
+   * - clean-8
+     - de6c774 to 62b07de, clean checkout, stages to the swap ECO from clean-7
+     - GDS, views, whole sign-off: SIGNOFF FAIL (routing 353, DRC 140 on the ECO's rerouted nets), hold passes
+     - +3.4
      - 0
-     - -2.8 (FF)
+     - +2.7 (FF)
      - 0
-     - 0
+     - 353 (sign-off)
+     - 
+   * - eco-11
+     - e033a9f, on clean-8's swap-ECO database
+     - hold by 10 threshold swaps of launching flops, no wire changed
+     - +5.40 after
+     - 
+     - +1.17 after
+     - 
+     - 
      - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
@@ -295,7 +313,7 @@ Records:
   survivors that remain.
 * *First full pass* (``route.rst``): route-1 and route-2, scan stitching, the clock trees, global and detailed
   routing, the hold buffers and an IR estimate before routing.
-* *ECO on the routed database* (``eco.rst``): eco-1 to eco-10, and clean-1, the first ``make signoff`` from a clean
+* *ECO on the routed database* (``eco.rst``): eco-1 to eco-11, clean-1 and clean-8, the first ``make signoff`` from a clean
   checkout.
 * *Clock trees, SRAM clocks and scan order* (``clock_tree.rst``): tree-A to tree-D, sram-1 to sram-4, clean-5,
   clean-6 and the release run clean-7.

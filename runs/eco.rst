@@ -150,7 +150,7 @@ for example in a scratch session from the DEF with every other net held as speci
 back. That is not built, so misses that need a new cell still go back to the repairs before detailed routing.
 
 eco-6: hold buffers on clean-6's routed design, whole-design detailed route (stopped by the router)
--------------------------------------------------------------------------------------------------
+---------------------------------------------------------------------------------------------------
 
 Script in the working build, not committed; commit baff7bf's flow files. clean-6's final database and its SPEF
 for both corners, the SDC read after them, at 6 threads. The resizer's hold repair (4 ps margin, test inputs free)
@@ -230,7 +230,7 @@ The route step's check (no violation left in the router's report) has not yet be
 that ended with violations was stopped before the router finished.
 
 eco-9: the ECO hold scripts on clean-7 (routed clean, crashed on write-back)
------------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 Commit 078d2c5's scripts, run by hand on a copy of clean-7's ECO database at 8 threads, after clean-7's sign-off::
 
@@ -287,3 +287,50 @@ source, in which the 140 ECO nets have no wire, it stopped without writing a dat
 
 The scripts went into the make chain as stage ``5_5_eco_hold`` (commit de6c774); run clean-8 is its first run
 there and the first with LVS and DRC on an ECO with new cells.
+
+clean-8: the hold ECO with buffers, in the make chain (SIGNOFF FAIL on routing and DRC)
+---------------------------------------------------------------------------------------
+
+A ``make views`` in a clean clone of de6c774 whose build folder began as a copy of clean-7's, so that the stages up
+to the swap ECO (inputs unchanged) were not rerun, then ``make signoff NUM_CORES=8`` in the same clone once its
+timing models were committed and pulled in (62b07de, no stage input changed). The hold stage repeated eco-10 exactly
+(70 buffers, 992 nets released, 1,132 nets routed, router at 0 violations, hold +2.66 ps and setup +3.42 ps on its
+extraction). Sign-off::
+
+    SIGNOFF FAIL dagupan_dir (not signed off): 26 passed; failed: routing, drc; not applicable: lock, frozen,
+    antenna, levels, faults, record
+
+Hold passed at every corner (+12.4 ps at SS, +8.9 at TT, +2.7 at FF, both modes) and setup at SS read +3.4 ps in
+func. LVS passed. Routing and DRC did not::
+
+    rules/Corner_Spacing/M2  71    rules/Corner_Spacing/M3  225   rules/Corner_Spacing/M4  13
+    (353 router violations in all, with end-of-line keep-out 33, end-of-line spacing 8, metal spacing 2)
+    rule/M2.S.6 20, rule/M3.S.6 112 (corner-to-corner spacing), rule/M4.S.2 6, rule/M5.S.2 2
+
+Every violation pairs one of the 1,132 rerouted nets with a net that stayed parked, many of them clock nets, and
+every DRC marker lies within 0.5 um of a router violation. The router had reported none, so it did not check its
+new wires against the parked special wiring for these rules (corner and end-of-line spacing, and the clock nets'
+double spacing, which the special copies do not carry). The parked copies also lacked the wires' patch rectangles,
+which the path iterator does not return. So the stage can add and route cells with LVS clean, but not yet with DRC
+clean; a fix would have to release every parked net within spacing reach of a new wire and route again, or check
+the result with the router's own checker and release the nets it names. That was not tried in this session.
+
+eco-11: hold by threshold swaps (no new cell, no wire)
+------------------------------------------------------
+
+Commit e033a9f. The four clean-7 misses each start at a flop in LVT or SLVT whose other paths have 39 to 780 ps of
+setup, while every buffer and gate on them is already RVT. The hold stage now swaps cells on each path under 1 ps
+(the launching flop and the cells after it, never the capturing flop) to the next slower flavour of the same cell,
+keeping a swap only if the endpoint gains, the worst hold does not fall, func setup stays at or above 5 ps and every
+path through the cell keeps 5 ps in func and shift. A swap changes only the implant, so no wire moves and the
+extraction stays valid. On clean-8's swap-ECO database (the same as clean-7's), at 8 threads, in 22 min::
+
+    before: hold -2.81 ps (test inputs free), setup 5.40 ps (func)
+    hold swap round 1: 10 endpoints under 1.0 ps, 10 cells swapped
+    hold swap round 2: 0 endpoints under 1.0 ps, 0 cells swapped
+    after 10 hold swaps: hold 1.17 ps (test inputs free), setup 5.40 ps (func)
+
+The ten swaps are launching flops, eight from LVT to RVT and two from SLVT to LVT
+(``u_bank3/update_sharer_words[39]``, ``u_bank5/side_tag[8]``, ``u_bank1/update_victim_way[1]``,
+``u_spine/g_lane[2].u_lane/stage_rtag[2]`` and six more flops under 1 ps). The buffers and their parked route stay in
+the stage behind the setting ``FLOW_ECO_HOLD_BUFFERS``, for a miss that the swaps cannot reach.
