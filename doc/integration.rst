@@ -6,14 +6,16 @@ layer on the west, the memory controller on the east and the passing bus, which 
 leaves at the south. Ports and the behaviour seen at them are given in *Dagupan-DIR interface*, and the function,
 floorplan and clocking in *Dagupan-DIR specification*.
 
-Every figure below names the run it comes from. Run clean-7 is the release run, a ``make views`` and a ``make
-signoff`` from a clean checkout, and its database gives the pins, clocks, views, timing, power and IR drop below.
-Before its sign-off the checkout was brought forward to the commit that holds clean-7's own views, which changes no
-input of the flow. The sign-off ended with SIGNOFF OPEN. Every check passed except hold at the fast corner, which is
-listed in `Open items`_. The SS timing model of clean-7 has been compared with the flat block, and one point of that
-comparison is also open. The model's earliest clock-to-output is later than the block's, which makes the parent's
-hold check on the block's outputs optimistic; the model writer keeps only the latest path to each output. The SRAM macros have a typical view only, so figures marked *estimate*
-rest on that view (see `Estimates`_).
+Every figure below names the run it comes from. Run clean-9 is the release run, and its database gives the pins,
+clocks, views, timing, power and IR drop below. It is a ``make views`` in a clean clone of commit e033a9f whose
+build folder began as a copy of an earlier run's, so the stages up to the threshold-swap ECO, whose inputs are
+unchanged since clean-7, were not run again. Once clean-9's own timing models had been committed and pulled in
+(commit 9c655fb, which changes no input of a stage), ``make signoff NUM_CORES=8`` was run in the same clone. The
+sign-off ended with SIGNOFF PASS, hold at the fast corner included (see `Open items`_). The SS timing model of
+clean-9 has been compared with the flat block, and one point of that comparison is open. The model's earliest
+clock-to-output is later than the block's, which makes the parent's hold check on the block's outputs optimistic;
+the model writer keeps only the latest path to each output. The SRAM macros have a typical view only, so figures
+marked *estimate* rest on that view (see `Estimates`_).
 
 Clocks
 ------
@@ -24,7 +26,7 @@ insertion delay. The timing models carry the insertion delay as ``min_clock_tree
 ``max_clock_tree_path`` arcs on the clock pins, and every setup, hold and clock-to-output arc of the models counts
 from the pin.
 
-.. list-table:: Clock pins (run clean-7)
+.. list-table:: Clock pins (run clean-9)
    :header-rows: 1
 
    * - pin
@@ -45,7 +47,7 @@ figures carry no derate and no driver, since the parent adds both. The mean arri
 budgets in the block's constraints. Sign-off counts it from the clock source, through the ``BUFx2`` driver that the
 limits give every port and with the 5% derates.
 
-.. list-table:: Insertion delay in ps (run clean-7)
+.. list-table:: Insertion delay in ps (run clean-9)
    :header-rows: 1
 
    * - clock
@@ -91,8 +93,8 @@ Port budgets
 ------------
 
 The block's constraints give every port an input or output delay from the mean clock arrival at the block's
-registers (the last column above). In run clean-7 the block meets these budgets in both modes at every corner. The
-least input slack is 22.5 ps of setup at SS (from ``req1_data[32]``) and 9.9 ps of hold at FF (from
+registers (the last column above). In run clean-9 the block meets these budgets in both modes at every corner. The
+least input slack is 22.5 ps of setup at SS (from ``req1_data[32]``) and 9.5 ps of hold at FF (from
 ``req0_data[5]``). Every port register is clocked within 45.8 ps of the mean arrival (``core_clk`` at SS, against a
 limit of 50 ps).
 
@@ -140,7 +142,7 @@ Each neighbour must therefore meet the mirror of its budget. Data into the block
 later than the input delay after the block's mean register clock, and must not change before that clock (min 0).
 An output of the block is valid no later than one period less the output delay after the block's mean register
 clock, so the neighbour's wire and setup must fit in the output delay, and the neighbour may ask for no hold beyond
-the block's clock. In run clean-7 the outputs meet the zero hold budget with at least 98.3 ps of slack at SS
+the block's clock. In run clean-9 the outputs meet the zero hold budget with at least 98.3 ps of slack at SS
 (``mc_req_data[17]``) and 49.2 ps at FF (``ahb_hresp``). The least output setup slack at SS is 287.3 ps at the
 functional ports (``req0_ready``) and 96.9 ps at the scan outputs (``scan_out[11]``, in the functional mode).
 
@@ -188,7 +190,7 @@ faces a neighbour, in order from the edge's south-west end, with each pin's laye
 that end and its width along the edge. Pins of one interface are in bit order, and each edge's pins are spread
 evenly over their span with every pin on a track of its layer.
 
-.. list-table:: Pins facing the neighbours (run clean-7)
+.. list-table:: Pins facing the neighbours (run clean-9)
    :header-rows: 1
 
    * - edge
@@ -225,7 +227,7 @@ the link is centred on the middle band. From the north end down it has ``mc_req_
 
 The passing bus lies over bank columns 2 and 3, with bit 0 at the west end. Even bits are on M5 and odd bits on M7,
 so pins of one layer stand about 0.32 um apart. Each ``pass_out[i]`` has the same offset and layer as its
-``pass_in[i]`` (576 of 576 in run clean-7), so the bus can cross the block straight, and the memory controller and
+``pass_in[i]`` (576 of 576 in run clean-9), so the bus can cross the block straight, and the memory controller and
 the host link can use one bit order.
 
 The clocks, resets, AHB-Lite and scan pins sit on the south edge between 3.2 and 20.2 um from the west corner,
@@ -256,20 +258,20 @@ Scan is full and uses the scan flop ``SDFH``, whose only output is inverted, so 
 Every chain has an odd length, so the tester sees ``scan_out[i]`` as the inverse of ``scan_in[i]`` from L cycles
 before. Shift runs with both clocks at 10 ns, with ``scan_en`` and ``scan_mode`` high. With ``scan_mode`` high the
 reset pins drive the logic directly and must be held inactive while shifting. Both ``scan_en`` and ``scan_mode``
-must be held low in functional use. The shift-mode constraints are delivered with the views. In run clean-7 the
+must be held low in functional use. The shift-mode constraints are delivered with the views. In run clean-9 the
 chains are connected in the routed database, and the scan shift simulation of the final netlist passes on all 17.
 
 Power
 -----
 
 The block has one ``VDD`` and one ``VSS`` net. Its supply pins are its M9 straps, 1.6 um wide and running north to
-south from 2.151 to 208.449 um in run clean-7. ``VSS`` has 33 straps from 2.9 um to 258.9 um (west edges of the
+south from 2.151 to 208.449 um in run clean-9. ``VSS`` has 33 straps from 2.9 um to 258.9 um (west edges of the
 straps) and ``VDD`` 32 straps from 6.9 to 254.9 um, each rail on an 8 um pitch, so the rails alternate every 4 um.
 The parent feeds them from bumps with 16 um pads, 20 for each rail, in a staggered array centred on the die
 (*Dagupan-DIR specification*, section *Power grid*). ``make bumps`` writes the feed points, which are the four
 points under each pad where the bump's own M9 straps cross its M8 straps.
 
-.. list-table:: Static IR drop, run clean-7, at 131.5 mW (estimate)
+.. list-table:: Static IR drop, run clean-9, at 131.5 mW (estimate)
    :header-rows: 1
 
    * - rail
@@ -309,7 +311,7 @@ names the command that writes them. ``make update-views`` rebuilds them from the
 into ``views/``, and the sign-off run compares the committed files with the rebuilt ones. The other views are too
 large to commit and are built on demand.
 
-.. list-table:: Views (run clean-7)
+.. list-table:: Views (run clean-9)
    :header-rows: 1
 
    * - view
@@ -318,7 +320,7 @@ large to commit and are built on demand.
      - committed
    * - GDS
      - KLayout, from the final DEF with the kit's cell layouts (the SRAMs are empty cells)
-     - 138.9 MB
+     - 139.0 MB
      - no
    * - netlist
      - ``write_verilog`` of the final database, without filler, decap and tap cells
@@ -349,7 +351,7 @@ large to commit and are built on demand.
 
 The abstract is checked as it is written. Every port must have exactly one pin on the edge that the flow settings
 give it and on a layer from M4 to M7, at the place that the database has, the supply pins must be on M9 only, and
-M1 to M8 must be obstructed. The committed views are those of run clean-7, and its sign-off found every one equal
+M1 to M8 must be obstructed. The committed views are those of run clean-9, and its sign-off found every one equal
 to the view that the run had built.
 
 The timing models leave out what the parent supplies: the driver of every input, clock pins included, the port
@@ -367,12 +369,12 @@ constraints without the input drivers and without clock uncertainty, which the m
 The *flat* column keeps the sign-off derates (5% on cells and nets, 10% on the SRAMs), and the *no derate* column
 takes them off.
 
-The table below comes from run clean-7, on its final netlist and parasitics and on the SS model committed in
+The table below comes from run clean-9, on its final netlist and parasitics and on the SS model committed in
 ``views/``. Its routed database has the scan chains, so the scan interface is compared as well, in the functional
 mode. The earliest ``core_clk`` insertion ends at an SRAM clock pin, so that row is an estimate. The TT and FF
 models have not been compared with the block.
 
-.. list-table:: SS model against the flat block, in ps (run clean-7)
+.. list-table:: SS model against the flat block, in ps (run clean-9)
    :header-rows: 1
 
    * - interface
@@ -509,19 +511,19 @@ models have not been compared with the block.
      - 153.2
      - -28.7
    * - passing bus
-     - ``pass_out[215]``
+     - ``pass_out[298]``
      - clock to output, max
-     - 606.1
-     - 640.1
-     - 609.6
-     - -34.0
+     - 609.0
+     - 644.9
+     - 614.2
+     - -35.9
    * - passing bus
-     - ``pass_out[215]``
+     - ``pass_out[298]``
      - clock to output, min
-     - 582.3
-     - 536.8
-     - 565.1
-     - 45.5
+     - 590.0
+     - 547.9
+     - 576.8
+     - 42.1
    * - AHB-Lite
      - ``ahb_hready``
      - setup
@@ -609,7 +611,7 @@ models have not been compared with the block.
 
 Without derates the model agrees with the flat block in everything but the earliest clock-to-output. Setup, hold
 and clock insertion are equal within 0.1 ps, and the latest clock-to-output is within 0.4 ps at six of the seven
-outputs. At ``pass_out[215]`` the model is 3.5 ps early, for a reason that has not been traced. With the sign-off
+outputs. At ``pass_out[298]`` the model is 5.2 ps early, for a reason that has not been traced. With the sign-off
 derates, 25 of the 32 figures differ by more than 2% of the period (20 ps on ``core_clk``, 50 ps on
 ``fabric_clk``). The seven that stay within it are the four AHB-Lite figures, the earliest ``core_clk`` insertion
 and both ``fabric_clk`` insertions.
@@ -620,17 +622,17 @@ longer, and its latest clock-to-output is 26.1 to 41.2 ps later. At the AHB-Lite
 differences are 13.3, 7.2 and 12.2 ps. The flat block's clock-to-output and insertion figures are its no-derate
 figures scaled by 1.05 for the latest and 0.95 for the earliest, within 0.1 ps. A parent that applies its own 5%
 late derate to the model's clock-to-output arcs therefore comes within 0.5 ps of the flat figure, except at
-``pass_out[215]``, where it is 3.7 ps short. A cell delay derate does not reach the model's setup and hold arcs,
+``pass_out[298]``, where it is 5.5 ps short. A cell delay derate does not reach the model's setup and hold arcs,
 which are timing checks, so the parent must add the input margins below itself. The insertion figures serve to
 balance the parent's tree, which must itself allow for the flat block's latest ``core_clk`` insertion coming
 20.3 ps later than the model's and its earliest 11.3 ps earlier (an estimate).
 
 The earliest clock-to-output does not follow the derate, and this is an open point for the integrator. At every
 output the model's earliest clock-to-output is later than the flat block's, by 35.0 to 70.3 ps with the sign-off
-derates and by 17.2 to 31.2 ps even without them. With the parent's 5% early derate on the model's arcs it is
-still 16.4 to 29.7 ps late.
+derates and by 13.2 to 31.2 ps even without them. With the parent's 5% early derate on the model's arcs it is
+still 12.6 to 29.7 ps late.
 
-.. list-table:: Earliest clock-to-output of the SS model against the flat block, in ps (run clean-7)
+.. list-table:: Earliest clock-to-output of the SS model against the flat block, in ps (run clean-9)
    :header-rows: 1
 
    * - port
@@ -658,11 +660,11 @@ still 16.4 to 29.7 ps late.
      - 491.2
      - 18.7
      - 17.8
-   * - ``pass_out[215]``
-     - 582.3
-     - 565.1
-     - 17.2
-     - 16.4
+   * - ``pass_out[298]``
+     - 590.0
+     - 576.8
+     - 13.2
+     - 12.6
    * - ``ahb_hreadyout``
      - 225.9
      - 201.0
@@ -694,7 +696,7 @@ The margins below cover the differences above at SS. Each is the largest differe
 clock-to-output later, or its earliest earlier. The margins rest on the one input and one output of each interface
 that the check times, and the other ports have not been compared.
 
-.. list-table:: Margins for timing the parent on the SS model, in ps (run clean-7)
+.. list-table:: Margins for timing the parent on the SS model, in ps (run clean-9)
    :header-rows: 1
 
    * - check at the parent
@@ -726,7 +728,7 @@ that the check times, and the other ports have not been compared.
      - ``core_clk`` outputs
      - -41.2 (``scan_out[11]``)
      - 45
-     - 5
+     - 10
    * - latest clock-to-output
      - ``fabric_clk`` outputs
      - -12.2 (``ahb_hreadyout``)
@@ -755,45 +757,35 @@ are early by the insertion delay.
 Open items
 ----------
 
-Run clean-7 ended with SIGNOFF OPEN. Its only miss is hold at FF, in both modes, and it stands in the pending list.
-The project's own sign-off scripts (scan shift, four-state reset simulation and final checks) passed.
+Run clean-9 ended with SIGNOFF PASS, and nothing stands in the pending list. The project's own sign-off scripts
+(scan shift, four-state reset simulation and final checks) passed. Hold now passes at every corner in both modes.
+It was repaired by the threshold swaps of the hold ECO stage (*Dagupan-DIR specification*, section *Routing and
+ECO*, and the run record *ECO on the routed database*, eco-11). The stage gave ten launching flops the next slower
+flavour of the same cell, eight from LVT to RVT and two from SLVT to LVT, so no cell was added and no wire changed.
+On the stage's own extraction, with the test inputs free, hold went from -2.81 ps to +1.17 ps, and func setup at SS
+stayed at +5.40 ps.
 
-.. list-table:: Sign-off miss of run clean-7
+.. list-table:: Worst hold slack in ps (run clean-9)
    :header-rows: 1
 
-   * - check
-     - result
-     - target
-   * - hold at FF, functional and shift mode
-     - 4 endpoints miss, worst -2.8 ps, -6.0 ps in all
-     - 0 ps
+   * - corner
+     - functional mode
+     - shift mode
+   * - SS
+     - 7.8
+     - 7.8
+   * - TT
+     - 3.7
+     - 3.7
+   * - FF
+     - 1.2
+     - 1.2
 
-.. list-table:: Endpoints that miss hold at FF (run clean-7, the same in both modes)
-   :header-rows: 1
+Run clean-7 had missed hold at FF, at -2.8 ps on four register-to-register paths. The hold ECO stage can also add
+hold buffers and route them with the other nets parked, but that path is off by default, since in run clean-8 it
+left spacing violations against the parked nets (same run record).
 
-   * - from
-     - to
-     - slack
-   * - ``u_bank3/update_sharer_words[39]``
-     - SI pin of ``u_bank2/write_sharer_words[63]``
-     - -2.8 ps
-   * - ``u_bank5/side_tag[8]``
-     - SI pin of ``u_spine/g_lane[6].u_lane/g_response[3].slot_word[5]``
-     - -1.4 ps
-   * - ``u_bank1/update_victim_way[1]``
-     - SI pin of ``u_bank2/write_tag_words[13]``
-     - -1.0 ps
-   * - ``u_spine/g_lane[2].u_lane/stage_rtag[2]``
-     - D pin of ``u_spine/u_snoop/g_queue[2].g_entry[1].held_rtag[2]``
-     - -0.8 ps
-
-All four are paths between registers inside the block, and no port budget depends on them. The hold repair before
-detailed routing left the worst hold slack at +3.3 ps on the global-route parasitics, and detailed routing then
-moved these paths below zero. The ECO stage after routing swaps only threshold flavours and left hold at -2.8 ps.
-The ECO hold scripts that would add hold buffers on the routed database are built, but they are not yet
-in the flow.
-
-Two further items are open. The SS timing model of clean-7 puts the block's earliest output change 17.2 to 31.2 ps
+Two items stay open. The SS timing model of clean-9 puts the block's earliest output change 13.2 to 31.2 ps
 later than the flat block does without derates, and 35.0 to 70.3 ps later than it does with the sign-off derates, so
 the parent's hold check on the outputs is optimistic on the model. The model writer keeps one delay table an edge,
 from the latest path to each output (`Timing model against the block`_), and the TT and FF models have not been
@@ -804,8 +796,8 @@ the macros have slow and fast views (see `Estimates`_).
 Estimates
 ---------
 
-These figures rest on the SRAMs' typical-only view and are estimates: the power (131.5 mW, run clean-7) and both IR
-drops (run clean-7), the earliest ``core_clk`` insertion, which ends at an SRAM clock pin, and every timing path
+These figures rest on the SRAMs' typical-only view and are estimates: the power (131.5 mW, run clean-9) and both IR
+drops (run clean-9), the earliest ``core_clk`` insertion, which ends at an SRAM clock pin, and every timing path
 through an SRAM. No port path passes through an SRAM, so the port budgets and the port figures of the model
 comparison do not depend on it. In sign-off and in the functional constraints the SRAMs get a 10% derate in place of
 slow and fast views. The timing models carry no derate, so their SRAM delays are the typical ones at every corner.

@@ -290,6 +290,15 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 
      - 
+   * - clean-9
+     - e033a9f to 9c655fb, clean checkout, stages to the swap ECO from clean-7
+     - GDS, views, whole sign-off and own scripts: SIGNOFF PASS (release 1.1)
+     - +5.4
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the
@@ -313,10 +322,10 @@ Records:
   survivors that remain.
 * *First full pass* (``route.rst``): route-1 and route-2, scan stitching, the clock trees, global and detailed
   routing, the hold buffers and an IR estimate before routing.
-* *ECO on the routed database* (``eco.rst``): eco-1 to eco-11, clean-1 and clean-8, the first ``make signoff`` from a clean
-  checkout.
+* *ECO on the routed database* (``eco.rst``): eco-1 to eco-11; clean-1, the first ``make signoff`` from a clean
+  checkout; clean-8; and clean-9, the release run of 1.1.
 * *Clock trees, SRAM clocks and scan order* (``clock_tree.rst``): tree-A to tree-D, sram-1 to sram-4, clean-5,
-  clean-6 and the release run clean-7.
+  clean-6 and clean-7, the release run of 1.0.
 * *Workload throughput at 8 entries* (``throughput.rst``): the bench runs before and after the crossbar, snoop
   queue and spare changes, and place-8.
 

@@ -334,3 +334,36 @@ The ten swaps are launching flops, eight from LVT to RVT and two from SLVT to LV
 (``u_bank3/update_sharer_words[39]``, ``u_bank5/side_tag[8]``, ``u_bank1/update_victim_way[1]``,
 ``u_spine/g_lane[2].u_lane/stage_rtag[2]`` and six more flops under 1 ps). The buffers and their parked route stay in
 the stage behind the setting ``FLOW_ECO_HOLD_BUFFERS``, for a miss that the swaps cannot reach.
+
+clean-9: the hold ECO by threshold swaps, release run (SIGNOFF PASS)
+--------------------------------------------------------------------
+
+A ``make views`` in a clean clone of e033a9f, whose build folder began as a copy of clean-8's (the stages up to the
+swap ECO are clean-7's, with unchanged inputs), then ``make signoff NUM_CORES=8`` in the same clone once its timing
+models were committed and pulled in (9c655fb). The hold stage repeated eco-11 exactly (10 swaps, hold +1.17 ps,
+setup +5.40 ps on its extraction, 22 min). Sign-off::
+
+    SIGNOFF PASS dagupan_dir: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    signoff        PASS   1671 s  build/signoff/own/signoff.log
+    scan_shift     PASS    121 s  build/signoff/own/scan_shift.log
+    xcheck         PASS      1 s  build/signoff/own/xcheck.log
+    final_checks   PASS      5 s  build/signoff/own/final_checks.log
+
+Sign-off's worst hold at FF is +1.167 ps, from ``u_spine/u_snoop/g_queue[5].g_entry[0].held_host[0]`` to an SI pin
+in ``u_spine/g_lane[4]``; the flow's extraction read +1.17 ps.
+
+Before and after the hold ECO stage (sign-off figures, ps):
+
+===================  ====================  ===================  =================
+figure               clean-7 (no stage)    clean-8 (buffers)    clean-9 (swaps)
+===================  ====================  ===================  =================
+hold, FF             -2.8                  +2.7                 +1.2
+hold, TT             +3.7                  +8.9                 +3.7
+hold, SS             +7.8                  +12.4                +7.8
+setup, func, SS      +5.4                  +3.4                 +5.4
+new cells            0                     70                   0 (10 swapped)
+router violations    0                     353                  0
+DRC markers          0                     140                  0
+LVS                  clean                 clean                clean
+verdict              SIGNOFF OPEN          SIGNOFF FAIL         SIGNOFF PASS
+===================  ====================  ===================  =================

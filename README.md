@@ -6,35 +6,36 @@ ports, sends back-invalidate snoops, keeps the in-memory directory bits of lines
 credit-based link to the memory controller, and has AHB-Lite registers. A 576-bit bus of the memory controller
 crosses it with one register stage. The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Routed design, run clean-7](runs/final.png)
+![Routed design, run clean-9](runs/final.png)
 
 Cells of the routed design by unit: macros in grey, banks in blue, the pending table in red, the spine lanes in pink, crossbar and snoop generator in
 orange, ports in green, registers in purple and the passing bus in brown.
 
 ## Targets and results
 
-Figures are from run clean-7, unless a row names another run. Clean-7 is a ``make views`` in a clean clone of
-baff7bf with an empty build folder and an empty HOME, then, once its views were committed and pulled in (6348a07,
-which changes no stage input), ``make signoff NUM_CORES=8`` in the same clone. It ran every stage to GDS, the views,
-the whole sign-off run and the project's own scripts. Its verdict is SIGNOFF OPEN, with one check open: hold at
-FF misses by 2.8 ps on four register-to-register paths, three of them scan shift paths. The SRAM macros have only a typical view, so power, IR drop and every
-path through a macro are estimates.
+Figures are from run clean-9, unless a row names another run. Clean-9 is a ``make views`` in a clean clone of
+e033a9f, then, once its timing models were committed and pulled in (9c655fb, which changes no stage input),
+``make signoff NUM_CORES=8`` in the same clone. Its build folder began as a copy of an earlier run's, so the stages
+up to the threshold-swap ECO, whose inputs have not changed since run clean-7 (a clean clone of baff7bf with an empty
+build folder and an empty HOME), were not run again; the hold ECO stage, the final database, the GDS, the views,
+the whole sign-off run and the project's own scripts were. Its verdict is SIGNOFF PASS. The SRAM macros have only a
+typical view, so power, IR drop and every path through a macro are estimates.
 
 | target | limit | result | status |
 |---|---|---|---|
 | sustained lookups per cycle, workload run | at least 2.0 | 2.071 | met |
-| hit latency, every bank | at most 8 cycles | 6 on each of banks 0 to 7, in the RTL bench and in sign-off's gate-level runs of the synthesized and the final netlist | met |
+| hit latency, every bank | at most 8 cycles | 6 on each of banks 0 to 7, in the RTL bench and in sign-off's gate-level runs of the synthesized and the final netlist (clean-9: ``hit_latency_bank0_cycles`` to ``bank7`` all 6, four seeds each) | met |
 | hit latency spread between banks and edges | 0 | 0 | met |
 | passing bus latency | exactly 1 cycle | 1 | met |
 | outline | frozen die 263.25 x 210.60 um | 263.25 x 210.60 um (55,440 um2) | met |
-| setup slack, func | at least 0 at SS, TT and FF | +5.4 ps at SS, +191.0 at TT, +276.8 at FF | met |
+| setup slack, func | at least 0 at SS, TT and FF | +5.4 ps at SS, +191.0 at TT, +276.5 at FF | met |
 | setup slack, shift | at least 0 | +157.2 ps at SS, +421.3 at TT, +563.6 at FF | met |
-| hold slack, both modes | at least 0 | +7.8 ps at SS, +3.7 at TT, -2.8 at FF on 4 endpoints (3 scan inputs, 1 data pin) | missed |
+| hold slack, both modes | at least 0 | +7.8 ps at SS, +3.7 at TT, +1.2 at FF (clean-7: -2.8 at FF on 4 endpoints, mended by 10 threshold swaps in the hold ECO stage) | met |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | met |
 | clock slew | at most 60 ps at TT | 59.5 ps, no clock pin over (clean-6: 114.1 ps) | met |
 | clock skew at port registers | 5% of the period (aim 40 ps) | 45.8 ps at worst, at SS | met, over the aim |
 | clock insertion, ``core_clk`` mean at SS | planned well below 478 ps | 372.7 ps | met |
-| SLVT share | at most 25% | 5.05% (4,343 of 86,003 cells) | met |
+| SLVT share | at most 25% | 5.05% (4,341 of 86,003 cells) | met |
 | routing layers | signals M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker | met |
 | DRC and LVS | no marker beyond a stock block's | DRC passes, 0 opens and 0 shorts | met |
 | static IR drop | within 3% per rail | 1.54% on VDD, 1.87% on VSS (estimate) | met |
@@ -42,57 +43,65 @@ path through a macro are estimates.
 | scan | about 16 core chains and one fabric chain | 16 chains of 799 flops and one of 95, scan shift simulation passes | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | met |
-| hold buffers before detailed routing | below 2,000 | 3,477 (2,746 at the stitch, 731 at global route) | missed |
-| detailed routing time, 8 threads | under 1 hour | 2 h 42 min, 0 violations, 864,064 um of wire | missed |
+| hold buffers before detailed routing | below 2,000 | 3,477 (2,746 at the stitch, 731 at global route; stages of clean-7) | missed |
+| detailed routing time, 8 threads | under 1 hour | 2 h 42 min (stage of clean-7), 0 violations, 864,065 um of wire | missed |
 | cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,879 synthesized, 86,003 placed and routed | plan corrected |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, the hold miss in ``signoff/pending`` | open |
+| ECO stage that can add a cell | new cells routed with LVS and DRC clean | hold buffers routed alone with LVS clean and hold met, but 353 spacing violations against the parked nets (clean-8); off by default | missed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, ``signoff/pending`` empty, own scripts pass | met |
 
 ## Releases
 
 | release | commit | figures from | verdict |
 |---|---|---|---|
-| 1.0 (tag ``v1.0``) | 6348a07 | run clean-7 (``runs/signoff.csv`` records its figures) | SIGNOFF OPEN, not signed off: hold at FF misses by 2.8 ps on four register-to-register paths |
+| 1.0 (tag ``v1.0``) | 6348a07 | run clean-7 | SIGNOFF OPEN, not signed off: hold at FF misses by 2.8 ps on four register-to-register paths |
+| 1.1 (tag ``v1.1``) | 9c655fb | run clean-9 (``runs/signoff.csv`` records its figures) | SIGNOFF PASS, signed off |
 
-Release 1.0 is handed off from clean-7's routed database with that miss listed. The views are built by
-``make views`` and are listed under Building and testing. The abstract, the three timing models and the pin order
-are committed in ``views/`` and equal clean-7's build (sign-off's ``rebuilt`` check).
+Release 1.1 is handed off from clean-9's routed database, which differs from 1.0's only in ten launching flops
+swapped to a slower threshold flavour of the same cell by the hold ECO stage. The views are built by ``make views``
+and are listed under Building and testing. The abstract, the three timing models and the pin order are committed in
+``views/`` and equal clean-9's build (sign-off's ``rebuilt`` check); the abstract and pin order are unchanged since
+1.0.
 
 ## Status
 
 Closed:
 
+* sign-off: SIGNOFF PASS in run clean-9 (28 checks passed, 6 not applicable), with ``signoff/pending`` empty and
+  the scan shift, four-state reset and final checks passing;
 * the specification (``doc/plan.rst``) with its frozen outline, designed clock trees and SRAM branches, scan order
-  after the tree, the input-port hold margin and the size by unit; the interface (``doc/interface.rst``) with the
-  spare order; the review table (``doc/design_review.rst``) and the integration notes (``doc/integration.rst``);
+  after the tree, the input-port hold margin, the ECO stages and the size by unit; the interface
+  (``doc/interface.rst``) with the spare order; the review table (``doc/design_review.rst``) and the integration
+  notes (``doc/integration.rst``);
 * the RTL, with one fix since clean-1 (review row T2);
 * the bench of ten runs, 30 of 30 and 20 of 20 mutants and coverage, all in CI, and the gate-level runs of the
   synthesized and final netlists, with a hit latency of 6 cycles from every bank;
 * the clock trees: no clock pin over the slew limit since lone flops on trunk nets move to a leaf, port registers
   within 45.8 ps of the mean, insertion 373 ps at SS;
-* the input-port hold paths (-13.1 ps in clean-6), now repaired with an 18 ps margin before routing;
+* hold at every corner in both modes: the input-port paths (-13.1 ps in clean-6) by an 18 ps margin before routing,
+  and the four register-to-register misses of clean-7 (-2.8 ps at FF) by threshold swaps in the hold ECO stage
+  (+1.2 ps at FF in clean-9, ``runs/eco.rst``, eco-11);
 * equivalence, crossings, structure, power, IR drop, DRC and LVS, the outline and the scan chains;
-* the hand-off views and release 1.0;
-* CI on a clean checkout of 65d2b58 with an empty HOME passed in 15 min 47 s on an otherwise idle machine (24 min
-  14 s on 6348a07 beside the release run's sign-off).
+* the hand-off views and releases 1.0 and 1.1;
+* CI on a clean checkout with an empty HOME (see Building and testing).
 
 Open:
 
-* hold at FF, -2.8 ps on four register-to-register paths, three of them into scan inputs
-  (``signoff/pending``). Their repair before routing stood at
-  +3.3 ps and routing moved them by about 6 ps. This is the third attempt (clean-1 -12.7 ps, clean-6 -13.1 ps);
-* an ECO stage that can add a cell. The ECO hold scripts route only the new cells' nets with every other net
-  parked as special wiring. On clean-7 they routed 70 hold buffers to zero violations in 19 min, but the router
-  crashed while writing its pin access points back, so they stay outside the make chain (``runs/eco.rst``, eco-6
-  to eco-9);
+* an ECO stage that can add a cell with DRC clean. The hold stage's buffer path (``FLOW_ECO_HOLD_BUFFERS``) routes
+  only the new cells' nets from DEF with every other net parked as special wiring, and splices them back. In clean-8
+  it met hold with LVS clean, but sign-off found 353 spacing violations (140 DRC markers) between the rerouted nets
+  and the parked ones, which the router does not check against special wiring (``runs/eco.rst``, eco-6 to eco-10
+  and clean-8). It is off by default;
 * the SRAM clock lead: 9 of 16 macros in the 50 to 70 ps window at the tree stage, bank 3's sharer macro 33.7 ps
   late. Its branch needs a stronger isolating buffer and repeaters to reach an earlier tap (``runs/clock_tree.rst``);
 * hold buffers (3,477) and detailed routing (2 h 42 min) are over their targets of 2,000 and one hour;
-* the SS timing model's earliest clock-to-output is 17 to 31 ps later than the flat block's even without derates,
+* clean-9 reused the stages up to the swap ECO from clean-7; a ``make signoff`` from an empty build folder at
+  9c655fb has not been run (the stages are content-hashed, and their inputs are unchanged since clean-7's);
+* the SS timing model's earliest clock-to-output is 13 to 31 ps later than the flat block's even without derates,
   so output hold timed on the model is optimistic. The integration notes give the margins the parent must add
-  (``make model-check`` on clean-7's views). The model writer keeps one table an edge, from the latest path to each
+  (``make model-check`` on clean-9's views). The model writer keeps one table an edge, from the latest path to each
   output, so a Liberty model cannot carry the earliest path.
 
-The design is not signed off.
+The design is signed off (release 1.1, run clean-9).
 
 ## Building and testing
 
@@ -111,7 +120,7 @@ the flow through placement, ``signoff run --early`` on the placed database and t
 | ``make early``, ``make check-floorplan`` | sign-off's early checks and the floorplan check on the placed database |
 | ``make congestion``, ``make picture`` | global route for congestion, and the layout pictures |
 | ``make cts`` | clock trees with the SRAM branches, then scan stitching in order of clock arrival |
-| ``make route``, ``make gds`` | global and detailed routing, fill, the threshold-swap ECO stage, the final database and netlist, and the GDS |
+| ``make route``, ``make gds`` | global and detailed routing, fill, the threshold-swap ECO stage for setup and slew, the hold ECO stage, the final database and netlist, and the GDS |
 | ``make scan-shift``, ``make check-final`` | scan shift simulation of the final netlist, and the targets that the signoff command does not measure |
 | ``make bumps`` | bump feed points for the IR check |
 | ``make views`` | the hand-off views in ``build/views``: GDS, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF by corner, SDC of each mode, and the pin order of the four edges that face a neighbour |
