@@ -82,7 +82,7 @@ Closed:
   (+1.2 ps at FF in clean-9, ``runs/eco.rst``, eco-11);
 * equivalence, crossings, structure, power, IR drop, DRC and LVS, the outline and the scan chains;
 * the hand-off views and releases 1.0 and 1.1;
-* CI on a clean checkout with an empty HOME (see Building and testing).
+* CI on a clean checkout of 7c7f6e8 with an empty HOME, 11 min 25 s (see Building and testing).
 
 Open:
 
@@ -107,7 +107,8 @@ The design is signed off (release 1.1, run clean-9).
 
 The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It lints the RTL, runs
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants``, the four-state reset simulation,
-the flow through placement, ``signoff run --early`` on the placed database and the floorplan check. On a clean checkout of 65d2b58 with an empty HOME it passed in 15 min 47 s on an otherwise idle machine.
+the flow through placement, ``signoff run --early`` on the placed database and the floorplan check. On a clean
+checkout of 7c7f6e8 with an empty HOME it passed in 11 min 25 s on an otherwise idle machine.
 
 | target | what it does |
 |---|---|
