@@ -28,6 +28,16 @@ set hold_margin 4
 # taken this much before the mean (the SDC reads ::flow_port_hold_margin), on top of the hold margin.
 set port_hold_margin 18
 
+# hold delay cells
+# The kit's HB1xp67 to HB4xp67 delay cells fall under the platform's bar on fractional drives (*xp*). At FF and a
+# light load HB4xp67 gives 34 to 41 ps for 0.102 um2, against 13 to 19 ps for 0.073 um2 from BUFx2, the buffer that
+# hold repair took in run clean-7, where 560 of the 2,700 hold buffer chains served pass_in and 471 scan links.
+# Hold repair alone may use them, in the slowest flavour.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc use_hold_delay_cells {} {
+  unset_dont_use $::hold_delay_cells
+}
+
 # The SDC with the input-port hold margin, for the hold repair stages
 proc read_constraints_for_hold {} {
   set ::flow_port_hold_margin $::port_hold_margin

@@ -33,7 +33,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_case_analysis [get_ports {scan_en scan_mode}]
+use_hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set_dont_use $hold_delay_cells
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
@@ -46,7 +48,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_case_analysis [get_ports {scan_en scan_mode}]
+use_hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set_dont_use $hold_delay_cells
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
