@@ -12,12 +12,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # layers
 # Signals and clocks stop at M7. M8 and M9 carry only the supply straps.
 set_routing_layers -signal ${signal_min_layer}-${signal_max_layer} -clock ${clock_min_layer}-${signal_max_layer}
-# Most of the router's first-pass violations are on M2, where the cells' pins are reached, so global route leaves
-# M2 and M3 emptier. On clean-9's placement this took the first pass from 26,145 violations to 22,073, for 2.4% more
-# wire (run drt-1).
-set_global_routing_layer_adjustment ${signal_min_layer}-${signal_max_layer} 0.3
-set_global_routing_layer_adjustment M2 0.75
-set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment ${signal_min_layer}-${signal_max_layer} 0.25
+set_global_routing_layer_adjustment M2 0.5
 
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
