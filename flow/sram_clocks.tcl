@@ -1,14 +1,28 @@
 # Early SRAM clocks, sourced by flow/cts.tcl once the register tree is built
 #
-# Each macro gets a branch of its own. A buffer beside a tap on the ungated tree isolates the tree net, delay
-# buffers beside it set the arrival, and a driver beside the macro's pin takes the clock the rest of the way. The
+# Each macro gets a branch of its own. A buffer beside a tap on the ungated tree isolates the tree net, repeaters
+# carry the clock toward the macro, and delay buffers and a driver beside the macro's pin set the arrival. The
 # target is sram_lead ahead of the mean arrival at the flops that drive the macro's pins. That gives the macro
 # inputs their hold time and lends the same time to the read stage.
 set sram_lead 60.0
 set sram_lead_window 10.0
-set sram_branch_allowance 85.0
-set sram_tap_reach 120.0
 set dbu [$block getDbUnitsPerMicron]
+
+# branch stages
+# A stage is a buffer driving up to sram_repeater_distance of M5 wire (19 ohm/um, 0.17 fF/um). The wire's own delay
+# grows with the square of its length while a buffer adds about 20 ps, so the delay per um is lowest near 90 um,
+# where a stage takes about 48 ps at SS and ends with 60 to 70 ps of slew. The first tap is chosen with 15 ps per
+# stage and 0.4 ps/um, and 35 ps for the driver into the macro's 25 fF clock pin. The isolating buffer is a BUFx12,
+# whose input loads the tree net less than a BUFx16f.
+set sram_repeater_distance 90.0
+set sram_stage_delay 15.0
+set sram_wire_delay 0.4
+set sram_driver_delay 35.0
+set sram_tap_reach 180.0
+set isolation_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
 proc clock_latency {flop} {
   set data_pin [get_pins -of_objects $flop -filter "name==D"]
@@ -16,53 +30,119 @@ proc clock_latency {flop} {
   return [expr {[$path_end target_clk_delay] * 1e12}]
 }
 
-proc place_beside {inst box} {
-  $inst setLocation [$box xMin] [expr {[$box yMin] - [$box yMin] % 270}]
+proc mean_latency {flops} {
+  set total 0.0
+  foreach flop $flops {
+    set total [expr {$total + [clock_latency $flop]}]
+  }
+  return [expr {$total / [llength $flops]}]
+}
+
+# macro keep-outs
+set macro_keepouts {}
+foreach inst [dict keys $sram_clock_net] {
+  set box [$inst getBBox]
+  set halo_x [expr {round($macro_halo_x * $dbu)}]
+  set halo_y [expr {round($macro_halo_y * $dbu)}]
+  lappend macro_keepouts [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+
+# A branch cell that would land on a macro or its halo moves sideways to the nearer long edge, since the macros
+# are tall and narrow. The wire estimate is a straight Steiner line and does not see the macros.
+proc place_at {inst x y} {
+  global macro_keepouts
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set y [expr {$y - $y % $height}]
+  foreach keepout $macro_keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} {
+      set x [expr {$x - $x0 < $x1 - $x ? $x0 - $width : $x1}]
+    }
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 
-set isolation_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-set driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+proc output_net_of {inst} {
+  return [[$inst findITerm Y] getNet]
+}
 
-# Move a branch to tap candidate choice with the given number of delay buffers.
-proc set_branch {inst choice delay_count} {
-  global sram_branch block delay_master
-  lassign [dict get $sram_branch $inst] reference candidates old_choice isolation delays driver
-  set name [string map {/ _} [$inst getName]]
-  set tap [sta::sta_to_db_pin [get_pins [lindex $candidates $choice]]]
-  if {$choice != $old_choice} {
-    [$isolation findITerm A] disconnect
-    [$isolation findITerm A] connect [$tap getNet]
-    place_beside $isolation [[$tap getInst] getBBox]
-    foreach delay $delays {
-      place_beside $delay [$isolation getBBox]
+# Connect a branch in order: isolating buffer, repeaters, delay buffers, driver.
+proc connect_branch {entry} {
+  lassign $entry launch_flops candidates choice isolation repeaters delays driver
+  set net [output_net_of $isolation]
+  foreach cell [concat $repeaters [lreverse $delays] [list $driver]] {
+    [$cell findITerm A] disconnect
+    [$cell findITerm A] connect $net
+    if {$cell ne $driver} {
+      set net [output_net_of $cell]
     }
   }
-  set tap_net [[$isolation findITerm Y] getNet]
+}
+
+proc add_buffer {master inst_name net_name} {
+  global block
+  set buffer [odb::dbInst_create $block $master $inst_name]
+  set net [odb::dbNet_create $block $net_name]
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+proc remove_buffer {buffer} {
+  set net [output_net_of $buffer]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# Move a branch to tap candidate choice with the given number of delay buffers. A new tap gets the isolating
+# buffer beside it and a fresh set of repeaters spaced evenly on the line to the driver.
+proc set_branch {inst choice delay_count} {
+  global sram_branch delay_master repeater_master sram_repeater_distance dbu
+  lassign [dict get $sram_branch $inst] launch_flops candidates old_choice isolation repeaters delays driver
+  set name [string map {/ _} [$inst getName]]
+  if {$choice != $old_choice} {
+    set tap [sta::sta_to_db_pin [get_pins [lindex $candidates $choice]]]
+    [$isolation findITerm A] disconnect
+    [$isolation findITerm A] connect [$tap getNet]
+    lassign [[$tap getInst] getLocation] tap_x tap_y
+    place_at $isolation $tap_x $tap_y
+    foreach repeater $repeaters {
+      remove_buffer $repeater
+    }
+    set repeaters {}
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $tap_x) + abs($driver_y - $tap_y)) / double($dbu)}]
+    set stages [expr {max(1, int(ceil($distance / $sram_repeater_distance)))}]
+    for {set index 0} {$index < $stages - 1} {incr index} {
+      set repeater [add_buffer $repeater_master "${name}_clock_repeater_$index" "${name}_clock_repeater_net_$index"]
+      set fraction [expr {($index + 1.0) / $stages}]
+      place_at $repeater [expr {round($tap_x + ($driver_x - $tap_x) * $fraction)}] \
+        [expr {round($tap_y + ($driver_y - $tap_y) * $fraction)}]
+      lappend repeaters $repeater
+    }
+  }
   while {[llength $delays] < $delay_count} {
     set index [llength $delays]
-    set delay [odb::dbInst_create $block $delay_master "${name}_clock_delay_$index"]
-    place_beside $delay [$isolation getBBox]
-    set delay_net [odb::dbNet_create $block "${name}_clock_delay_net_$index"]
-    set head [expr {$index ? [lindex $delays end] : $driver}]
-    [$head findITerm A] disconnect
-    [$head findITerm A] connect $delay_net
-    [$delay findITerm A] connect $tap_net
-    [$delay findITerm Y] connect $delay_net
+    set delay [add_buffer $delay_master "${name}_clock_delay_$index" "${name}_clock_delay_net_$index"]
+    lassign [$driver getLocation] driver_x driver_y
+    place_at $delay $driver_x $driver_y
     lappend delays $delay
   }
   while {[llength $delays] > $delay_count} {
-    set delay [lindex $delays end]
+    remove_buffer [lindex $delays end]
     set delays [lrange $delays 0 end-1]
-    set head [expr {[llength $delays] ? [lindex $delays end] : $driver}]
-    set delay_net [[$delay findITerm Y] getNet]
-    [$head findITerm A] disconnect
-    [$head findITerm A] connect $tap_net
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delay_net
   }
-  dict set sram_branch $inst [list $reference $candidates $choice $isolation $delays $driver]
+  set entry [list $launch_flops $candidates $choice $isolation $repeaters $delays $driver]
+  connect_branch $entry
+  dict set sram_branch $inst $entry
+}
+
+proc tap_distance {pin_name pin_box} {
+  global dbu
+  set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getBBox]
+  return [expr {(abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])) / double($dbu)}]
 }
 
 set sram_branch [dict create]
@@ -73,20 +153,18 @@ foreach inst [dict keys $sram_clock_net] {
   # driving flops and their mean arrival
   set macro [get_cells [$inst getName]]
   set macro_inputs [get_pins -of_objects $macro -filter "direction==input"]
-  set drivers {}
+  set launch_flops {}
   foreach cell [get_fanin -to $macro_inputs -startpoints_only -only_cells -flat] {
     if {[string match *DFF* [get_property $cell ref_name]] || [string match SDFH* [get_property $cell ref_name]]} {
-      lappend drivers $cell
+      lappend launch_flops $cell
     }
   }
-  if {[llength $drivers] == 0} {
+  if {[llength $launch_flops] == 0} {
     error "[$inst getName] has no driving flops"
   }
-  set total 0.0
   set nearest ""
   set nearest_distance ""
-  foreach flop $drivers {
-    set total [expr {$total + [clock_latency $flop]}]
+  foreach flop $launch_flops {
     set box [[sta::sta_to_db_inst $flop] getBBox]
     set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
     if {$nearest eq "" || $distance < $nearest_distance} {
@@ -94,13 +172,13 @@ foreach inst [dict keys $sram_clock_net] {
       set nearest_distance $distance
     }
   }
-  set reference [expr {$total / [llength $drivers]}]
+  set reference [mean_latency $launch_flops]
   set target [expr {$reference - $sram_lead}]
 
   # taps
   # The candidates are the buffer outputs on the nearest driving flop's clock path, from the root down to its first
-  # clock gate, within sram_tap_reach of the macro's clock pin, since a longer branch wire costs more delay than a
-  # delay buffer can take back. The first tap is the latest one at least the branch allowance ahead of the target.
+  # clock gate, within sram_tap_reach of the macro's clock pin. The first tap is the latest one from which the
+  # branch's stages can still reach the target.
   set data_pin [get_pins -of_objects $nearest -filter "name==D"]
   set clock_path [[lindex [find_timing_paths -to $data_pin -path_delay max -corner slow] 0] target_clk_path]
   set candidates {}
@@ -112,8 +190,7 @@ foreach inst [dict keys $sram_clock_net] {
     if {[string match ICG* [get_property $cell ref_name]]} {
       break
     }
-    set box [[sta::sta_to_db_inst $cell] getBBox]
-    if {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) <= $sram_tap_reach * $dbu} {
+    if {[tap_distance [get_full_name $pin] $pin_box] <= $sram_tap_reach} {
       lappend candidates [get_full_name $pin]
     }
   }
@@ -122,26 +199,22 @@ foreach inst [dict keys $sram_clock_net] {
   }
   set choice 0
   for {set index 0} {$index < [llength $candidates]} {incr index} {
-    if {[get_property [get_pins [lindex $candidates $index]] arrival_max_rise] <= $target - $sram_branch_allowance} {
+    set candidate [lindex $candidates $index]
+    set distance [tap_distance $candidate $pin_box]
+    set stages [expr {max(1, int(ceil($distance / $sram_repeater_distance)))}]
+    set branch_delay [expr {$sram_stage_delay * $stages + $sram_wire_delay * $distance + $sram_driver_delay}]
+    if {[get_property [get_pins $candidate] arrival_max_rise] + $branch_delay <= $target} {
       set choice $index
     }
   }
 
   # branch
-  set tap [sta::sta_to_db_pin [get_pins [lindex $candidates $choice]]]
-  set isolation [odb::dbInst_create $block $isolation_master "${name}_clock_tap"]
-  place_beside $isolation [[$tap getInst] getBBox]
-  set tap_net [odb::dbNet_create $block "${name}_clock_tap_net"]
-  [$isolation findITerm A] connect [$tap getNet]
-  [$isolation findITerm Y] connect $tap_net
-  set driver [odb::dbInst_create $block $driver_master "${name}_clock_driver"]
-  $driver setLocation [expr {[$pin_box xMin] - 2000}] [expr {[$pin_box yMin] - [$pin_box yMin] % 270}]
-  $driver setPlacementStatus PLACED
-  set branch_net [odb::dbNet_create $block "${name}_clock_net"]
-  [$driver findITerm A] connect $tap_net
-  [$driver findITerm Y] connect $branch_net
-  [$inst findITerm clk] connect $branch_net
-  dict set sram_branch $inst [list $reference $candidates $choice $isolation {} $driver]
+  set isolation [add_buffer $isolation_master "${name}_clock_tap" "${name}_clock_tap_net"]
+  set driver [add_buffer $driver_master "${name}_clock_driver" "${name}_clock_net"]
+  place_at $driver [$pin_box xMin] [$pin_box yMin]
+  [$inst findITerm clk] connect [output_net_of $driver]
+  dict set sram_branch $inst [list $launch_flops $candidates -1 $isolation {} {} $driver]
+  set_branch $inst $choice 0
 }
 
 # Each round measures every lead. An early branch gets one more delay buffer, and a late one loses one, or moves its
@@ -152,7 +225,8 @@ for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -placement
   set changed 0
   dict for {inst entry} $sram_branch {
-    lassign $entry reference candidates choice isolation delays driver
+    lassign $entry launch_flops candidates choice isolation repeaters delays driver
+    set reference [mean_latency $launch_flops]
     set lead [expr {$reference - [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]}]
     if {![dict exists $best $inst] || abs($lead - $sram_lead) < abs([lindex [dict get $best $inst] 0] - $sram_lead)} {
       dict set best $inst [list $lead $choice [llength $delays]]
@@ -178,10 +252,20 @@ dict for {inst entry} $best {
   set_branch $inst $choice $delay_count
 }
 
-estimate_parasitics -placement
-dict for {inst entry} $sram_branch {
-  lassign $entry reference candidates choice isolation delays driver
-  set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
-  puts [format "cts: %-32s clock %6.1f ps, its flops %6.1f ps, lead %5.1f ps, %d delay buffers from %s" \
-    [$inst getName] $arrival $reference [expr {$reference - $arrival}] [llength $delays] [lindex $candidates $choice]]
+# lead report
+proc report_sram_leads {} {
+  global sram_branch
+  dict for {inst entry} $sram_branch {
+    lassign $entry launch_flops candidates choice isolation repeaters delays driver
+    set reference [mean_latency $launch_flops]
+    set tap [lindex $candidates $choice]
+    set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+    puts [format "cts: %-32s clock %6.1f ps, its flops %6.1f ps, lead %5.1f ps, from %s (%.0f um), %d repeaters, %d delay buffers, %s" \
+      [$inst getName] $arrival $reference [expr {$reference - $arrival}] $tap \
+      [tap_distance $tap [[$inst findITerm clk] getBBox]] [llength $repeaters] [llength $delays] \
+      [string map {_ASAP7_75t_SL ""} [[$driver getMaster] getName]]]
+  }
 }
+
+estimate_parasitics -placement
+report_sram_leads
