@@ -109,6 +109,10 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $moved lone flops moved to leaf nets"
+
+# The tree is legalized before the SRAM branches are timed against it. Legalized afterwards, it moved the mean
+# arrival at one macro's flops by 8 ps.
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_db $build_dir/4_1_tree.odb
@@ -186,6 +190,8 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max
+puts "cts: SRAM leads after setup repair"
+report_sram_leads
 
 global_connect
 check_supplies

@@ -22,7 +22,8 @@ set sram_tap_reach 180.0
 set isolation_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set driver_masters {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set driver_master [[ord::get_db] findMaster [lindex $driver_masters 0]]
 
 proc clock_latency {flop} {
   set data_pin [get_pins -of_objects $flop -filter "name==D"]
@@ -252,7 +253,45 @@ dict for {inst entry} $best {
   set_branch $inst $choice $delay_count
 }
 
+# trim
+# A delay buffer moves a lead by about 20 ps, the whole window, so the rounds can leave a lead at either edge, where
+# legalization and setup repair can push it out. Each branch therefore also tries one delay buffer fewer and the two
+# smaller drivers, which arrive about 5 and 10 ps later than the BUFx16f, and keeps the state nearest the target.
+# Neither change reaches the tree, so the flops' mean arrivals are read once.
+set settled [dict map {inst entry} $best {lindex $entry 2}]
+estimate_parasitics -placement
+set references [dict map {inst entry} $sram_branch {mean_latency [lindex $entry 0]}]
+set trimmed [dict create]
+foreach fewer {0 1} {
+  foreach master_name $driver_masters {
+    set tried {}
+    dict for {inst entry} $sram_branch {
+      lassign $entry launch_flops candidates choice isolation repeaters delays driver
+      set delay_count [expr {[dict get $settled $inst] - $fewer}]
+      if {$delay_count >= 0} {
+        set_branch $inst $choice $delay_count
+        $driver swapMaster [[ord::get_db] findMaster $master_name]
+        lappend tried $inst
+      }
+    }
+    estimate_parasitics -placement
+    foreach inst $tried {
+      set lead [expr {[dict get $references $inst] - [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]}]
+      if {![dict exists $trimmed $inst] || abs($lead - $sram_lead) < abs([lindex [dict get $trimmed $inst] 0] - $sram_lead)} {
+        dict set trimmed $inst [list $lead [expr {[dict get $settled $inst] - $fewer}] $master_name]
+      }
+    }
+  }
+}
+dict for {inst entry} $trimmed {
+  lassign $entry lead delay_count master_name
+  lassign [dict get $sram_branch $inst] launch_flops candidates choice isolation repeaters delays driver
+  set_branch $inst $choice $delay_count
+  $driver swapMaster [[ord::get_db] findMaster $master_name]
+}
+
 # lead report
+# The tree stage reads the leads again after legalization and setup repair.
 proc report_sram_leads {} {
   global sram_branch
   dict for {inst entry} $sram_branch {
