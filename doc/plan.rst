@@ -522,13 +522,27 @@ a useful-skew buffer on its leaf net.
 
 The SRAM clock pins are taken off the net before the tree is built, because the tree builder would otherwise give the
 macros a shallow tree of their own, clocked well ahead of everything else. Each macro then gets a branch of its
-own. A buffer beside a tap on the ungated tree isolates the tree net from the branch wire, delay buffers beside it
-set the arrival, and a BUFx8 beside the macro's pin drives its 25 fF clock pin. The target is 60 ps ahead of the
-mean arrival at the flops that drive the macro's pins, which gives the macro inputs their 50 ps of hold and lends
-the same time to the read stage. The taps are the buffers on the nearest driving flop's clock path that stand within
-120 um of the pin, since a longer branch wire costs more delay than the delay buffers can take back. Each round
-measures every lead at the slow corner and adds a delay buffer to an early branch, or takes one off a late branch
-or moves its tap one level up, for at most ten rounds. Each branch keeps the state that gave its best lead.
+own. A BUFx12 beside a tap on the ungated tree isolates the tree net from the branch, BUFx16f repeaters at most
+90 um apart carry the clock toward the macro, and delay buffers and a driver beside the macro's pin set the arrival.
+The target is 60 ps ahead of the mean arrival at the flops that drive the macro's pins, which gives the macro
+inputs their 50 ps of hold and lends the same time to the read stage.
+
+The repeater distance follows from the M5 wire. Its own delay grows with the square of its length (about 12 ps for
+85 um at SS), while a buffer adds about 20 ps and a share that grows with its load, so the delay per micron is
+lowest with stages near 90 um, which take about 48 ps each at SS. The farthest macro, the sharer macro of bank 3,
+is 169 um from ``clkbuf_0_core_clk``, the earliest tap near it, whose output arrives about 126 ps before that
+macro's target. Two such stages and the driver take 134 ps there, so that macro gets about 52 ps, the least of
+the 16. A branch of one BUFx4 driving 108 um took 124 ps and gave the BUFx8 at the macro 107 ps of slew (run
+clean-7).
+
+The taps are the buffers on the nearest driving flop's clock path that stand within 180 um of the pin, and the
+first is the latest from which the branch's stages can still reach the target. Each round measures every lead at
+the slow corner against the flops' mean arrival, read again in every round because the isolating buffers load the
+tree nets. It adds a delay buffer to an early branch, or takes one off a late branch or moves its tap one level
+up, for at most ten rounds, and each branch keeps the state that gave its best lead. A delay buffer moves a lead
+by about 20 ps, the width of the 50 to 70 ps window, so each branch then also tries one delay buffer fewer and a
+BUFx12 or BUFx8 driver, and keeps the state nearest 60 ps. The tree is legalized before the branches are built,
+and the stage reads the leads again after setup repair.
 
 Once the tree is built, the SDC is read again, so that the port delays count from the mean arrival at the registers,
 and setup is repaired in the functional mode. Hold is repaired after the scan chains are stitched (see Test), with

@@ -299,6 +299,24 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 0
      - 0
      - 
+   * - sram-5 to sram-9
+     - 8010bf0 and 31cb6a9 before commit, on clean-9's tree database
+     - SRAM clock branches alone, five versions (``clock_tree.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - sram-10
+     - 31cb6a9, on clean-9's placed database
+     - tree stage, all 16 SRAM leads at 52.2 to 64.6 ps (``clock_tree.rst``)
+     - +5.05
+     - 0
+     - 
+     - 
+     - 
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the
@@ -325,7 +343,7 @@ Records:
 * *ECO on the routed database* (``eco.rst``): eco-1 to eco-11; clean-1, the first ``make signoff`` from a clean
   checkout; clean-8; and clean-9, the release run of 1.1.
 * *Clock trees, SRAM clocks and scan order* (``clock_tree.rst``): tree-A to tree-D, sram-1 to sram-4, clean-5,
-  clean-6 and clean-7, the release run of 1.0.
+  clean-6 and clean-7, the release run of 1.0, and sram-5 to sram-10, the SRAM branches with repeaters.
 * *Workload throughput at 8 entries* (``throughput.rst``): the bench runs before and after the crossbar, snoop
   queue and spare changes, and place-8.
 

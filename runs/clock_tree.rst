@@ -287,7 +287,7 @@ SRAM leads at the tree stage, placement parasitics, slow corner (target 60 ps, w
      - 24.2 / 30.4
      - ``clkbuf_leaf_33_core_clk`` / ``delaybuf_57_core_clk``
 
-Nine of 16 are in the window, against 12 in clean-6, and bank 3's sharer macro is clocked 33.7 ps after its flops.
+Eight of 16 are in the window, against 12 in clean-6, and bank 3's sharer macro is clocked 33.7 ps after its flops.
 Its pin is at (233, 166) um, on the east edge. Of the taps on its nearest flop's clock path, only
 ``delaybuf_13_core_clk`` (266.4 ps, 109 um away) and ``clkbuf_leaf_31_core_clk`` (299.3 ps, 51 um) lie within the
 120 um reach, and the target less the 85 ps branch allowance is 216 ps, so the stage took the earlier of the two.
@@ -367,3 +367,108 @@ likely causes, but the buffers were not counted by endpoint in this run.
 The port-register skew rose to 45.8 ps, inside the 50 ps limit but over the 40 ps aim, on
 ``u_bank6/write_tag_words[4]`` 45.8 ps ahead of the mean. Detailed routing took longer again, with the extra hold
 buffers on M2.
+
+SRAM branches with repeaters
+----------------------------
+
+Clean-9's tree stage gave the SRAM clocks the same leads as clean-7's, eight of 16 in the 50 to 70 ps window. The
+short branches were those whose taps within the 120 um reach were all late, and the one long branch (bank 3's
+sharer macro) lost 39 ps over its allowance to a BUFx4 driving 108 um of wire. We rebuilt the branch from the
+stage delays at SS. The M5 wire's own delay is half its resistance times its capacitance, about 1.7 fs per um
+squared, so 12 ps for 85 um, while a BUFx12 or BUFx16f adds about 20 ps and a share that grows with its load. The
+delay per micron is therefore lowest with stages near 90 um, not 60. The farthest macro is 169 um from
+``clkbuf_0_core_clk``, which arrives about 126 ps before that macro's target, so the reach went to 180 um.
+
+Each version below ran the SRAM step alone on clean-9's ``4_1_tree.odb``, with the tree stage's commands around
+it. The unchanged script gave clean-9's leads exactly. Leads are at SS on placement parasitics, and the last
+column is bank 3's sharer branch from its tap's output to the macro's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - branch
+     - leads, ps
+     - in window
+     - bank 3 sharer branch
+   * - clean-9 stage
+     - BUFx4 at the tap, BUFx2 delay buffers after it, BUFx8 at the macro, taps within 120 um
+     - -33.7 to 66.8
+     - 8
+     - 128.5 ps for 110 um
+   * - sram-5
+     - BUFx12 at the tap and every 60 um, delay buffers and BUFx8 at the macro, taps within 180 um
+     - 19.7 to 66.4, against the flops' arrival read before the branches
+     - 12
+     - 158.7 ps for 169 um
+   * - sram-6
+     - BUFx12 every 90 um and at the macro, the flops' arrival read again in every round
+     - 42.5 to 69.3
+     - 15
+     - 144.1 ps
+   * - sram-7
+     - BUFx16f repeaters and driver
+     - 51.9 to 69.5
+     - 16
+     - 134.8 ps
+   * - sram-8
+     - first tap from an estimate of the stages (commit 8010bf0)
+     - 51.8 to 69.7, and 49.1 to 67.7 once legalized
+     - 16, then 15
+     - 134.8 ps
+   * - sram-9
+     - tree legalized first, each branch trimmed by its driver size (commit 31cb6a9)
+     - 52.1 to 64.7, and 52.2 to 64.6 once legalized
+     - 16
+     - 134.3 ps
+
+The isolating buffers load the tree nets, which moved the arrival at ``clkbuf_0_core_clk`` from 175.7 ps to
+about 180 ps and the flops below it by as much. Sram-5 still compared against the arrival read before, so its
+leads are about 5 ps low. In sram-8, legalizing the tree after the branches moved the mean arrival at bank 5's
+flops by 8 ps, and bank 1's tag macro left the window. A delay buffer moves a lead by about 20 ps, the width of
+the window, so sram-9 also tries one delay buffer fewer and a BUFx12 or BUFx8 driver (about 5 and 10 ps later)
+for each branch, and keeps the state nearest 60 ps.
+
+The whole tree stage then ran from clean-9's ``3_place.odb`` (sram-10, commit 31cb6a9, 4 threads). Its tree and
+lone-flop moves equal clean-9's, and every SRAM lead after setup repair is within 52.2 to 64.6 ps::
+
+    cts: u_bank3/u_sharer_ram/u_macro     clock  314.5 ps, its flops  366.7 ps, lead  52.2 ps, from clkbuf_0_core_clk/Y (169 um), 1 repeaters, 0 delay buffers, BUFx16f
+    cts: u_bank6/u_tag_ram/u_macro        clock  290.9 ps, its flops  355.5 ps, lead  64.6 ps, from clkbuf_2_0_0_core_clk/Y (46 um), 0 repeaters, 0 delay buffers, BUFx8
+
+Bank 3's sharer macro is the short one. Its branch is already in its fastest state (49 and 48 ps for the two
+85 um stages, 35 ps for the driver and the pin), and no earlier tap is within reach. The figures at the end of
+the stage, with clean-9's database read the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-9
+     - sram-10
+   * - SRAM leads after setup repair, ps
+     - -31.0 to 75.1, 7 of 16 in the window
+     - 52.2 to 64.6, 16 of 16
+   * - worst register clock pin slew at SS
+     - 41.7 ps, read before legalization
+     - 43.9 ps (same pin)
+   * - ``core_clk`` mean arrival, worst port register
+     - 433.9 ps, 31.8 ps
+     - 437.3 ps, 30.7 ps
+   * - setup after repair, TNS
+     - +4.84 ps, 0
+     - +5.05 ps, 0
+   * - worst hold before the stitch stage's repair
+     - -55.3 ps
+     - -52.3 ps
+   * - cells after the stage (SRAM branch cells)
+     - 82,354 (35)
+     - 82,364 (47)
+   * - SLVT share
+     - 4.58%
+     - 4.58%
+   * - stage runtime
+     - 800 s at 8 threads
+     - 1,011 s at 4 threads (SRAM step 266 s), 2.6 GB
+
+The stitch, routing and sign-off stages were not run with the new branches, so the leads on extracted parasitics
+and the TT slew of the branch nets (up to 70 ps at SS at the end of an 85 um stage) are unchecked.

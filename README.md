@@ -91,8 +91,9 @@ Open:
   it met hold with LVS clean, but sign-off found 353 spacing violations (140 DRC markers) between the rerouted nets
   and the parked ones, which the router does not check against special wiring (``runs/eco.rst``, eco-6 to eco-10
   and clean-8). It is off by default;
-* the SRAM clock lead: 9 of 16 macros in the 50 to 70 ps window at the tree stage, bank 3's sharer macro 33.7 ps
-  late. Its branch needs a stronger isolating buffer and repeaters to reach an earlier tap (``runs/clock_tree.rst``);
+* the SRAM clock lead: with repeated branches the tree stage puts all 16 macros in the 50 to 70 ps window (52.2 to
+  64.6 ps in sram-10, on clean-9's placed database), but no release run has taken them through routing and
+  sign-off yet (``runs/clock_tree.rst``);
 * hold buffers (3,477) and detailed routing (2 h 42 min) are over their targets of 2,000 and one hour;
 * clean-9 reused the stages up to the swap ECO from clean-7; a ``make signoff`` from an empty build folder at
   9c655fb has not been run (the stages are content-hashed, and their inputs are unchanged since clean-7's);
