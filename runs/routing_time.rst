@@ -1,0 +1,117 @@
+Hold buffers and detailed-routing time
+======================================
+
+Clean-7 inserted 3,477 hold buffers before detailed routing (2,746 in the stitch stage, 731 in the global-route
+stage), and its detailed routing took 2 h 42 min at 8 threads. The targets are 2,000 buffers and one hour. Clean-6
+had already shown that the buffers were not what made routing slow: with 704 of them it still took 2 h 31 min. The
+two were therefore taken on separately, each on clean-9's databases (whose stages up to the swap ECO are clean-7's).
+
+hb-1: delay cells for hold repair
+---------------------------------
+
+Every one of the 2,700 hold buffers left in clean-9's global-routed database is a ``BUFx2_ASAP7_75t_R``. Of the pins
+that their chains end on, traced back through the chain to its source, 560 lead to a ``pass_in`` port, 294 to the
+other input ports, 478 to a flop's output and the rest to logic. The input ports need the most delay, because while
+hold is repaired before routing the earliest input arrival is taken 18 ps before the mean clock arrival on top of
+the 4 ps hold margin (*Clock trees, SRAM clocks and scan order*, clean-6). At FF and a light load a ``BUFx2`` gives
+13 to 19 ps for 0.073 um2, and the kit's ``HB4xp67`` delay cell 34 to 41 ps for 0.102 um2. The platform bars every
+fractional drive (``*xp*``), the delay cells with them, so the stitch and global-route stages now lift the bar on
+the four RVT delay cells around their hold repairs only (commit dc0db54).
+
+The stitch stage, run alone at 4 threads on clean-9's tree database (``4_cts.odb``)::
+
+    [INFO RSZ-0046] Found 1898 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1526 hold buffers.
+    worst slack max 19.59
+    worst slack min -23.07
+
+against clean-9's 1,898 endpoints and 2,746 buffers, with +20.06 ps of setup and -12.24 ps of hold after the stage's
+setup repair. That repair took 391 of the delay cells out again and resized 23 (1,112 ``HB4xp67`` and 23 ``BUFx4``
+remain), so the global-route stage's hold repair has more to do. The hold slack here is read with the input-port
+margin.
+
+drt-1: layer adjustments for global route
+-----------------------------------------
+
+The first pass of clean-7's detailed routing left 26,145 violations, 15,748 of them on M2 (end-of-line keep-out
+8,640, recheck 3,435, short 1,762, end-of-line spacing 1,313). M2 is where the router reaches the cells' M1 pins,
+and global routing had given it 36% of its capacity with an adjustment of 0.5. Run drt-1 took clean-9's
+global-routed database, routed it again globally with an adjustment of 0.75 on M2, 0.45 on M3 and 0.3 on M4 to M7,
+and ran the detailed router's first pass only, at 8 threads (the stitch test of hb-1 shared the machine for its
+first 10 minutes)::
+
+    M2   313724   137543   43.84%   0 / 0 / 0
+    M3   906468   417661   46.08%   0 / 0 / 0
+    M7   889826    96489   10.84%   0 / 0 / 0
+    [INFO GRT-0018] Total wirelength: 1066827 um
+    [INFO DRT-0199]   Number of violations = 22073.
+    [INFO DRT-0267] cpu time = 04:31:07, elapsed time = 00:35:00, memory = 32934.07 (MB), peak = 34584.27 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-7 (0.5 on M2, 0.25 above)
+     - drt-1
+   * - global-route demand on M2, M3, M7
+     - 240,463, 518,610, 33,667
+     - 137,543, 417,661, 96,489
+   * - global-route wire, um
+     - 1,020,232
+     - 1,066,827
+   * - first-pass violations, of them on M2
+     - 26,145, 15,748
+     - 22,073, 11,644
+   * - first-pass time
+     - 37 min 46 s
+     - 35 min 0 s
+   * - wire after the first pass, um
+     - 866,191
+     - 886,952
+
+The M2 demand fell by 43%, but its violations by only 26%, and the end-of-line keep-outs (6,543) and rechecks
+(3,398) remain most of them. So most of the M2 violations come from reaching the pins of abutting cells, which a
+global-route setting cannot change. The adjustments went into the global-route stage (commit 181682f). Padding the
+cells in legalization, or a lower placement density in the middle band, where the pending table, the spine and the
+crossbar sit, would act on the cause, but both change the placement and were not tried.
+
+clean-10, up to detailed routing
+--------------------------------
+
+Run clean-10 is ``make views signoff/bumps.toml NUM_CORES=8`` in a clean clone of dc0db54 with an empty build
+folder and an empty HOME, fast-forwarded to 181682f during its stitch stage, before the global-route stage that the
+commit changes. Synthesis, placement and the tree stage gave clean-9's figures line for line (``cts:`` lines and
+slacks). The drt-1 router ran beside the stitch stage for its first 25 minutes, so that stage's time is not
+comparable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-9 (stages of clean-7)
+     - clean-10
+   * - hold buffers, stitch stage
+     - 2,746
+     - 1,526
+   * - hold buffers, global-route stage
+     - 715 and 16
+     - 379 and 7
+   * - hold buffers before detailed routing, in all
+     - 3,477
+     - 1,912
+   * - global-route wire, um
+     - 1,020,232
+     - 1,056,761
+   * - setup before the global-route stage's repair, ps
+     - -54.07
+     - -227.57
+   * - setup and hold after it, ps
+     - +5.08 and +3.27
+     - -13.13 and +4.03
+
+The global-route stage missed its setup goal. Two sessions of 4 threads routed clean-10's stitched database
+globally, once with the old adjustments and once with the new, and read setup before any repair: -80.2 ps
+(TNS -5,256 ps) and -144.1 ps (TNS -8,158 ps), against clean-9's -54.07 ps. So the delay cells cost about 26 ps
+on paths that the stitch stage's setup repair had left close, and the adjustments another 64 ps, through detours
+of weak drivers. The worst path with the new adjustments runs in bank 2, from ``read_set[5]`` to
+``update_snoop_possible``, through an ``AO21x1`` that drives 28.1 fF with 361 ps of slew.
