@@ -554,6 +554,11 @@ port registers sit on branches that split at the root and the derates act on the
 stitch and global-route stages repair hold, the SDC therefore takes the earliest input arrival 18 ps before the
 mean (``::flow_port_hold_margin``), and sign-off and the views read it as 0.
 
+Those two repairs may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` in RVT, which the platform otherwise bars
+with every fractional drive. ``HB4xp67`` gives 34 to 41 ps at FF for 0.102 um2, where a ``BUFx2`` gives 13 to 19 ps
+for 0.073 um2, so the 22 ps that an input port needs takes one cell instead of two. With them the stitch stage
+inserted 1,526 hold buffers where it had inserted 2,746 (run hb-1).
+
 Routing and ECO
 ---------------
 

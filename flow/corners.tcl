@@ -33,6 +33,13 @@ set port_hold_margin 18
 # light load HB4xp67 gives 34 to 41 ps for 0.102 um2, against 13 to 19 ps for 0.073 um2 from BUFx2, the buffer that
 # hold repair took in run clean-7, where 560 of the 2,700 hold buffer chains served pass_in and 471 scan links.
 # Hold repair alone may use them, in the slowest flavour.
+#
+# An HB4xp67 takes 67 to 120 ps at SS, up to three times its FF delay. In run clean-11 the global-route stage put
+# one on req3_data[53] ahead of the input buffer that also feeds the port's setup-critical loads, and the path
+# ended the stage at -13.9 ps of setup once the repaired nets were routed again. Hold repair therefore keeps 20 ps
+# of setup slack on the paths it delays, the margin that the stitch stage's setup repair keeps for the next
+# parasitics.
+set hold_setup_margin 20
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 proc use_hold_delay_cells {} {
   unset_dont_use $::hold_delay_cells

@@ -34,7 +34,7 @@ repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_case_analysis [get_ports {scan_en scan_mode}]
 use_hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 10
 set_dont_use $hold_delay_cells
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
@@ -49,7 +49,7 @@ global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_case_analysis [get_ports {scan_en scan_mode}]
 use_hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 10
 set_dont_use $hold_delay_cells
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
