@@ -28,14 +28,15 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair
-# Setup in the functional mode, hold with the test inputs free, as after the stitch
+# Setup in the functional mode, hold with the test inputs free, as after the stitch. Hold repair here keeps to
+# BUFx2. With the delay cells as well (runs clean-10 and clean-11) it put an HB4xp67, 120 ps at SS, ahead of the
+# input buffers of req3_data[51] and [53], which also feed setup-critical loads, and the stage ended at -6 to -14 ps
+# of setup once the repaired nets were routed again.
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_case_analysis [get_ports {scan_en scan_mode}]
-use_hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 10
-set_dont_use $hold_delay_cells
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
@@ -48,9 +49,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_case_analysis [get_ports {scan_en scan_mode}]
-use_hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 10
-set_dont_use $hold_delay_cells
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
