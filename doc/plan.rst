@@ -554,10 +554,14 @@ port registers sit on branches that split at the root and the derates act on the
 stitch and global-route stages repair hold, the SDC therefore takes the earliest input arrival 18 ps before the
 mean (``::flow_port_hold_margin``), and sign-off and the views read it as 0.
 
-Those two repairs may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` in RVT, which the platform otherwise bars
-with every fractional drive. ``HB4xp67`` gives 34 to 41 ps at FF for 0.102 um2, where a ``BUFx2`` gives 13 to 19 ps
-for 0.073 um2, so the 22 ps that an input port needs takes one cell instead of two. With them the stitch stage
-inserted 1,526 hold buffers where it had inserted 2,746 (run hb-1).
+The stitch stage's repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` in RVT, which the platform
+otherwise bars with every fractional drive. ``HB4xp67`` gives 34 to 41 ps at FF for 0.102 um2, where a ``BUFx2``
+gives 13 to 19 ps for 0.073 um2, so the 22 ps that an input port needs takes one cell instead of two. With them the
+stitch stage inserted 1,526 hold buffers where it had inserted 2,746 (run hb-1). The global-route stage keeps to
+``BUFx2``: an ``HB4xp67`` takes up to 120 ps at SS, and where that stage used them it put one ahead of an input
+port's buffer that also feeds setup-critical loads (runs clean-10 and clean-11). Both repairs keep 20 ps of setup
+slack on the paths they delay, and the swap ECO stage leaves the delay cells as they are, since the resizer's
+threshold swap would take them to a ``BUFx4`` of another layout.
 
 Routing and ECO
 ---------------

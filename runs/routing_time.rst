@@ -115,3 +115,75 @@ globally, once with the old adjustments and once with the new, and read setup be
 on paths that the stitch stage's setup repair had left close, and the adjustments another 64 ps, through detours
 of weak drivers. The worst path with the new adjustments runs in bank 2, from ``read_set[5]`` to
 ``update_snoop_possible``, through an ``AO21x1`` that drives 28.1 fF with 361 ps of slew.
+
+Detailed routing of clean-10 took 2 h 28 min at 8 threads (8,908 s for the stage, 36.7 GB peak), against 2 h 42 min
+for clean-7, with 0 violations and 881,835 um of wire. The clean-11 stages shared the machine for most of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - clean-7 violations after it
+     - time
+     - clean-10 violations after it
+     - time
+   * - first
+     - 26,145
+     - 37 min 46 s
+     - 21,463
+     - 42 min 27 s
+   * - 1
+     - 4,170
+     - 49 min 44 s
+     - 2,566
+     - 59 min 20 s
+   * - 2
+     - 3,008
+     - 34 min 5 s
+     - 1,562
+     - 26 min 27 s
+   * - 3 and on
+     - 68, 10, 6, 6, 0
+     - 34 min 36 s
+     - 49, 4, 0
+     - 14 min 17 s
+   * - all passes
+     - 
+     - 2 h 36 min 18 s
+     - 
+     - 2 h 22 min 35 s
+
+The adjustments cut the violations of every pass. The first two passes still took 14 minutes longer (with the
+machine shared), and the later ones 28 minutes less, so routing gained 14 minutes, while the global-route stage
+lost its setup goal. Three changes have now been
+tried against the routing time: fewer hold buffers (clean-6, 704 buffers, 2 h 31 min), fewer cells through delay
+cells (clean-10), and thinner M2 and M3 in global route (drt-1 and clean-10). None came near one hour. In 10 um bins
+outside the macros, clean-9's global-routed design has a median cell density of 0.50, 0.61 at the 90th percentile
+and 0.79 at most, so the router is not slowed by a few crowded spots. Its first two passes, where most of the time
+goes, are spent on end-of-line and spacing rules at the M1 pins and their M2 landings all over the die.
+
+clean-10, swap ECO to sign-off
+------------------------------
+
+The swap ECO stage read the extracted design at -2.49 ps of setup, better than the global-route stage's -13.13 ps,
+and stopped on its own check::
+
+    before: setup -2.49 ps (TNS -3.2), hold -1.08 ps, 148 slew and 0 capacitance violations
+    Error: eco.tcl, 84 setup swap hold22108 HB4xp67_ASAP7_75t_R BUFx4_ASAP7_75t_SL does not apply to the routed database
+
+The resizer's threshold swap treats a ``BUFx4`` as a faster flavour of the delay cell, although its layout differs.
+The stage now marks the delay cells dont-touch before the resizer chooses its swaps (commit 50ab36a on the run's
+branch, bacdaac on the main line), and the stage ran again::
+
+    after setup swaps: setup 5.04 ps (TNS 0.0), hold -1.08 ps, 148 slew and 0 capacitance violations
+    slew round 1: 65 drivers swapped to SLVT
+    after slew swaps: setup 5.04 ps (TNS 0.0), hold -1.08 ps, 20 slew and 0 capacitance violations
+    before: hold -1.08 ps (test inputs free), setup 5.04 ps (func)
+    after 7 hold swaps: hold 1.15 ps (test inputs free), setup 5.04 ps (func)
+
+Twenty pins stay over the 320 ps slew limit at SS, up to 456.7 ps. Eighteen are the loads of three long nets
+from the crossbar to the queues of banks 7 and 3 and spine lanes 7 and 3, each driven by a ``BUFx6f`` that is
+already SLVT. ``net13890`` runs from ``place13890`` at (38, 99) um to loads at x = 141 to 199 um and carries 47.8 fF of
+wire. The buffer stands where it stood in clean-9, whose routed design met every slew limit, so the longer route
+of the thinner M2 and M3 is the likely cause. The other two are the output of a delay cell (``hold21560``, already SLVT) and the input buffer that it drives. The swap stage
+cannot mend them, since a larger buffer has another layout.
