@@ -317,6 +317,42 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 
      - 
+   * - hb-1
+     - dc0db54 before commit, on clean-9's tree database
+     - stitch stage alone with the delay cells, 1,526 hold buffers (``routing_time.rst``)
+     - +19.59
+     - 0
+     - -23.07
+     - 
+     - 
+     - 
+   * - drt-1
+     - on clean-9's global-routed database
+     - global route with thinner M2 and M3, router's first pass: 22,073 violations in 35 min
+     - 
+     - 
+     - 
+     - 0
+     - 22,073 (first pass)
+     - 
+   * - clean-10
+     - dc0db54 to 181682f, clean checkout, empty build folder; 50ab36a and abe7b18 on its branch
+     - GDS, views, whole sign-off and own scripts: SIGNOFF FAIL (data slew on 20 pins, clock slew 68.9 ps, port skew 54.8 ps)
+     - +5.0
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 
+   * - clean-11a to 11c
+     - b0a3baa, c6032af, c5c0d5f, clean checkout, empty build folder
+     - global route, three versions of the hold repair; 11c: 1,901 hold buffers (``routing_time.rst``)
+     - +5.01 (11c)
+     - 0
+     - +4.03 (11c)
+     - 0
+     - 
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the
@@ -344,6 +380,8 @@ Records:
   checkout; clean-8; and clean-9, the release run of 1.1.
 * *Clock trees, SRAM clocks and scan order* (``clock_tree.rst``): tree-A to tree-D, sram-1 to sram-4, clean-5,
   clean-6 and clean-7, the release run of 1.0, and sram-5 to sram-10, the SRAM branches with repeaters.
+* *Hold buffers and detailed-routing time* (``routing_time.rst``): hb-1, drt-1, clean-10 (a whole run from an
+  empty build folder, SIGNOFF FAIL) and clean-11 up to global route.
 * *Workload throughput at 8 entries* (``throughput.rst``): the bench runs before and after the crossbar, snoop
   queue and spare changes, and place-8.
 

@@ -187,3 +187,99 @@ already SLVT. ``net13890`` runs from ``place13890`` at (38, 99) um to loads at x
 wire. The buffer stands where it stood in clean-9, whose routed design met every slew limit, so the longer route
 of the thinner M2 and M3 is the likely cause. The other two are the output of a delay cell (``hold21560``, already SLVT) and the input buffer that it drives. The swap stage
 cannot mend them, since a larger buffer has another layout.
+
+clean-11, up to global route
+----------------------------
+
+Run clean-11 is ``make build/flow/5_1_grt.odb NUM_CORES=8`` in a clean clone with an empty build folder and an
+empty HOME. It carries the SRAM clock branches with repeaters (runs sram-5 to sram-10 in *Clock trees, SRAM clocks
+and scan order*) and the old layer adjustments. Its tree stage gave sram-10's leads line for line (52.2 to 64.6 ps,
+all 16 in the window). The global-route stage was run three times, each fast-forwarded to the commit that changed
+it, and only the stages whose inputs changed ran again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - commit
+     - hold buffers, stitch and global route
+     - setup after the global-route stage, ps
+     - hold after it, ps
+   * - 11a, delay cells in both stages
+     - b0a3baa
+     - 1,449, 301 and 8
+     - -13.86 (``req3_data[53]``)
+     - +4.00
+   * - 11b, as 11a, hold repair keeps 20 ps of setup slack
+     - c6032af
+     - 1,448, 300 and 8
+     - -6.12 (``req3_data[51]``)
+     - +4.03
+   * - 11c, as 11b, global-route stage with ``BUFx2`` only
+     - c5c0d5f
+     - 1,448, 435 and 18
+     - +5.01
+     - +4.03
+
+The setup margin on hold repair barely changed what the repair did: in 11b the stage's hold repair still put an
+``HB4xp67`` (122.5 ps at SS) ahead of the input buffer of ``req3_data[51]``, whose other loads are setup-critical.
+With ``BUFx2`` in that stage, 11c met its setup goal and needed 1,901 hold buffers before detailed routing, under the
+target of 2,000. Read in a separate session without the input-port margin, 11c's worst hold is +4.03 ps in both
+modes (register to register); with the margin, the ``pass_in`` paths read -5.58 ps, so they hold +12.4 ps against
+sign-off's input delay. Detailed routing of 11c did not start in this session, since it needs the machine's memory
+for 2.5 hours and clean-10's sign-off run was using part of it.
+
+The final database, the GDS and the views followed, the views were committed on the run's branch (abe7b18, with the
+figure record cleared), and ``make signoff NUM_CORES=8`` ran the whole sign-off run and the project's scripts::
+
+    FAIL  electrical   7 of 13 items passed, 210 s
+            fail slew/func/SS: 20 pins over; worst u_bank7/side_tag[3]$_DFF_P_/D 0.4566 ns (at most 0.32), ...
+    FAIL  clocks       11 of 16 items passed, 1472 s
+            fail port_skew/func/SS/core_clk: 0.054844 ns (at most 0.05), u_spine/g_lane[1].u_lane/stage_valid$_SDFF_PN0_/CLK at 0.4355, mean 0.3807; 1 of 1357 port registers over
+            fail slew/func/TT: 68.876 ps (at most 60), u_bank2/write_tag_words[79]$_SDFF_PN0_/CLK; 6 of 12884 pins over
+    SIGNOFF FAIL dagupan_dir (not signed off): 26 passed; failed: clocks, electrical; not applicable: lock, frozen,
+      antenna, levels, faults, record
+    scan_shift     PASS    111 s
+    xcheck         PASS      0 s
+    final_checks   PASS      5 s
+
+Setup and hold passed at every corner in both modes (func setup +5.0 ps at SS, hold +1.1 ps at FF), and so did DRC,
+LVS, the gate-level runs, equivalence, IR drop (1.85%) and power (131.2 mW, estimate). So the delay cells are clean
+in the kit's rules, LVS and simulation. The misses are all routing: the data slews above, and the clock pins of the
+same leaf net that read 59.5 ps at TT in clean-9 (68.9 ps here), with one port register 54.8 ps from the mean. The
+tree and its placement equal clean-9's, so the clock misses also come from the routes of the thinner M2 and M3,
+which the main line no longer uses (clean-11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-9
+     - clean-10
+   * - verdict
+     - PASS
+     - FAIL (slew, clock slew, port skew)
+   * - setup at SS, func
+     - +5.4 ps
+     - +5.0 ps
+   * - hold at FF
+     - +1.2 ps
+     - +1.1 ps
+   * - hold buffers before detailed routing
+     - 3,477 (clean-7's stages)
+     - 1,912
+   * - detailed routing
+     - 2 h 42 min (clean-7's stage)
+     - 2 h 28 min
+   * - placed cells
+     - 86,003
+     - 84,523
+   * - wire, um
+     - 864,065
+     - 881,835
+   * - data pins over the slew limit, SS
+     - 0
+     - 20
+   * - worst clock pin slew at TT
+     - 59.5 ps
+     - 68.9 ps

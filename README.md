@@ -21,6 +21,10 @@ build folder and an empty HOME), were not run again; the hold ECO stage, the fin
 the whole sign-off run and the project's own scripts were. Its verdict is SIGNOFF PASS. The SRAM macros have only a
 typical view, so power, IR drop and every path through a macro are estimates.
 
+The flow at HEAD has changed since release 1.1 (the SRAM clock branches with repeaters and the delay cells in the
+stitch stage's hold repair) and has not yet run through sign-off, so the committed views are still clean-9's. The
+Status section below gives the runs of this work, clean-10 and clean-11.
+
 | target | limit | result | status |
 |---|---|---|---|
 | sustained lookups per cycle, workload run | at least 2.0 | 2.071 | met |
@@ -43,8 +47,8 @@ typical view, so power, IR drop and every path through a macro are estimates.
 | scan | about 16 core chains and one fabric chain | 16 chains of 799 flops and one of 95, scan shift simulation passes | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | met |
-| hold buffers before detailed routing | below 2,000 | 3,477 (2,746 at the stitch, 731 at global route; stages of clean-7) | missed |
-| detailed routing time, 8 threads | under 1 hour | 2 h 42 min (stage of clean-7), 0 violations, 864,065 um of wire | missed |
+| hold buffers before detailed routing | below 2,000 | 3,477 (2,746 at the stitch, 731 at global route; stages of clean-7). Since then: 1,901 in run clean-11c (HEAD's flow, global route reached, not yet signed off) | missed in the release, met before routing at HEAD |
+| detailed routing time, 8 threads | under 1 hour | 2 h 42 min (stage of clean-7), 0 violations, 864,065 um of wire. Three attempts (fewer hold buffers, delay cells, thinner M2 and M3) gave at best 2 h 28 min (clean-10) | missed |
 | cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,879 synthesized, 86,003 placed and routed | plan corrected |
 | ECO stage that can add a cell | new cells routed with LVS and DRC clean | hold buffers routed alone with LVS clean and hold met, but 353 spacing violations against the parked nets (clean-8); off by default | missed |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, ``signoff/pending`` empty, own scripts pass | met |
@@ -92,11 +96,22 @@ Open:
   and the parked ones, which the router does not check against special wiring (``runs/eco.rst``, eco-6 to eco-10
   and clean-8). It is off by default;
 * the SRAM clock lead: with repeated branches the tree stage puts all 16 macros in the 50 to 70 ps window (52.2 to
-  64.6 ps in sram-10, on clean-9's placed database), but no release run has taken them through routing and
-  sign-off yet (``runs/clock_tree.rst``);
-* hold buffers (3,477) and detailed routing (2 h 42 min) are over their targets of 2,000 and one hour;
-* clean-9 reused the stages up to the swap ECO from clean-7; a ``make signoff`` from an empty build folder at
-  9c655fb has not been run (the stages are content-hashed, and their inputs are unchanged since clean-7's);
+  64.6 ps in sram-10, on clean-9's placed database, and the same in clean-11's tree stage), but no run has taken
+  them through routing and sign-off yet (``runs/clock_tree.rst``);
+* detailed routing takes 2 h 28 min at best (clean-10), against the target of one hour. Three changes were tried
+  (fewer hold buffers in clean-6, delay cells in clean-10, thinner M2 and M3 in global route in drt-1 and clean-10).
+  The first two passes spend most of the time on end-of-line and spacing rules at the M1 pins all over the die,
+  where the cell density is moderate (median 0.50 in 10 um bins), so the miss stays with its best figure
+  (``runs/routing_time.rst``);
+* a whole ``make signoff`` from an empty build folder that gives SIGNOFF PASS. Run clean-10 (181682f with the swap
+  stage's fix, 50ab36a) was the first since clean-1 to rebuild every stage from an empty build folder: hold and setup
+  passed at every corner, and so did DRC, LVS and the gate-level runs, with 1,912 hold buffers, but it failed on 20
+  data pins over the slew limit, six clock pins at 68.9 ps at TT and one port register 54.8 ps from the mean. All
+  three most likely come from the thinner M2 and M3 of its global route, since its tree and placement equal
+  clean-9's. The main line dropped those adjustments again (ab9dc36);
+* HEAD (the SRAM branches, the delay cells in the stitch stage, ``BUFx2`` in the global-route stage) has run from an
+  empty build folder to global route only (clean-11c: setup +5.01 ps, hold +4.03 ps, 1,901 hold buffers). Its
+  detailed routing, ECO stages and sign-off are the next run. Until then release 1.1 is the signed-off design;
 * the SS timing model's earliest clock-to-output is 13 to 31 ps later than the flat block's even without derates,
   so output hold timed on the model is optimistic. The integration notes give the margins the parent must add
   (``make model-check`` on clean-9's views). The model writer keeps one table an edge, from the latest path to each
