@@ -124,7 +124,8 @@ The design is signed off (release 1.1, run clean-9).
 The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It lints the RTL, runs
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants``, the four-state reset simulation,
 the flow through placement, ``signoff run --early`` on the placed database and the floorplan check. On a clean
-checkout of 7c7f6e8 with an empty HOME it passed in 11 min 25 s on an otherwise idle machine.
+checkout of 7c7f6e8 with an empty HOME it passed in 11 min 25 s on an otherwise idle machine, and on a clean
+checkout of 7c72c32 in 12 min 12 s beside a sign-off run.
 
 | target | what it does |
 |---|---|
