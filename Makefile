@@ -46,7 +46,8 @@ VIEW_MODES   := func shift
 PIN_EDGES    := west east north south
 VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEW_PINS    := $(foreach edge,$(PIN_EDGES),$(VIEWS_DIR)/pin_order/$(edge).txt)
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .gds) $(VIEW_MODELS) $(VIEW_PINS) \
+VIEW_BASE    := $(VIEWS_DIR)/base_layers.txt $(VIEWS_DIR)/spare_cells.txt
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .gds) $(VIEW_MODELS) $(VIEW_PINS) $(VIEW_BASE) \
          $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
          $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEWS_LOG = $(FLOW_BUILD)/logs/views_$(1).log
@@ -80,6 +81,13 @@ $(VIEW_PINS) &: $(FLOW_BUILD)/final.odb flow/settings.tcl scripts/pin_order.tcl
 	  $(call VIEWS_FAIL,pin_order)
 	@grep '^pin order' $(call VIEWS_LOG,pin_order)
 
+# base-layer digest and spare-cell list
+$(VIEW_BASE) &: $(FLOW_BUILD)/final.odb flow/settings.tcl scripts/base_layers.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	VIEWS_DIR=$(VIEWS_DIR) $(FLOW_OPENROAD) scripts/base_layers.tcl > $(call VIEWS_LOG,base_layers) 2>&1 \
+	  $(call VIEWS_FAIL,base_layers)
+	@tail -n 1 $(call VIEWS_LOG,base_layers)
+
 # ASAP7 has one set of extraction rules, so the three corners get the same parasitics.
 $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_BUILD)/final.spef
 	@mkdir -p $(@D)
@@ -93,10 +101,10 @@ $(VIEWS_DIR)/$(TOP).gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the committed abstract, timing models and pin order, from the final database
-update-views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODELS) $(VIEW_PINS)
+# the committed abstract, timing models, pin order, base-layer digest and spare-cell list, from the final database
+update-views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODELS) $(VIEW_PINS) $(VIEW_BASE)
 	mkdir -p views/pin_order
-	cp $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODELS) views/
+	cp $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODELS) $(VIEW_BASE) views/
 	cp $(VIEW_PINS) views/pin_order/
 
 # SS timing model against the flat block, two sta sessions on the same parasitics

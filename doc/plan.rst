@@ -580,6 +580,35 @@ sign-off. The hold delay cells from the stitch are dont-touch while slew is repa
 rather than resized into buffers. The stage ends by reporting its slew and capacitance violations (run grt-12: none,
 worst slew 255.9 ps).
 
+Three path classes drift between the global-route estimate and the extraction of the routed design by more than
+the flow's margins (runs clean-11 and clean-12, recorded in the run notes on timing drift). Paths that leave the
+spine lose 36 ps of setup on average, since the crossbar's select and OR nets route heavier than estimated. Scan
+links between units lose up to 17 ps of hold, and D pins up to 9.3 ps. These classes are repaired to their own
+margins before detailed routing, given as clock uncertainty on the capturing register's clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - margin
+     - where
+   * - setup into every core-clock register and macro that a register of the spine reaches
+     - 55 ps (5 ps and 50 ps more)
+     - setup repair of the stitch stage and of both global-route rounds
+   * - hold at a register that captures a scan link between units
+     - 17 ps
+     - both global-route hold repairs
+   * - hold at a register whose D pin is under 8 ps
+     - 8 ps
+     - both global-route hold repairs
+   * - hold at every other register
+     - 4 ps
+     - every hold repair
+
+A pin's uncertainty replaces the clock's, so the SDC's 30 ps (setup) and 8 ps (hold) are added to it. Hold repair
+runs with the setup margins cleared, because it keeps 20 ps of setup slack on the paths that it delays, and the
+stage's reports at the end read the SDC's own uncertainty.
+
 The last repairs are an ECO stage on the routed and filled database, judged on extracted parasitics rather than
 on estimates. It changes only the threshold flavour of cells, since an LVT, RVT or SLVT cell has the same layout
 above the implant, so no wire and no logic cell moves. It runs in two sessions:
@@ -626,6 +655,75 @@ check against special wiring (clean-8). The buffer path is therefore off by defa
 
 The swap stage writes its swaps and slack to ``5_4_eco.txt``, the hold stage its swaps, buffers and slack to
 ``5_5_eco_hold.txt``. The final database, netlist, parasitics and GDS are written from the hold stage's result.
+
+Spare cells
+-----------
+
+The block carries 70 clusters of spare cells, 840 cells in all (about 1% of the placed cells), so that a late logic
+change can be made in metal alone. Every cluster holds the same twelve cells, all LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - use
+   * - ``flop``
+     - SDFHx1
+     - a register, the scan flop that the design uses
+   * - ``inv0``, ``inv1``
+     - INVx2
+     - inverters, one of them the select inverter of a mux
+   * - ``buf``
+     - BUFx2
+     - a buffer, for a hold or a long link
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - two-input gates
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - complex gates
+   * - ``xor2``
+     - XOR2x1
+     - parity and comparison
+   * - ``ao22``
+     - AO22x1
+     - a 2:1 mux with ``inv0`` on its select
+   * - ``tielo``
+     - TIELOx1
+     - ties every input of the cluster
+   * - ``tiehi``
+     - TIEHIx1
+     - a constant 1 for the ECO, unloaded
+
+A cell is named ``spare_NN_cell``, where NN is the cluster (00 to 69). The prefix ``spare_`` is how the scan
+stitch, the ECO scripts and a later frozen check find them.
+
+Forty-eight clusters stand on an even 8 by 6 grid over the core. Sixteen more stand on a 4 by 4 grid over the
+middle band and the spine between x = 40 and 185 um and y = 80 and 132 um, where the crossbar and the pending table
+are placed, and six on a 3 by 2 grid over the register file (x = 60 to 136 um, y = 56 to 77 um). Late changes are
+most likely in that control logic, and a spare there keeps a new path short. Each cluster takes two rows, about
+2.8 um wide, at the nearest place to its grid point that is clear of the macros and their halos, the blockages, the
+taps and the passing-bus row block.
+
+Every gate input and the flop's D, SI and SE are tied to the cluster's tie-low cell, never straight to a rail, so an
+ECO frees a pin by cutting one wire. Outputs are left open. The flop's clock pin is on ``core_clk`` like any other
+register, so the tree builder gives it a leaf and timing sees a clocked register with a constant input. That lets
+an ECO turn the flop into a new register bit and splice it into a scan chain by metal alone.
+
+The clusters are created in the placement stage before global placement, with the placement status FIRM, so that
+global placement, legalization and every later repair leave them where they are. The gates and tie cells are
+dont-touch, which keeps the resizer's buffer removal and sizing off them. They are connected to the supplies before
+that, since ``global_connect`` skips a dont-touch cell. The flops are not dont-touch: the tree builder stops at a
+dont-touch sink (ODB-0370). With a constant D and an open output they lie on no timed path, so repair never
+touches them, and the scan stitch leaves out every flop with the prefix. The stitch's removal of unloaded tie
+cells skips the spare tie-high cells.
+
+``make views`` lists every spare cell with its master, place, orientation and input net in
+``views/spare_cells.txt``, and writes the base-layer digest of the final database, ``views/base_layers.txt``,
+from ``scripts/base_layers.tcl``. The digest hashes every instance's name, master, place and orientation, fill
+and taps included, in name order, as a whole and master by master. A metal-only ECO must leave it unchanged, and
+the ECO stage compares the rebuilt base with it before it changes anything.
 
 Power grid
 ----------

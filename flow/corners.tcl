@@ -51,3 +51,132 @@ proc read_constraints_for_hold {} {
   read_constraints $::env(FLOW_SDC)
   unset ::flow_port_hold_margin
 }
+
+# drift margins
+# Run drift-13 compared the global-route view of runs clean-11 and clean-12 with their extraction, path class by
+# path class. Setup on the paths that leave the spine lost 36 ps on average (p5 -60 ps), because the crossbar's
+# select and OR nets route 10 to 30% heavier than estimated, while other paths gained. Hold lost up to 17 ps on scan
+# links between units and up to 9.3 ps on D pins, and under 4 ps on the other scan links. These classes are repaired
+# to larger margins before detailed routing, set as clock uncertainty on the capturing registers' clock pins. A pin's
+# uncertainty replaces the clock's, so the SDC's figure is added to it.
+set spine_setup_margin 50
+set scan_link_hold_margin 17
+set register_hold_margin 8
+set drift_margin_pins {}
+
+proc sdc_uncertainty {kind clock} {
+  set file [open $::env(FLOW_SDC)]
+  set text [read $file]
+  close $file
+  if {![regexp -- "set_clock_uncertainty -$kind (\[0-9.\]+) \\\[get_clocks $clock\\\]" $text -> value]} {
+    error "no $kind uncertainty for $clock in $::env(FLOW_SDC)"
+  }
+  return $value
+}
+
+# The kit's registers clock on CLK and the SRAM macros on clk.
+proc clock_pin_of {cell} {
+  return [get_pins -quiet -of_objects $cell -filter "name==CLK||name==clk"]
+}
+
+# setup: each core-clock register or macro that a path from a register of the spine reaches under the margin
+proc set_spine_setup_margin {} {
+  set spine_registers {}
+  foreach cell [all_registers -clock core_clk -cells] {
+    if {[string match u_spine/* [get_full_name $cell]]} {
+      lappend spine_registers $cell
+    }
+  }
+  set core_cells [dict create]
+  foreach cell [concat [all_registers -clock core_clk -cells] [get_cells -hierarchical -filter "ref_name=~fakeram*" *]] {
+    dict set core_cells [get_full_name $cell] 1
+  }
+  set uncertainty [expr {[sdc_uncertainty setup core_clk] + $::spine_setup_margin}]
+
+  # The endpoints are read out first, since a new uncertainty frees the paths that the timer found.
+  set endpoints {}
+  foreach path [find_timing_paths -from $spine_registers -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max [expr {5 + $::spine_setup_margin}]] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  set count 0
+  foreach endpoint $endpoints {
+    set cell [get_cells -of_objects $endpoint]
+    set pin [clock_pin_of $cell]
+    if {$pin ne "" && [dict exists $core_cells [get_full_name $cell]]} {
+      set_clock_uncertainty -setup $uncertainty $pin
+      set_clock_uncertainty -hold [sdc_uncertainty hold core_clk] $pin
+      lappend ::drift_margin_pins $pin
+      incr count
+    }
+  }
+  puts "drift margins: setup margin of $::spine_setup_margin ps on $count registers and macros reached from the spine"
+}
+
+# hold: the capturing register of each scan link between units, and each register with a D pin under the margin
+proc set_hold_margins {} {
+  set base [sdc_uncertainty hold core_clk]
+  set chains [open $::build_dir/reports/scan_chains.txt]
+  set previous ""
+  set links 0
+  array unset link_capture
+  while {[gets $chains line] >= 0} {
+    if {[regexp {^chain } $line]} {
+      set previous ""
+      continue
+    }
+    set name [string trim $line]
+    if {$previous ne "" && [lindex [split $previous /] 0] ne [lindex [split $name /] 0]} {
+      set link_capture($name) 1
+      incr links
+    }
+    set previous $name
+  }
+  close $chains
+
+  # The chain list holds database names, whose escaped brackets get_cells does not match.
+  set core_registers [dict create]
+  foreach cell [all_registers -clock core_clk -edge_triggered -cells] {
+    set clock_pin [clock_pin_of $cell]
+    dict set core_registers [get_full_name $cell] $clock_pin
+    if {[info exists link_capture([[sta::sta_to_db_inst $cell] getName])]} {
+      set_clock_uncertainty -hold [expr {$base + $::scan_link_hold_margin - $::hold_margin}] $clock_pin
+      set_clock_uncertainty -setup [sdc_uncertainty setup core_clk] $clock_pin
+      lappend ::drift_margin_pins $clock_pin
+    }
+  }
+  # Paths from the input ports, whose startpoint has no hierarchy, keep the port margin of the SDC.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $::register_hold_margin] {
+    if {[string first / [get_full_name [get_property $path startpoint]]] >= 0} {
+      lappend endpoints [get_property $path endpoint]
+    }
+  }
+  set registers 0
+  foreach pin $endpoints {
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    if {[get_property $pin lib_pin_name] ne "D" || ![dict exists $core_registers $cell_name]} {
+      continue
+    }
+    set clock_pin [dict get $core_registers $cell_name]
+    if {[lsearch -exact $::drift_margin_pins $clock_pin] >= 0} {
+      continue
+    }
+    set_clock_uncertainty -hold [expr {$base + $::register_hold_margin - $::hold_margin}] $clock_pin
+    set_clock_uncertainty -setup [sdc_uncertainty setup core_clk] $clock_pin
+    lappend ::drift_margin_pins $clock_pin
+    incr registers
+  }
+  puts "drift margins: hold margin of $::scan_link_hold_margin ps on $links scan links between units,\
+    $::register_hold_margin ps on $registers registers with a D pin under it"
+}
+
+# back to the SDC's uncertainty, for the reports at the end of a stage
+proc clear_drift_margins {} {
+  foreach pin $::drift_margin_pins {
+    set_clock_uncertainty -setup [sdc_uncertainty setup core_clk] $pin
+    set_clock_uncertainty -hold [sdc_uncertainty hold core_clk] $pin
+  }
+  set ::drift_margin_pins {}
+}

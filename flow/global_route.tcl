@@ -50,9 +50,13 @@ proc repair_slew {} {
 }
 global_route -start_incremental
 repair_slew
+set_spine_setup_margin
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
+clear_drift_margins
 unset_case_analysis [get_ports {scan_en scan_mode}]
+set_hold_margins
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 10
+clear_drift_margins
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
@@ -64,9 +68,13 @@ report_worst_slack -min
 # once the incremental route had ended), so a second round repairs on the rerouted nets.
 global_route -start_incremental
 repair_slew
+set_spine_setup_margin
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
+clear_drift_margins
 unset_case_analysis [get_ports {scan_en scan_mode}]
+set_hold_margins
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 10
+clear_drift_margins
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt

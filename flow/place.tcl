@@ -137,6 +137,8 @@ for {set bit 0} {$bit < $pass_width} {incr bit} {
 puts [format "place: passing bus in %d columns of %d rows, x %.2f to %.2f, y %.2f to %.2f" $columns $pass_rows \
   $pass_lx $pass_ux $pass_ly [expr {$pass_ly + $pass_rows * $row_height}]]
 
+source flow/spares.tcl
+
 # global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 foreach inst $pass_cells {
@@ -179,6 +181,13 @@ foreach inst [$block getInsts] {
 puts [format "place: %d of %d cells SLVT (%.1f%%)" $slvt_count $cell_count [expr {100.0 * $slvt_count / $cell_count}]]
 if {$slvt_count > $slvt_max_share * $cell_count} {
   error "more than [expr {round(100 * $slvt_max_share)}]% of the cells are SLVT"
+}
+
+# The spare cells must still stand where they were put.
+foreach inst $spare_cells {
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "spare [$inst getName] is no longer fixed"
+  }
 }
 
 # checks that CI holds the flow to

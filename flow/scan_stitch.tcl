@@ -18,7 +18,7 @@ array unset domain
 foreach clock {core_clk fabric_clk} {
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {![string match $scan_master_pattern [[$inst getMaster] getName]]} {
+    if {![string match $scan_master_pattern [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
       continue
     }
     if {[info exists domain($inst)]} {
@@ -30,7 +30,7 @@ foreach clock {core_clk fabric_clk} {
 set core_flops {}
 set fabric_flops {}
 foreach inst [$block getInsts] {
-  if {![string match $scan_master_pattern [[$inst getMaster] getName]]} {
+  if {![string match $scan_master_pattern [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
   if {![info exists domain($inst)]} {
@@ -218,7 +218,7 @@ puts "scan: $backward links clocked later than their source by more than $arriva
 
 # The tie cell that drove the scan outputs is left without a load.
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
     set loads 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -258,7 +258,9 @@ detailed_placement
 # global-route parasitics cost more, so setup is repaired again here with a margin for the latter.
 estimate_parasitics -placement
 unset_dont_use $slvt_pattern
+set_spine_setup_margin
 repair_timing -setup -repair_tns 100 -setup_margin 20
+clear_drift_margins
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

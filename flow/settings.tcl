@@ -82,6 +82,9 @@ set scan_master_pattern {SDFH*}
 set plain_flop_pattern {DFFHQN*}
 set synchronizer_modules {dir_sync dir_reset_sync}
 
+# spare cells, kept off the scan chains and out of repair by this name prefix
+set spare_prefix spare_
+
 # placement
 set place_density 0.62
 set slvt_pattern *_ASAP7_75t_SL

@@ -254,9 +254,13 @@ foreach index $chains {
   }
 }
 
+# Spare flops stay off the chains until an ECO splices one in.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match $scan_master_pattern [[$inst getMaster] getName]]} {
+  if {[string match $scan_master_pattern [[$inst getMaster] getName]] && [string match $spare_prefix* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match $scan_master_pattern [[$inst getMaster] getName]]} {
     incr scan_flops
     if {![info exists chain_of([$inst getName])]} {
       lappend scan_faults "[$inst getName] is on no chain"
@@ -271,7 +275,7 @@ foreach index $chains {
 set core_lengths [lsort -integer [lrange $lengths 0 15]]
 verdict scan [expr {[llength $chains] > 0 && [llength $scan_faults] == 0}] \
   [expr {[llength $scan_faults] ? "[llength $scan_faults] faults: [join [lrange $scan_faults 0 9] {; }]" : \
-    "[llength $chains] chains of [lindex $core_lengths 0] to [lindex $core_lengths end] core flops and [lindex $lengths 16] fabric flops, $scan_flops scan flops each on one chain, each SI driven by the QN before it"}]
+    "[llength $chains] chains of [lindex $core_lengths 0] to [lindex $core_lengths end] core flops and [lindex $lengths 16] fabric flops, $scan_flops scan flops each on one chain, each SI driven by the QN before it, $spare_flops spare flops off the chains"}]
 
 puts "FINAL CHECKS [expr {$failed ? {FAIL} : {PASS}}]"
 exit [expr {$failed > 0}]

@@ -16,7 +16,8 @@ UNITS = [
     ("registers and AHB-Lite", r"^u_(regfile|ahb_slave|core_reset|fabric_reset)", 0x9467bd),
     ("passing bus", r"^u_pass_reg/", 0x8c564b),
 ]
-EXTRA = [("other", 0x7f7f7f), ("macro", 0xc8c8c8), ("pin", 0x000000), ("die", 0x000000)]
+EXTRA = [("other", 0x7f7f7f), ("macro", 0xc8c8c8), ("spare", 0x000000), ("pin", 0x000000), ("die", 0x000000)]
+SPARE = re.compile(r"^spare_")
 
 boxes_file, png_file = sys.argv[1], sys.argv[2]
 
@@ -38,6 +39,9 @@ for line in open(boxes_file):
         top.shapes(layers["macro"]).insert(box)
     elif kind == "pin" and name not in ("VDD", "VSS"):
         top.shapes(layers["pin"]).insert(box.enlarged(300, 300))
+    elif kind == "CORE" and SPARE.search(name):
+        # a spare cluster is under 3 um wide, so it is drawn larger to show at this scale
+        top.shapes(layers["spare"]).insert(box.enlarged(700, 700))
     elif kind == "CORE":
         unit = "other"
         for candidate, pattern in patterns:

@@ -96,3 +96,11 @@ built = "build/views/dagupan_dir_*.lib"
 [[rebuilt]]
 committed = "views/pin_order/*.txt"
 built = "build/views/pin_order/*.txt"
+
+[[rebuilt]]
+committed = "views/base_layers.txt"
+built = "build/views/base_layers.txt"
+
+[[rebuilt]]
+committed = "views/spare_cells.txt"
+built = "build/views/spare_cells.txt"

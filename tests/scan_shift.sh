@@ -128,9 +128,12 @@ driver = {}
 driver_count = Counter(aliases.keys())
 by_name = {}
 scan_flops = set()
+spare_flops = set()
 for master, name, pins in instances:
     by_name[name] = (master, pins)
-    if master.startswith('SDFH'):
+    if master.startswith('SDFH') and name.startswith('spare_'):
+        spare_flops.add(name)
+    elif master.startswith('SDFH'):
         scan_flops.add(name)
     for pin, net in pins.items():
         if net is not None and directions[master].get(pin) == 'output':
@@ -190,7 +193,7 @@ for chain in range(17):
     previous = f'scan_in[{chain}]'
     listed.update(flops)
     for flop in flops:
-        if flop not in scan_flops:
+        if flop not in scan_flops and flop not in spare_flops:
             problems.append(f'{flop} is not a scan flop in the netlist')
             break
         source, count = walk_back(by_name[flop][1].get('SI'))
@@ -217,7 +220,8 @@ if unchained:
 for flop, count in listed.items():
     if count > 1:
         print(f'scan: {flop} is listed {count} times')
-print(f'scan: {len(set(listed) & scan_flops)} of {len(scan_flops)} scan flops are on a chain')
+print(f'scan: {len(set(listed) & scan_flops)} of {len(scan_flops)} scan flops are on a chain, '
+      f'{len(spare_flops)} spare flops off the chains')
 with open(f'{build}/unchained', 'w') as out:
     out.write(f'{len(unchained) + sum(1 for count in listed.values() if count > 1)}\n')
 EOF

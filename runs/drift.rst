@@ -1,0 +1,181 @@
+Timing drift between global route and extraction
+================================================
+
+Runs clean-11 and clean-12 both left global route with setup at +5.01 ps (SS, func) and hold at +4.03 ps (FF, test
+inputs free), and both read far worse on the extraction of the routed database: setup -45.94 and -39.58 ps, hold
+-10.27 and -10.95 ps. The ECO stages mended it, but they are meant for the last few picoseconds. Run drift-13 timed
+both views of both runs endpoint by endpoint and split each endpoint's change into launch clock, data path,
+capture clock and check, by path class. The global-route view is ``5_1_grt.odb`` with the global-route parasitic
+estimate, the routed view ``5_3_fill.odb`` with its extraction (``5_4_eco_before.spef``), and both read the plain
+functional SDC. Scripts and tables are kept with the run outside the repository. Figures are clean-11's; clean-12
+agrees within about 1 ps unless both are given.
+
+Clock tree
+----------
+
+Once routed, the core clock arrives earlier at every one of its 12,802 sinks: by 42.7 ps at SS (standard deviation
+3.4 ps) and by 22.9 ps at FF (2.1 ps). The estimate puts too much capacitance on the clock nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock nets
+     - routed over estimated capacitance, median
+   * - root (levels 0 and 1)
+     - 0.51 to 0.58
+   * - short trunk nets between gates and leaf buffers
+     - 0.60 to 0.73
+   * - leaf nets
+     - 0.78 to 0.92
+
+The routed capacitance per micron matches the platform's layer figures, so the estimated wire is probably too long;
+its length was not measured. The shift is common to launch and capture and mostly cancels, but the units' clocks
+move apart by up to 6 ps at FF, and the 16 SRAM clock pins move 5.4 ps less than the registers.
+
+Hold
+----
+
+Endpoints under 30 ps of hold at FF in either view, by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - mean drift, ps
+     - p0.5, ps (clean-11 / clean-12)
+     - worst, ps
+     - routed below 0
+     - cause of the tail
+   * - SI, launched in the same unit
+     - 11,762
+     - -0.43
+     - -3.4 / -3.8
+     - -11.6
+     - 0
+     - data path
+   * - D, launched in the same unit
+     - 2,323
+     - -0.08
+     - -7.1 / -7.4
+     - -9.2
+     - 1 / 0
+     - data path, then skew
+   * - SI, launched in another unit
+     - 387
+     - -0.76
+     - -8.3 / -9.6
+     - -16.3 / -17.0
+     - 2 / 2
+     - data path
+   * - D, from an input port
+     - 99
+     - +1.1
+     - -17.0 / -16.0
+     - -17.4
+     - 0
+     - data path
+   * - SRAM input
+     - 5
+     - -8.4
+     - -9.4
+     - -9.4
+     - 0
+     - capture clock
+
+The worst endpoint, a scan link from ``u_bank5`` (``write_sharer_words[1]``) to a ``slot_word`` flop of spine lane
+2, went from +6.04 to -10.27 ps. Of the -16.3 ps, -9.1 ps is a long scan link that routes faster than estimated
+and -3.9 ps is skew, since the bank's clock moved 3.9 ps more than the lane's. The input ports already carry an
+18 ps margin in the repairs, which covers their class.
+
+Setup
+-----
+
+The setup drift is a one-sided bias on the paths that leave the spine, not scatter. The clock part cancels except
+for about 2 ps of common-path credit. All endpoints with the same startpoint in both views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - endpoints
+     - data path change, ps
+     - mean drift, ps
+     - p5, ps
+   * - spine to banks
+     - 382
+     - +31.9
+     - -36.4
+     - -59.9
+   * - spine to lanes
+     - 266
+     - +31.5
+     - -34.6
+     - -55.8
+   * - spine to ingress
+     - 336
+     - +17.7
+     - -21.4
+     - -33.3
+   * - banks to spine
+     - 154
+     - -11.3
+     - +15.2
+     - +0.1
+   * - banks to lanes
+     - 60
+     - -19.2
+     - +24.5
+     - +12.0
+
+Of the 300 worst routed endpoints, 160 run from the spine to the banks, 93 to the ingress units and 28 to the lanes.
+On the 234 of them whose path keeps its pins, the data path slows by 33.7 ps, 22.6 ps in wires and 11.1 ps in
+cells. Fifteen nets give 23 ps of it. The first is ``u_spine/u_xbar/net16584``, a 91.5 um select net from
+``u_spine/u_table/offer_bank[0]`` through a BUFx5, on 157 of the 300 paths, whose capacitance grows from 19.3 to
+24.4 fF. Next come the crossbar's OR3x1 nets of 56 to 78 um (24 to 33% more capacitance) and select buffers whose
+resistance grows by 18 to 38%. Over all 2,284 signal nets longer than 50 um the estimate is unbiased (capacitance
+median 1.01), but the crossbar's long nets read 5% high in both capacitance and resistance, and those on the 300
+worst paths 11% high in capacitance.
+
+Fix
+---
+
+The repairs before detailed routing now give these classes their own margins, each set from the measured drift,
+as clock uncertainty on the capturing register's clock pin (which replaces the clock's own, so the SDC's figure is
+added):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - margin
+     - basis
+     - endpoints under it at global route (clean-11)
+   * - setup, every register and macro reached from a register of the spine
+     - 55 ps (5 + 50)
+     - close to the p5 of the spine-to-bank drift (-59.9 ps), and a routed worst of -11 and -8 ps in the model below
+     - about 290 of the 300 worst
+   * - hold, register capturing a scan link between units
+     - 17 ps
+     - worst drift of the class, -17.0 ps
+     - 112
+   * - hold, register with a D pin under 8 ps
+     - 8 ps
+     - p0.5 of the D class, -7.4 ps
+     - 85
+   * - hold, every other register
+     - 4 ps, as before
+     - p0.5 of the SI class, -3.8 ps
+     - 
+
+The setup margin is applied in the stitch stage's setup repair as well, where the repair is cheaper, and in both
+rounds of the global-route stage. The hold margins are applied in both hold repairs of the global-route stage, and
+the registers with a D pin under 8 ps are found again in each round. Hold repair itself runs with the setup margins
+cleared, since it keeps 20 ps of setup slack on the paths that it delays. A model that moves each of the 300 worst
+endpoints to its margin at global route and then adds its measured drift gives a routed worst setup of -11 ps
+(clean-11) and -8 ps (clean-12) for a 50 ps margin, against -25 and -18 ps for 40 ps. This is an estimate: the
+repair may not reach the margin, and rebuffering the select nets changes their drift.
+
+Not done: the clock nets' estimate was not corrected at its cause (the routed clock would have to be timed before
+detailed routing), and the crossbar's select nets were not given upper layers or wider spacing. Fabric-clock paths
+were not split into clock and data parts.

@@ -19,10 +19,11 @@ before its swap ECO stage (the only stage whose inputs that commit changes). Its
 (b0ee75e) and ``make signoff NUM_CORES=8`` ran in the same clone. Every stage ran, and the verdict is SIGNOFF PASS.
 The SRAM macros have only a typical view, so power, IR drop and every path through a macro are estimates.
 
-HEAD's flow differs from release 1.2 in the global-route stage only (slew repaired with a 20% margin, no buffer
-removal, 3c44bcb). Run clean-12 took it through the ECO stages, where hold missed by 0.48 ps on one scan link, so it
-was not taken to sign-off. The committed views are clean-11's, and a ``make signoff`` at HEAD rebuilds different
-ones.
+HEAD's flow differs from release 1.2 in three ways, none of them signed off yet: 70 clusters of spare cells
+(840 cells) placed before global placement, repair margins by path class before detailed routing (run notes on
+timing drift), and the global-route stage's slew repair with a 20% margin and no buffer removal (3c44bcb, run
+clean-12). The figures below and the committed views are still clean-11's, and a ``make signoff`` at HEAD rebuilds
+different ones. Release 1.3 is being built from HEAD.
 
 | target | limit | result | status |
 |---|---|---|---|
