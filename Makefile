@@ -31,6 +31,7 @@ xcheck:
 	bash tests/xcheck.sh
 
 include flow/Makefile.inc
+include eco/eco.mk
 
 # bump feed points for the IR check, from the grid
 bumps: signoff/bumps.toml

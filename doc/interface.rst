@@ -128,7 +128,10 @@ A valid/ready transfer completes at a rising edge where both are high. A valid o
 its data unchanged until the transfer completes. The slice never makes ``reqN_ready`` depend on ``reqN_valid`` in
 the same cycle, and ``rspN_valid`` and ``snp_valid`` never depend on ``rspN_ready`` or ``snp_ready`` in the same
 cycle. While the core domain is in reset or clearing its macros, ``reqN_ready``, ``rspN_valid``, ``snp_valid`` and
-``mc_req_valid`` are low. ``reqN_ready`` is also low while the enable bit of the control register is clear.
+``mc_req_valid`` are low. ``reqN_ready`` is also low while the enable bit of the control register is clear. It is
+registered from that bit, so it follows one cycle late. When the bit clears at an edge E, a port can still take a
+request at edge E + 1 and none from E + 2 on, and when software sets it at edge E, the ports take requests again
+from edge E + 2.
 
 The transaction layer must take responses on each response port without waiting for progress on any other port or
 on the snoop port, and must take snoops without waiting for responses. A response port held not ready may stall
@@ -195,6 +198,10 @@ requests meet are these.
      - dropped; from the third ``fabric_clk`` edge of the reset the slave is idle (``ahb_hreadyout`` high, OKAY)
    * - ``mc_rsp`` for an entry with no open operation
      - dropped, memory error logged
+   * - ``CONTROL`` write at the edge at which an error is counted, with halt on error (ECO revision)
+     - the write goes first, and the error then acts on the written bits. Bit 0 ends clear if the written bit 2 is
+       set, and takes the written value if not. A counter is ordered the same way, so a clearing write at the edge
+       of an event keeps that event's count.
 
 A response carries the tag and host of its request, so the transaction layer matches it to its request. The snoops
 of one request carry that request's host and tag, and their count is the response's snoops-sent field. A snoop may
@@ -218,13 +225,14 @@ Reserved bits read 0.
    * - 0x000
      - ``ID``
      - R
-     - 0x44495230
+     - 0x44495230, ECO revision 0x44495231
      - block identity
    * - 0x004
      - ``CONTROL``
      - RW
      - 0x1
-     - bit 0 enable (request ports ready), bit 1 hosts clean (a summary of none is trusted)
+     - bit 0 enable (request ports ready), bit 1 hosts clean (a summary of none is trusted), bit 2 halt on error
+       (ECO revision only, reserved in release 1.3)
    * - 0x008
      - ``STATUS``
      - R
@@ -293,6 +301,29 @@ Reserved bits read 0.
 
 Counters wrap at 2\ :sup:`32`. A write to a counter or log clears it whatever the data. Every register is reset by
 ``core_rst_n``.
+
+Halt on error
+-------------
+
+The ECO revision of release 1.4 adds halt on error, bit 2 of ``CONTROL``. While it is set, every event that
+``PARITY_COUNT`` or ``MEMORY_COUNT`` counts also clears bit 0, at the ``core_clk`` edge at which the counter takes
+the event. These are a lookup that sees a parity error, and a memory response with the error bit or with no open
+operation. The request ports then stop taking requests as described under *Handshakes*. Lookups that they have taken
+already go on to their responses, snoops and memory operations, and the errors are logged and answered as in release
+1.3. Software sets bit 0 again to resume. Bit 2 stays set, so the next error halts the ports again. With bit 2
+clear, the slice behaves as in release 1.3.
+
+The table gives the counting edge from what the ports show, in ``core_clk`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - counted, and bit 0 cleared with bit 2 set, at edge
+   * - memory response with the error bit or with no open operation, taken at edge M
+     - M + 3
+   * - lookup that sees a parity error, of a request taken at edge H with no other traffic
+     - H + 6, the edge of its response handshake when it hits and its response port is ready
 
 AHB-Lite timing
 ---------------

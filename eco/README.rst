@@ -1,0 +1,141 @@
+Halt on error ECO
+=================
+
+Release 1.4 adds halt on error to the frozen release 1.3 design as a metal-only ECO. With bit 2 of ``CONTROL``
+set, the first parity error or memory error that the error counters take also clears the enable bit, so the
+request ports stop while lookups already taken finish. Software sets the enable bit again to resume. ``ID`` reads
+0x44495231 in this revision. The register behaviour, the counting edge and the order against a ``CONTROL`` write
+of the same edge are specified in *Dagupan-DIR interface*, sections *Registers*, *Halt on error* and *Order and
+collisions*.
+
+The RTL and the tests of release 1.3 stay as they are, so that ``make`` still rebuilds 1.3. The ECO's changes are
+patches that ``eco/apply.sh`` applies to a copy.
+
+Patches
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - changes
+   * - ``rtl.patch``
+     - ``dir_regfile``: the halt bit, the clear of the enable bit, the halt bit in the ``CONTROL`` read word, and
+       the new ``ID``
+   * - ``tb.patch``
+     - the bench's ``ID`` value, ``CONTROL`` read back as 0x7 after a write of all ones, the edge of each memory
+       response with the error bit, the directed run ``+test=halt`` added to ``design.json``, and the ``ID`` of the
+       four-state reset simulation
+   * - ``fault_old_halt_bit.patch``, ``fault_parity_only.patch``
+     - planted faults of the new logic for sign-off's ``faults`` check: the clear takes the halt bit from before a
+       same-edge write, or ignores memory errors
+
+The run ``+test=halt`` sets bit 2 and then checks, against the edges that the specification gives:
+
+* a hit with a sharer parity error, and a memory response for no open operation: every request port ready up to the
+  last edge at which a port may take a request, and none ready for the 40 edges after it, ``CONTROL`` reading 0x6,
+  and the requests queued while halted all served once software sets bit 0;
+* a memory read answered with the error bit among 48 misses arriving over 96 cycles: every request taken by the
+  last edge finishes, none is taken later, and the others (32 in the default run) wait for the resume;
+* a ``CONTROL`` write from a halted slice with an error counted one edge before, at and one edge after it, and a
+  write that clears bit 2 with an error at its edge. The edge of the write is measured twice first, from even
+  ``fabric_clk`` edges, because the handshake between the clocks repeats its phase every second fabric edge;
+* with bit 2 clear, a parity error, a response for no open operation and a read error leave the ports ready.
+
+The workload run and every other run keep bit 2 clear.
+
+Gates of the change
+-------------------
+
+The change is one flip-flop and a few gates in ``u_regfile``, all in the core clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - halt bit, reset to 0 and loaded by a ``CONTROL`` write from write data bit 2
+     - one flip-flop, a 2-to-1 mux on the existing ``CONTROL`` write decode and an AND with the reset
+   * - error counted this edge
+     - an OR of five existing flip-flops, the parity increment (4 bits) and bit 0 of the memory increment
+   * - clear of the enable bit
+     - a NAND of the halt mux output and the OR, and an AND of it into the enable flop's next state, ahead of the
+       reset term that sets it
+   * - ``CONTROL`` read, bit 2
+     - an AND of the ``CONTROL`` read decode with the halt bit, ORed into bit 2 of the read word
+   * - ``ID`` bit 0, 0 to 1
+     - the ``ID`` read decode ORed into bit 0 of the read word. The other 31 bits do not change.
+
+``ID`` is a constant, so synthesis folds it into the read multiplexer. Each bit that reads 1 is the ``ID`` address
+decode ORed into that bit of the read word, and bit 0, which reads 0 in release 1.3, has no such term. The layout
+therefore connects the existing ``ID`` decode net into the OR in front of ``bridge_read_data[0]``. Where the netlist
+instead keeps a select for ``ID`` with a tie-low data input on bit 0, that input moves to a tie-high cell.
+
+Applying and running
+--------------------
+
+``eco/eco.mk`` holds the targets. The copy goes to ``build/eco`` unless ``ECO_BUILD`` names another folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - does
+   * - ``make eco-src`` (or ``bash eco/apply.sh FOLDER``)
+     - copies ``rtl``, ``tb``, ``tests``, ``model`` and ``design.json`` to ``FOLDER/src``, tries both patches
+       before applying either and stops with an error if one does not apply, and writes ``FOLDER/design.json`` with
+       paths from the repository root for sign-off
+   * - ``make eco-bench``
+     - ``signoff run eco/dagupan_dir_eco.toml --only design,bench`` on the copy, eleven runs
+   * - ``make eco-faults``
+     - the same, with the planted faults
+   * - ``make eco-xcheck``
+     - the four-state reset simulation on the copy
+
+``dagupan_dir_eco.toml`` includes the same locked limits as the release configuration. Its layout part (files,
+``[frozen]``, rebuilt views and the ECO's own goals) is left to the spare-cell change on the release 1.3 database.
+
+Results
+-------
+
+These ran in a copy of the working tree at 8575834 with this folder, the updated interface document and
+``include eco/eco.mk`` added to the Makefile, on four cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make eco-bench``
+     - SIGNOFF PARTIAL, design 14 of 14 and bench 15 of 15 passed, ``test=halt`` included. The workload and
+       latency figures equal release 1.3's (2.071 lookups per cycle, hit latency 6 on every bank, passing bus 1)
+   * - the patched bench on the release 1.3 RTL (``eco/apply.sh``, then the copy's ``rtl`` replaced by the
+       release's)
+     - SIGNOFF FAIL, bench 12 of 15. ``test=halt``, ``test=errors`` and ``test=resets`` fail on the ``ID`` value
+   * - ``make eco-faults``
+     - faults 2 of 2 caught, both by ``test=halt``
+   * - ``signoff run eco/dagupan_dir_eco.toml --only design,bench,mutants``
+     - 30 of 30 and 20 of 20 drawn mutants caught
+   * - ``make eco-xcheck``
+     - XCHECK PASS, no unknown control output in 685 core cycles after reset
+   * - ``test=halt`` at seeds 1 to 10
+     - passes; the ``CONTROL`` write lands 10 or 11 core edges after its fabric edge, by seed
+
+On the release 1.3 RTL the new run stops at its first check::
+
+    BENCH FAIL halt: ID reads 44495230, expected 44495231 (core cycle 361, 361270)
+
+With only the ``ID`` constant changed in the release 1.3 RTL it stops at the halt bit::
+
+    BENCH FAIL halt: CONTROL with halt on error reads 00000003, expected 00000007 (core cycle 421, 421270)
+
+The faults were caught with these lines::
+
+    halt_ignores_memory_errors: BENCH FAIL halt: response with no open operation: request ports ready 1111 at
+      edge 743, after the last edge 742
+    halt_bit_before_write: BENCH FAIL halt: CONTROL, error counted with a write that clears halt reads 00000002,
+      expected 00000003
+
+The patched copy also passes Verilator lint with the options of ``make lint``, run by hand inside the copy. Not run
+on the ECO: coverage, gate-level simulation, equivalence, the crossing and structure checks, and anything of the
+layout.
