@@ -7,6 +7,13 @@ patience = 3
 [vars]
 eco = "build/eco"
 
+# The netlist is the patched copy's synthesis (make eco-synth), and the database is release 1.3's with the
+# spare-cell change (make eco-layout) once routed.
+[files]
+synth = "$eco/flow/1_synth.v"
+odb = "$eco/layout/halt_eco.odb"
+gds = "$eco/layout/halt_eco.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -92,8 +99,7 @@ build = "bash eco/apply.sh $eco && patch -p1 -d $eco/src < eco/fault_parity_only
 fails = "bench"
 
 # ---------------------------------------------------------------------------------------------------------------
-# Layout of the ECO, to be completed with the spare-cell change on the release 1.3 database:
-#   [files]   synth, odb and gds of the ECO database
+# Layout of the ECO, to be completed once the spare-cell change on the release 1.3 database is routed:
 #   [frozen]  start = the release 1.3 final database; keep the base layers, placement, pins and outline, with
 #             the spare cells that the change uses listed under except
 #   [[rebuilt]] and the ECO's own goals, such as cells_added
