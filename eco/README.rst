@@ -92,8 +92,42 @@ Applying and running
    * - ``make eco-xcheck``
      - the four-state reset simulation on the copy
 
-``dagupan_dir_eco.toml`` includes the same locked limits as the release configuration. Its layout part (files,
-``[frozen]``, rebuilt views and the ECO's own goals) is left to the spare-cell change on the release 1.3 database.
+``dagupan_dir_eco.toml`` includes the same locked limits as the release configuration. Its ``[frozen]`` table
+compares the ECO database with the rebuilt release 1.3 database (``build/flow/final.odb``) and keeps the base
+layers, pins, pin order and outline, and its goals allow no added, removed or moved cell.
+
+Layout
+------
+
+The change is made on release 1.3's final database by ``halt_eco.tcl``. It finds the register file's reset, its
+access and address decodes, the ``CONTROL`` write decode and every register's polarity by case analysis on the
+database, since gate and net names differ from build to build while register names do not. It then builds the new
+logic from the free spare gates nearest to the drivers of their inputs, puts the halt bit in the spare flop nearest
+the enable register, splices that flop into the core chain link that it lengthens least, and writes the new chain
+list. It stops if any instance was added, removed, moved or turned. ``base_check.tcl`` runs first and stops unless
+the database's base layers equal the committed digest (``views/base_layers.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - does
+   * - ``make eco-synth``
+     - the patched copy's synthesis by the release's own rule, into ``build/eco/flow/1_synth.v``
+   * - ``make eco-base-check``
+     - the base layers of ``ECO_BASE_ODB`` (default ``build/flow/final.odb``) against the committed digest
+   * - ``make eco-layout``
+     - the change alone, without routing, into ``build/eco/layout``
+   * - ``make eco-route``
+     - the change inside an incremental global route, the old wires of every touched net removed, and a detailed
+       route of the whole design. The routed database is written even with router violations left, and the stage
+       fails only on a crash or a net without wire
+   * - ``make eco-final``
+     - the release's final stage on the ECO database (netlist, parasitics, DEF) and its GDS, in ``build/eco/flow``
+   * - ``make eco-views``, ``make eco-update-views``
+     - the ECO revision's abstract, timing models, pin order and base-layer digest, committed in ``eco/views``
+   * - ``make eco-signoff``
+     - ``signoff run eco/dagupan_dir_eco.toml``
 
 Results
 -------
@@ -136,6 +170,28 @@ The faults were caught with these lines::
     halt_bit_before_write: BENCH FAIL halt: CONTROL, error counted with a write that clears halt reads 00000002,
       expected 00000003
 
+The layout change was tried on a scratch database of the flow with the spare cells (run spares-13, placed and
+stitched, not routed, so not release 1.3). It used 19 spare gates and one spare flop in clusters 02, 08 to 11, 64
+to 66 and 68, put the halt bit in ``spare_66_flop`` and spliced it into chain 8 (now 800 flops) between
+``u_bank5/side_summary[1]`` (13.8 um away) and ``side_set[5]`` (6.3 um), with 46 nets to route again (20 new and
+26 reconnected). All 93,990 instances kept their master, place and orientation, and the base check passed on the
+result. On that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run eco/dagupan_dir_eco.toml --only equiv`` against ``make eco-synth``
+     - PASS, 12,885 registers and 828 outputs proved
+   * - the same on the unchanged scratch database
+     - FAIL at ``bridge_read_data[0]``, ``bridge_read_data[2]`` and ``enable``, with ``halt_on_error`` unmatched
+   * - ``tests/scan_shift.sh`` with the ECO's netlist and chain list
+     - SCAN SHIFT PASS, 17 chains, chain 8 at 800 flops
+   * - ``eco/base_check.tcl`` on the tree stage's database against the stitch stage's digest
+     - stops with an error, as it should
+
+The route, timing, DRC, LVS and the rest of the ECO's sign-off have not been run on release 1.3's database yet.
+
 The patched copy also passes Verilator lint with the options of ``make lint``, run by hand inside the copy. Not run
-on the ECO: coverage, gate-level simulation, equivalence, the crossing and structure checks, and anything of the
-layout.
+on the ECO: coverage, gate-level simulation, the crossing and structure checks, and the layout checks.

@@ -11,8 +11,13 @@ eco = "build/eco"
 # spare-cell change (make eco-layout) once routed.
 [files]
 synth = "$eco/flow/1_synth.v"
-odb = "$eco/layout/halt_eco.odb"
-gds = "$eco/layout/halt_eco.gds"
+odb = "$eco/flow/final.odb"
+gds = "$eco/flow/final.gds"
+
+# A metal-only change: the base layers, pins and outline of the rebuilt release 1.3 database stay as they are.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["base_layers", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
@@ -98,9 +103,32 @@ name = "halt_ignores_memory_errors"
 build = "bash eco/apply.sh $eco && patch -p1 -d $eco/src < eco/fault_parity_only.patch"
 fails = "bench"
 
-# ---------------------------------------------------------------------------------------------------------------
-# Layout of the ECO, to be completed once the spare-cell change on the release 1.3 database is routed:
-#   [frozen]  start = the release 1.3 final database; keep the base layers, placement, pins and outline, with
-#             the spare cells that the change uses listed under except
-#   [[rebuilt]] and the ECO's own goals, such as cells_added
-# ---------------------------------------------------------------------------------------------------------------
+# the ECO revision's views, committed by make eco-update-views
+[[rebuilt]]
+committed = "eco/views/dagupan_dir.lef"
+built = "$eco/views/dagupan_dir.lef"
+
+[[rebuilt]]
+committed = "eco/views/dagupan_dir_*.lib"
+built = "$eco/views/dagupan_dir_*.lib"
+
+[[rebuilt]]
+committed = "eco/views/pin_order/*.txt"
+built = "$eco/views/pin_order/*.txt"
+
+[[rebuilt]]
+committed = "eco/views/base_layers.txt"
+built = "$eco/views/base_layers.txt"
+
+# no cell added, removed or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

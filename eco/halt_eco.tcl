@@ -1,9 +1,13 @@
 # Halt on error by spare cells and metal alone, on the routed database of release 1.3
 source flow/settings.tcl
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty $lib
+
+# The route stage loads the database itself and sources this script inside an incremental global route.
+if {[ord::get_db_block] eq "NULL"} {
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+  }
+  read_db $::env(ECO_BASE_ODB)
 }
-read_db $::env(ECO_BASE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -389,6 +389,25 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 0
      - 0 (router)
      - 
+   * - drift-13
+     - on clean-11's and clean-12's global-routed and routed databases
+     - timing of both views endpoint by endpoint, by path class (``drift.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - spares-13
+     - 14c6dbf before commit, 4 threads, on clean-11's scan database
+     - placement with the spare cells, tree, stitch and global route with the margins by path class: 2,231 hold
+       buffers before detailed routing (``drift.rst``)
+     - +5.19
+     - 0
+     - +4.01 (with the port margin)
+     - 0
+     - 
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the
@@ -421,6 +440,8 @@ Records:
   empty build folder, SIGNOFF FAIL), probe-11 (clean-10's misses read on global-route parasitics), grt-12 (the slew
   margin in the global-route stage), clean-11, the release run of 1.2, and clean-12, HEAD's global-route stage
   through the ECO stages.
+* *Timing drift between global route and extraction* (``drift.rst``): drift-13, the margins by path class, and
+  spares-13.
 * *Workload throughput at 8 entries* (``throughput.rst``): the bench runs before and after the crossbar, snoop
   queue and spare changes, and place-8.
 

@@ -179,3 +179,40 @@ repair may not reach the margin, and rebuffering the select nets changes their d
 Not done: the clock nets' estimate was not corrected at its cause (the routed clock would have to be timed before
 detailed routing), and the crossbar's select nets were not given upper layers or wider spacing. Fabric-clock paths
 were not split into clock and data parts.
+
+Trial before routing
+--------------------
+
+Run spares-13 took HEAD's flow with the spare cells and these margins from clean-11's scan database through global
+route at 4 threads, and the release run rel-13 reached the same figures from an empty build folder at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-11
+     - spares-13 and rel-13
+   * - stitch stage: setup at its end, placement parasitics
+     - +20.08 ps
+     - +20.14 ps
+   * - stitch stage: time at 8 threads
+     - 597 s
+     - 1,117 s (rel-13)
+   * - registers given the spine setup margin, stitch and global-route rounds
+     - 
+     - 1,236, then 125 and 2
+   * - scan links given 17 ps, registers given 8 ps
+     - 
+     - 398, and 163 then 1
+   * - global route: setup and hold at its end (hold with the port margin)
+     - +5.01 and -5.58 ps
+     - +5.19 and +4.01 ps
+   * - hold buffers: stitch, global route
+     - 1,448 and 453 (1,901)
+     - 1,151 and 1,080 (2,231)
+
+The stitch stage's setup repair took the paths that leave the spine to within 9 ps of the 55 ps margin, so only
+125 registers were still under it at global route. The hold margins cost 627 more hold buffers at global route
+than clean-11 took, and the total of 2,231 misses the target of 2,000. Much of the excess is likely on D pins, since
+the margin is given at the clock pin and so also applies to the D pins of the 398 registers that capture a scan
+link between units; this was not measured.

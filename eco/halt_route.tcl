@@ -1,0 +1,61 @@
+# Halt-on-error ECO stage: the spare-cell change and the route of the nets it touches, on release 1.3's database
+source flow/settings.tcl
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_db $::env(ECO_BASE_ODB)
+set block [ord::get_db_block]
+set_thread_count $num_threads
+set_routing_layers -signal ${signal_min_layer}-${signal_max_layer} -clock ${clock_min_layer}-${signal_max_layer}
+
+# change
+# The global router follows each reconnection through the database's callbacks, so the change is made between
+# the start and the end of an incremental route, which then routes the touched nets again.
+global_route -start_incremental
+source eco/halt_eco.tcl
+
+# The old wires of every touched net go, since they still reach the pins that the change took away.
+set route_nets [lsort -unique [concat $created_nets $touched_nets]]
+foreach net $route_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(ECO_REPORT_DIR)/congestion.rpt
+
+# detailed route
+# The router walks the whole routed design and reroutes only what lacks a wire or breaks a rule. Its result is
+# written even with violations left, so that the ECO's sign-off runs and names them.
+set drc_report $::env(ECO_REPORT_DIR)/route_drc.rpt
+set start [clock seconds]
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set seconds [expr {[clock seconds] - $start}]
+write_db $::env(ECO_ROUTED_ODB)
+
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+
+# Every net with two or more pins must have a wire.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+set summary [open $::env(ECO_REPORT_DIR)/route.txt w]
+puts $summary "nets routed again: [llength $route_nets]"
+puts $summary "detailed route: $seconds s, $violations violations"
+puts $summary "nets without wire: [llength $unrouted] [lrange $unrouted 0 9]"
+close $summary
+puts "eco route: [llength $route_nets] nets, $seconds s, $violations violations, [llength $unrouted] nets without wire"
+if {[llength $unrouted] > 0} {
+  error "eco route: [llength $unrouted] nets have no wire"
+}
