@@ -279,3 +279,72 @@ The two protocol models found two faults in the plan before the bank and table R
      - high
      - The younger lookup is dropped at issue and issues again in order.
      - Pipeline model. Bench ``table``, case "same-line pairs on one port and on two ports".
+
+Spare cells, timing drift and the metal-only ECO
+------------------------------------------------
+
+These cases came up when spare cells and a metal-only ECO were planned for releases 1.3 and 1.4. The ids J1 to J5
+follow the order in which they were found, and the two releases each had a J1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A late functional change needs a new placement and a full route, since the block has no spare cells.
+     - medium
+     - 70 clusters of twelve spare cells, inputs on a tie-low cell, placed FIRM before global placement (plan,
+       *Spare cells*).
+     - Release run rel-13: 840 spare cells in 70 clusters placed and kept through every stage, listed in
+       ``views/spare_cells.txt``; detailed routing took 1 h 54 min against clean-12's 2 h 1 min.
+   * - S2
+     - The ECO stages mend far more than the last picoseconds: setup -45.94 ps and hold -10.27 ps at extraction in
+       clean-11, after +5.01 and +4.03 ps at global route.
+     - medium
+     - Repair margins by path class, from the measured drift (plan, *Routing and ECO*; run notes on timing drift).
+     - Release run rel-13, at the flow's extraction before the ECO stages: setup -0.99 ps at SS (target within
+       10 ps of zero, met), hold -2.97 ps at FF on three D pins in ``u_bank3`` that sat at 10.2 to 11.6 ps at global
+       route, above the 8 ps class margin (target 0, missed; the hold ECO's four swaps gave +1.56 ps).
+   * - J1 (1.3)
+     - A rebuilt 1.3 could differ from the released one, and a later ECO would be proved against the wrong base.
+     - high
+     - The release commits a digest of its base layers (every instance's name, master, place and orientation)
+       beside the spare-cell list, and sign-off's ``rebuilt`` check compares both with the run.
+     - Release run rel-13: ``views/base_layers.txt`` (236,005 instances in 237 masters) and
+       ``views/spare_cells.txt``, both under ``[[rebuilt]]``.
+   * - J3 (1.3)
+     - A dont-touch spare flop stops the tree builder (ODB-0370), and a flop with its clock tied off is an
+       unclocked register that fails the constrained-endpoint checks.
+     - high
+     - Spare flops hang on ``core_clk`` and are not dont-touch. Only the spare gates and tie cells are.
+     - Trial spares-13 and release run rel-13: the tree stage took the 70 flops as sinks (12 moved from trunk nets
+       to leaves), and the constrained-endpoint checks of the flow passed.
+   * - J1 (1.4)
+     - The frozen check compares with the rebuilt base, which differs from 1.3's masks if any base input or tool
+       changed.
+     - high
+     - The ECO stage compares the rebuilt base with 1.3's committed digest before it changes anything.
+     - Open.
+   * - J2
+     - A halt bit left off the chains breaks full scan, and a spliced one breaks the scan shift run unless the
+       chain list follows.
+     - high
+     - The halt bit is a spare flop spliced by metal into the nearest core chain, and the ECO writes its own
+       chain list for the scan shift run.
+     - Open.
+   * - J4
+     - One ``views/`` folder cannot pass both configurations once a timing arc moves.
+     - medium
+     - The ECO's views go in a folder of their own, checked by the ECO configuration's ``[[rebuilt]]`` entries.
+     - Open.
+   * - J5
+     - An ECO route that stops writes no database, so the ECO's sign-off never runs and nothing can be listed.
+     - medium
+     - The ECO stage always writes its best routed database and the router's violation count, and fails only
+       on a crash or a net without wire.
+     - Open.

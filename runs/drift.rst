@@ -216,3 +216,48 @@ The stitch stage's setup repair took the paths that leave the spine to within 9 
 than clean-11 took, and the total of 2,231 misses the target of 2,000. Much of the excess is likely on D pins, since
 the margin is given at the clock pin and so also applies to the D pins of the 398 registers that capture a scan
 link between units; this was not measured.
+
+Result after routing
+--------------------
+
+Release run rel-13 read these at the flow's own extraction of the routed and filled database, before the ECO
+stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-11
+     - clean-12
+     - rel-13
+     - target
+   * - setup at SS, func
+     - -45.94 ps
+     - -39.58 ps
+     - -0.99 ps (TNS -1.0 ps)
+     - within 10 ps of zero
+   * - hold at FF, test inputs free
+     - -10.27 ps
+     - -10.95 ps
+     - -2.97 ps
+     - at least 0
+   * - data pins over the 320 ps slew limit
+     - 49
+     - 27
+     - 12, worst 333.4 ps
+     - none, and 10% under the limit
+
+The setup target is met. The swap ECO then took setup to +6.84 ps with 9 swaps, and its slew round gave the 12
+hold delay cells over the limit (HB4xp67, 326 to 333 ps) the SLVT flavour.
+
+The hold target is missed by 2.97 ps. The four endpoints under 1 ps are D pins inside ``u_bank3``
+(``read_port[0]`` to ``update_port[0]``, ``read_host[3]`` and ``[2]`` to ``update_host[3]`` and ``[2]``,
+``read_summary[1]`` to ``update_summary[1]``). At global route they read 10.2 to 11.6 ps, above the 8 ps margin of
+their class, and they lost 13.3 ps once routed, more than the worst D-pin drift of clean-11 and clean-12 (9.3 ps).
+The scan links between units, the class that failed before, kept at least 1.68 ps. The hold ECO's four threshold
+swaps of the launching flops gave +1.56 ps. A margin for the D class set from the worst drift of three runs (14 ps)
+would be the next step, with its cost in hold buffers measured against the target of 2,000.
+
+Detailed routing took 6,847 s (1 h 54 min) at 8 threads with 0 violations, 862,318 um of wire and a peak of
+37.2 GB, against 7,246 s for clean-12 on an idle machine, so the spare cells and the extra hold buffers did not add
+to it. Nothing else ran on the machine during it.
