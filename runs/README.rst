@@ -408,6 +408,15 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 0
      - 
      - 
+   * - rel-13
+     - 7b9a25c, clean clone beside the locked limits, empty build folder; views committed in 7e4a302
+     - GDS, views, whole sign-off and own scripts: SIGNOFF PASS, release 1.3 (``drift.rst``, ``routing_time.rst``)
+     - +6.8
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the

@@ -543,3 +543,55 @@ units (in clean-11, from bank 5 to spine lane 2 at FF). Clean-12
 was not taken through sign-off, which would fail on hold at FF by about half a picosecond. A hold margin set from
 this drift, or a delay cell added by the ECO stage, is the next step.
 
+
+Rel-13: release 1.3 with spare cells and margins by path class
+--------------------------------------------------------------
+
+Run rel-13 is ``make signoff NUM_CORES=8`` at 7b9a25c, from an empty build folder in a clean clone placed beside the
+locked limits, with the spare cells and the repair margins by path class of the timing-drift record. Nothing else
+ran on the machine during its detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clean-11
+     - clean-12
+     - rel-13
+   * - stitch
+     - 597 s
+     - (copied)
+     - 1,117 s
+   * - global route
+     - 1,175 s
+     - 
+     - 945 s
+   * - detailed route
+     - 7,120 s (shared machine)
+     - 7,246 s
+     - 6,847 s, 0 violations, 862,318 um, 37.2 GB
+   * - hold buffers before detailed routing
+     - 1,901
+     - 1,898
+     - 2,231
+   * - whole ``make signoff``
+     - 
+     - 
+     - 13,076 s
+
+The ECO stages::
+
+    before: setup -0.99 ps (TNS -1.0), hold -2.97 ps, 12 slew and 0 capacitance violations
+    after setup swaps: setup 6.84 ps (TNS 0.0), hold -2.97 ps, 12 slew and 0 capacitance violations
+    slew round 1: 7 drivers swapped to SLVT
+    after slew swaps: setup 6.84 ps (TNS 0.0), hold -2.97 ps, 0 slew and 0 capacitance violations
+    before: hold -2.97 ps (test inputs free), setup 6.84 ps (func)
+    hold swap round 1: 4 endpoints under 1.0 ps, 4 cells swapped
+    after 4 hold swaps: hold 1.56 ps (test inputs free), setup 6.84 ps (func)
+
+The spare cells and the 330 extra hold buffers did not lengthen the detailed route, which took 5.5% less than
+clean-12's on an idle machine. The margins took the swap ECO's work from 34 swaps for -45.94 ps to 9 swaps for
+-0.99 ps. All 12 slew misses were HB4xp67 hold delay cells at 326 to 333 ps, which the swaps gave the SLVT flavour.
+Hold missed by 2.97 ps before the hold ECO on D pins inside ``u_bank3`` (``drift.rst``), and the hold ECO's four
+swaps of the launching flops gave +1.56 ps, which sign-off read too (+1.564 ps at FF). Sign-off passed in the
+second run, after the run's views were committed.
