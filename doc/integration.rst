@@ -6,17 +6,17 @@ layer on the west, the memory controller on the east and the passing bus, which 
 leaves at the south. Ports and the behaviour seen at them are given in *Dagupan-DIR interface*, and the function,
 floorplan and clocking in *Dagupan-DIR specification*.
 
-Every figure below names the run it comes from. Run clean-11 is the run of release 1.2, and its database gives the
-pins, clocks, views, timing, power and IR drop below. It is a ``make views signoff/bumps.toml NUM_CORES=8`` in a
-clean clone with an empty build folder and an empty HOME, so every stage was run and none was copied from an earlier
-run. The clone was at commit c5c0d5f and was fast-forwarded to 02d8c2e before the swap ECO stage (02d8c2e changes
-only how that stage finds the hold delay cells). Once clean-11's own timing models had been committed (commit
-b0ee75e, which changes no input of a stage and is release 1.2), ``make signoff NUM_CORES=8`` was run in the same
-clone. The sign-off ended with SIGNOFF PASS, hold at the fast corner included (see `Open items`_). The SS timing
-model of clean-11 has been compared with the flat block, and one point of that comparison is open. The model's
-earliest clock-to-output is later than the block's, because the model writer keeps only the latest path to each
-output, and this makes the parent's hold check on the block's outputs optimistic. The SRAM macros have a typical
-view only, so figures marked *estimate* rest on that view (see `Estimates`_).
+Every figure below names the run it comes from. Run rel-13 is the run of release 1.3, and its database gives the
+pins, clocks, views, timing, power and IR drop below. It is a ``make signoff NUM_CORES=8`` at commit 7b9a25c in a
+clean clone with an empty build folder, an empty HOME and sign-off's lock check running, so every stage was run and
+none was copied from an earlier run. That sign-off failed only its ``rebuilt`` check, on the views committed before
+the run. Once rel-13's own views had been committed (commit 7e4a302, which changes no input of a stage and is
+release 1.3), ``make signoff NUM_CORES=8`` was run again in the same clone and rebuilt nothing. It ended with
+SIGNOFF PASS, hold at the fast corner included (see `Open items`_). The SS timing model of rel-13 has been compared
+with the flat block, and one point of that comparison is open. The model's earliest clock-to-output is later than
+the block's, because the model writer keeps only the latest path to each output, and this makes the parent's hold
+check on the block's outputs optimistic. The SRAM macros have a typical view only, so figures marked *estimate*
+rest on that view (see `Estimates`_).
 
 Clocks
 ------
@@ -27,7 +27,7 @@ insertion delay. The timing models carry the insertion delay as ``min_clock_tree
 ``max_clock_tree_path`` arcs on the clock pins, and every setup, hold and clock-to-output arc of the models counts
 from the pin.
 
-.. list-table:: Clock pins (run clean-11)
+.. list-table:: Clock pins (run rel-13)
    :header-rows: 1
 
    * - pin
@@ -37,18 +37,18 @@ from the pin.
    * - ``core_clk``
      - 1.0 ns
      - south edge, M5, centre 3.276 um from the west corner
-     - 2.30 fF
+     - 3.16 fF
    * - ``fabric_clk``
      - 2.5 ns, asynchronous to ``core_clk``
      - south edge, M5, centre 3.516 um from the west corner
-     - 4.48 fF
+     - 6.09 fF
 
 The table below gives the insertion delay from the clock pin, rising edge, as the timing models give it. These
 figures carry no derate and no driver, since the parent adds both. The mean arrival is the reference of the port
 budgets in the block's constraints. Sign-off counts it from the clock source, through the ``BUFx2`` driver that the
 limits give every port and with the 5% derates.
 
-.. list-table:: Insertion delay in ps (run clean-11)
+.. list-table:: Insertion delay in ps (run rel-13)
    :header-rows: 1
 
    * - clock
@@ -58,46 +58,84 @@ limits give every port and with the 5% derates.
      - mean arrival at the registers, sign-off
    * - ``core_clk``
      - SS
-     - 221.2 (estimate)
-     - 410.5
-     - 375.3
+     - 211.7 (estimate)
+     - 407.1
+     - 375.2
    * - ``core_clk``
      - TT
-     - 168.5 (estimate)
-     - 316.9
-     - 287.5
+     - 162.3 (estimate)
+     - 318.9
+     - 287.0
    * - ``core_clk``
      - FF
-     - 139.8 (estimate)
-     - 270.0
-     - 241.7
+     - 135.2 (estimate)
+     - 279.8
+     - 240.9
    * - ``fabric_clk``
      - SS
-     - 41.8
-     - 48.9
-     - 67.5
+     - 46.3
+     - 59.1
+     - 80.7
    * - ``fabric_clk``
      - TT
-     - 33.4
-     - 39.6
-     - 50.5
+     - 37.7
+     - 49.7
+     - 60.9
    * - ``fabric_clk``
      - FF
-     - 29.2
-     - 35.0
-     - 41.9
+     - 33.6
+     - 45.5
+     - 51.2
 
 At every corner the earliest ``core_clk`` arrival is at an SRAM clock pin, since each macro is clocked ahead of the
-flops that drive its pins (*Dagupan-DIR specification*, section *Clock trees*). At SS in run clean-11 the earliest
-is the tag macro of bank 6 (the run record *Clock trees, SRAM clocks and scan order*, SRAM leads of clean-11).
+flops that drive its pins (*Dagupan-DIR specification*, section *Clock trees*). At SS in run rel-13 the earliest
+is the sharer macro of bank 7, which also has the largest lead.
+
+The lead of a macro is the mean clock latency of the flops that drive its inputs, taken as the capture clock of
+their setup paths, less the late arrival at its clock pin. The table gives rel-13's leads at SS on the sign-off
+extraction, measured as the run record *Clock trees, SRAM clocks and scan order* describes. They spread from 54.4 to
+78.2 ps, and 11 of the 16 are inside the specification's window of 50 to 70 ps. The five outside it lead by more
+than 70 ps, and sign-off found no setup or hold miss at any macro pin. The leads end at the macros' clock pins, so
+they are estimates.
+
+.. list-table:: SRAM clock lead in ps, SS, routed (run rel-13, estimates)
+   :header-rows: 1
+
+   * - bank
+     - tag macro
+     - sharer macro
+   * - 0
+     - 60.2
+     - 72.2
+   * - 1
+     - 59.5
+     - 70.7
+   * - 2
+     - 67.2
+     - 54.4
+   * - 3
+     - 67.9
+     - 72.0
+   * - 4
+     - 71.0
+     - 68.0
+   * - 5
+     - 58.9
+     - 62.9
+   * - 6
+     - 59.8
+     - 68.3
+   * - 7
+     - 58.3
+     - 78.2
 
 Port budgets
 ------------
 
 The block's constraints give every port an input or output delay from the mean clock arrival at the block's
-registers (the last column above). In run clean-11 the block meets these budgets in both modes at every corner.
-The least input slack is 15.8 ps of setup at SS (from ``req0_data[20]``) and 2.8 ps of hold at FF (from
-``pass_in[26]``). Every port register is clocked within 47.3 ps of the mean arrival (``core_clk`` at SS, against a
+registers (the last column above). In run rel-13 the block meets these budgets in both modes at every corner.
+The least input slack is 39.9 ps of setup at SS (from ``req3_valid``) and 11.0 ps of hold at FF (from
+``pass_in[328]``). Every port register is clocked within 39.4 ps of the mean arrival (``core_clk`` at FF, against a
 limit of 50 ps).
 
 .. list-table:: Port budgets, counted from the mean clock arrival at the block's registers
@@ -144,9 +182,9 @@ Each neighbour must therefore meet the mirror of its budget. Data into the block
 later than the input delay after the block's mean register clock, and must not change before that clock (min 0).
 An output of the block is valid no later than one period less the output delay after the block's mean register
 clock, so the neighbour's wire and setup must fit in the output delay, and the neighbour may ask for no hold beyond
-the block's clock. In run clean-11 the outputs meet the zero hold budget with at least 95.1 ps of slack at SS
-(``mc_req_data[17]``) and 48.7 ps at FF (``ahb_hresp``). The least output setup slack at SS is 271.7 ps at the
-functional ports (``pass_out[22]``) and 68.9 ps at the scan outputs (``scan_out[11]``, in the functional mode).
+the block's clock. In run rel-13 the outputs meet the zero hold budget with at least 96.5 ps of slack at SS
+(``mc_req_data[13]``) and 46.2 ps at FF (``mc_req_data[0]``). The least output setup slack at SS is 241.7 ps at the
+functional ports (``rsp3_data[23]``) and 116.5 ps at the scan outputs (``scan_out[15]``, in the functional mode).
 
 Resets
 ------
@@ -192,7 +230,7 @@ faces a neighbour, in order from the edge's south-west end, with each pin's laye
 that end and its width along the edge. Pins of one interface are in bit order, and each edge's pins are spread
 evenly over their span with every pin on a track of its layer.
 
-.. list-table:: Pins facing the neighbours (run clean-11)
+.. list-table:: Pins facing the neighbours (run rel-13)
    :header-rows: 1
 
    * - edge
@@ -229,7 +267,7 @@ the link is centred on the middle band. From the north end down it has ``mc_req_
 
 The passing bus lies over bank columns 2 and 3, with bit 0 at the west end. Even bits are on M5 and odd bits on M7,
 so pins of one layer stand about 0.32 um apart. Each ``pass_out[i]`` has the same offset and layer as its
-``pass_in[i]`` (576 of 576 in run clean-11), so the bus can cross the block straight, and the memory controller and
+``pass_in[i]`` (576 of 576 in run rel-13), so the bus can cross the block straight, and the memory controller and
 the host link can use one bit order.
 
 The clocks, resets, AHB-Lite and scan pins sit on the south edge between 3.2 and 20.2 um from the west corner,
@@ -260,20 +298,20 @@ Scan is full and uses the scan flop ``SDFH``, whose only output is inverted, so 
 Every chain has an odd length, so the tester sees ``scan_out[i]`` as the inverse of ``scan_in[i]`` from L cycles
 before. Shift runs with both clocks at 10 ns, with ``scan_en`` and ``scan_mode`` high. With ``scan_mode`` high the
 reset pins drive the logic directly and must be held inactive while shifting. Both ``scan_en`` and ``scan_mode``
-must be held low in functional use. The shift-mode constraints are delivered with the views. In run clean-11 the
+must be held low in functional use. The shift-mode constraints are delivered with the views. In run rel-13 the
 chains are connected in the routed database, and the scan shift simulation of the final netlist passes on all 17.
 
 Power
 -----
 
 The block has one ``VDD`` and one ``VSS`` net. Its supply pins are its M9 straps, 1.6 um wide and running north to
-south from 2.151 to 208.449 um in run clean-11. ``VSS`` has 33 straps from 2.9 um to 258.9 um (west edges of the
+south from 2.151 to 208.449 um in run rel-13. ``VSS`` has 33 straps from 2.9 um to 258.9 um (west edges of the
 straps) and ``VDD`` 32 straps from 6.9 to 254.9 um, each rail on an 8 um pitch, so the rails alternate every 4 um.
 The parent feeds them from bumps with 16 um pads, 20 for each rail, in a staggered array centred on the die
 (*Dagupan-DIR specification*, section *Power grid*). ``make bumps`` writes the feed points, which are the four
 points under each pad where the bump's own M9 straps cross its M8 straps.
 
-.. list-table:: Static IR drop, run clean-11, at 131.3 mW (estimate)
+.. list-table:: Static IR drop, run rel-13, at 132.0 mW (estimate)
    :header-rows: 1
 
    * - rail
@@ -286,12 +324,12 @@ points under each pad where the bump's own M9 straps cross its M8 straps.
      - sharer macro of bank 3
    * - ``VSS``
      - 3%
-     - 1.86% (13.0 mV)
+     - 1.80% (12.6 mV)
      - a ``core_clk`` register-tree buffer in the west strip
 
 The specification's 3% per rail counts from the bump feed points down to the cells, and the block is signed off
 against the whole of it. The drop of the package and of the parent's bumps adds to the block's own, so the
-parent's share is what the block leaves: 1.47% on ``VDD`` and 1.14% on ``VSS`` at these figures. The power is that
+parent's share is what the block leaves: 1.47% on ``VDD`` and 1.20% on ``VSS`` at these figures. The power is that
 of the testbench's workload run at TT in the functional mode. Note that the power, and so the drop, rests on the
 typical SRAM view.
 
@@ -303,17 +341,28 @@ abstract obstructs M1 to M8 over the whole block, so the parent routes no signal
 land its supply on the block's ``VDD`` and ``VSS`` pins from the bump layer above. The passing bus crosses the
 block through its own pins and register row.
 
+Spare cells
+-----------
+
+The block carries 840 spare cells for later metal-only changes, in 70 clusters of twelve spread over its core
+(*Dagupan-DIR specification*, section *Spare cells*). They lie wholly inside the block and use none of its pins, so
+they leave the pins, the abstract and the pin order files as they were. Every spare input but the flop clocks is
+tied low, so the spares lie on no timed path. The spare flops are clocked by ``core_clk`` like any other register
+and are left out of the scan chains. The release commits the list of spare cells, with master, place and orientation
+(``views/spare_cells.txt``), and a digest of the block's base layers (``views/base_layers.txt``). A later
+metal-only change of the block is checked against that digest before it changes anything.
+
 Views
 -----
 
 ``make views`` writes every view from the final database into the build folder, each timing model and each SDC in an
-OpenROAD session with only its own corner or mode loaded. The abstract, the three timing models and the pin order
-files are generated files, committed in ``views/`` so that the chip team can start without a build. Their first line
-names the command that writes them. ``make update-views`` rebuilds them from the final database and copies them
-into ``views/``, and the sign-off run compares the committed files with the rebuilt ones. The other views are too
-large to commit and are built on demand.
+OpenROAD session with only its own corner or mode loaded. The abstract, the three timing models, the pin order
+files, the base-layer digest and the spare-cell list are generated files, committed in ``views/`` so that the chip
+team can start without a build. Their first line names the command that writes them. ``make update-views`` rebuilds
+them from the final database and copies them into ``views/``, and the sign-off run compares the committed files with
+the rebuilt ones. The other views are too large to commit and are built on demand.
 
-.. list-table:: Views (run clean-11)
+.. list-table:: Views (run rel-13)
    :header-rows: 1
 
    * - view
@@ -322,19 +371,19 @@ large to commit and are built on demand.
      - committed
    * - GDS
      - KLayout, from the final DEF with the kit's cell layouts (the SRAMs are empty cells)
-     - 137.7 MB
+     - 138.3 MB
      - no
    * - netlist
      - ``write_verilog`` of the final database, without filler, decap and tap cells
-     - 16.2 MB
+     - 16.3 MB
      - no
    * - SPEF at SS, TT and FF
      - OpenRCX on the final database. ASAP7 has one set of extraction rules, so the three are the same file.
-     - 155.3 MB each
+     - 156.1 MB each
      - no
    * - SDC of the functional and the shift mode
      - ``write_sdc`` after the block's constraints are read on the extracted design, as sign-off reads them
-     - 0.78 MB and 0.76 MB
+     - 0.78 MB each
      - no
    * - LEF abstract
      - ``write_abstract_lef -bloat_occupied_layers``, with the M9 obstruction taken out so that the supply pins
@@ -350,12 +399,16 @@ large to commit and are built on demand.
      - ``scripts/pin_order.tcl`` on the final database
      - 3 to 27 kB
      - yes
+   * - base-layer digest and spare-cell list
+     - ``scripts/base_layers.tcl`` on the final database
+     - 26 kB and 71 kB
+     - yes
 
 The abstract is checked as it is written. Every port must have exactly one pin on the edge that the flow settings
 give it and on a layer from M4 to M7, at the place that the database has, the supply pins must be on M9 only, and
-M1 to M8 must be obstructed. The committed views are those of run clean-11, and its sign-off found every one equal
-to the view that the run had built. Against release 1.1 (run clean-9) only the three timing models have changed,
-and the abstract and the pin order files are the same.
+M1 to M8 must be obstructed. The committed views are those of run rel-13, and its sign-off found every one equal
+to the view that the run had built. Against release 1.2 (run clean-11) the three timing models have changed and the
+base-layer digest and the spare-cell list are new, and the abstract and the pin order files are the same.
 
 The timing models leave out what the parent supplies: the driver of every input, clock pins included, the port
 delays, the output loads, the clock uncertainty and the derates. Each model has one delay table for each
@@ -372,12 +425,13 @@ constraints without the input drivers and without clock uncertainty, which the m
 The *flat* column keeps the sign-off derates (5% on cells and nets, 10% on the SRAMs), and the *no derate* column
 takes them off.
 
-The table below comes from run clean-11, on its final netlist and parasitics and on the SS model committed in
+The table below comes from run rel-13, on its final netlist and parasitics and on the SS model committed in
 ``views/``. Its routed database has the scan chains, so the scan interface is compared as well, in the functional
 mode. The earliest ``core_clk`` insertion ends at an SRAM clock pin, so that row is an estimate. The TT and FF
-models have not been compared with the block.
+models have not been compared with the block. The check picks its ports by their setup slack, so the ports that
+it compares can change from one release to the next.
 
-.. list-table:: SS model against the flat block, in ps (run clean-11)
+.. list-table:: SS model against the flat block, in ps (run rel-13)
    :header-rows: 1
 
    * - interface
@@ -388,254 +442,254 @@ models have not been compared with the block.
      - no derate
      - model less flat
    * - request
-     - ``req0_data[50]``
+     - ``req3_valid``
      - setup
-     - 49.8
-     - 87.3
-     - 49.8
-     - -37.4
+     - 45.9
+     - 83.7
+     - 45.9
+     - -37.8
    * - request
-     - ``req0_data[50]``
+     - ``req3_valid``
      - hold
-     - 154.4
-     - 184.8
-     - 154.4
-     - -30.5
+     - 93.6
+     - 127.9
+     - 93.6
+     - -34.3
    * - request
      - ``req0_ready``
      - clock to output, max
-     - 585.8
-     - 615.5
-     - 586.2
-     - -29.7
+     - 578.9
+     - 608.3
+     - 579.3
+     - -29.4
    * - request
      - ``req0_ready``
      - clock to output, min
-     - 579.5
-     - 528.0
-     - 555.8
-     - 51.5
-   * - response
-     - ``rsp2_ready``
-     - setup
-     - 51.3
-     - 88.6
-     - 51.3
-     - -37.3
-   * - response
-     - ``rsp2_ready``
-     - hold
-     - 174.6
-     - 203.1
-     - 174.6
-     - -28.5
-   * - response
-     - ``rsp3_data[23]``
-     - clock to output, max
-     - 586.8
-     - 616.6
-     - 587.2
-     - -29.8
-   * - response
-     - ``rsp3_data[23]``
-     - clock to output, min
-     - 582.6
-     - 532.5
-     - 560.6
-     - 50.1
-   * - snoop
-     - ``snp_ready``
-     - setup
-     - 20.9
-     - 56.9
-     - 20.9
-     - -36.0
-   * - snoop
-     - ``snp_ready``
-     - hold
-     - 195.6
-     - 224.9
-     - 195.6
-     - -29.2
-   * - snoop
-     - ``snp_data[20]``
-     - clock to output, max
-     - 548.9
      - 576.6
-     - 549.1
-     - -27.7
+     - 526.9
+     - 554.6
+     - 49.7
+   * - response
+     - ``rsp2_ready``
+     - setup
+     - 31.5
+     - 67.2
+     - 31.5
+     - -35.7
+   * - response
+     - ``rsp2_ready``
+     - hold
+     - 153.9
+     - 184.7
+     - 153.9
+     - -30.7
+   * - response
+     - ``rsp3_data[23]``
+     - clock to output, max
+     - 631.8
+     - 663.8
+     - 632.2
+     - -32.0
+   * - response
+     - ``rsp3_data[23]``
+     - clock to output, min
+     - 625.4
+     - 568.3
+     - 598.2
+     - 57.1
    * - snoop
-     - ``snp_data[20]``
+     - ``snp_ready``
+     - setup
+     - 16.9
+     - 51.4
+     - 16.9
+     - -34.5
+   * - snoop
+     - ``snp_ready``
+     - hold
+     - 181.0
+     - 208.2
+     - 181.0
+     - -27.2
+   * - snoop
+     - ``snp_data[34]``
+     - clock to output, max
+     - 528.3
+     - 555.5
+     - 529.1
+     - -27.2
+   * - snoop
+     - ``snp_data[34]``
      - clock to output, min
-     - 547.9
-     - 497.9
-     - 524.2
-     - 49.9
+     - 526.9
+     - 479.1
+     - 504.3
+     - 47.8
    * - memory link
      - ``mc_rsp_valid``
      - setup
-     - -36.6
-     - -5.1
-     - -36.6
-     - -31.5
+     - -9.0
+     - 24.1
+     - -9.0
+     - -33.1
    * - memory link
      - ``mc_rsp_valid``
      - hold
-     - 209.0
-     - 236.0
-     - 209.0
-     - -27.0
+     - 185.6
+     - 211.4
+     - 185.6
+     - -25.9
    * - memory link
-     - ``mc_req_data[37]``
+     - ``mc_req_data[10]``
      - clock to output, max
-     - 520.4
-     - 546.8
-     - 520.7
-     - -26.4
+     - 524.7
+     - 551.3
+     - 525.1
+     - -26.6
    * - memory link
-     - ``mc_req_data[37]``
+     - ``mc_req_data[10]``
      - clock to output, min
-     - 515.3
-     - 470.0
-     - 494.8
-     - 45.3
+     - 519.3
+     - 473.8
+     - 498.8
+     - 45.5
    * - passing bus
-     - ``pass_in[362]``
+     - ``pass_in[30]``
      - setup
-     - -10.8
-     - 22.1
-     - -10.8
-     - -32.9
+     - -3.3
+     - 29.3
+     - -3.3
+     - -32.6
    * - passing bus
-     - ``pass_in[362]``
+     - ``pass_in[30]``
      - hold
-     - 60.8
-     - 94.2
-     - 60.8
-     - -33.4
+     - 53.6
+     - 86.7
+     - 53.6
+     - -33.1
    * - passing bus
-     - ``pass_out[22]``
+     - ``pass_out[263]``
      - clock to output, max
-     - 647.0
-     - 685.8
-     - 653.2
-     - -38.8
+     - 595.8
+     - 631.8
+     - 601.7
+     - -36.0
    * - passing bus
-     - ``pass_out[22]``
+     - ``pass_out[263]``
      - clock to output, min
-     - 636.6
-     - 592.3
-     - 623.5
-     - 44.3
+     - 578.5
+     - 534.7
+     - 562.9
+     - 43.8
    * - AHB-Lite
      - ``ahb_haddr[10]``
      - setup
-     - 253.7
-     - 269.6
-     - 253.7
-     - -16.0
+     - 238.9
+     - 254.8
+     - 238.9
+     - -15.9
    * - AHB-Lite
      - ``ahb_haddr[10]``
      - hold
-     - -172.0
-     - -159.2
-     - -172.0
-     - -12.8
+     - -156.0
+     - -143.1
+     - -156.0
+     - -12.9
    * - AHB-Lite
-     - ``ahb_hreadyout``
+     - ``ahb_hrdata[27]``
      - clock to output, max
-     - 233.2
-     - 245.4
-     - 233.7
-     - -12.2
+     - 258.3
+     - 271.5
+     - 258.6
+     - -13.2
    * - AHB-Lite
-     - ``ahb_hreadyout``
+     - ``ahb_hrdata[27]``
      - clock to output, min
-     - 225.4
-     - 190.5
-     - 200.5
-     - 35.0
+     - 257.6
+     - 235.2
+     - 247.6
+     - 22.4
    * - scan
      - ``scan_in[0]``
      - setup
-     - -97.3
-     - -67.1
-     - -97.3
-     - -30.2
+     - -21.0
+     - 13.4
+     - -21.0
+     - -34.4
    * - scan
      - ``scan_in[0]``
      - hold
-     - 184.8
-     - 212.8
-     - 184.8
-     - -28.1
+     - 97.4
+     - 130.5
+     - 97.4
+     - -33.1
    * - scan
-     - ``scan_out[11]``
+     - ``scan_out[15]``
      - clock to output, max
-     - 845.9
-     - 888.6
-     - 846.3
-     - -42.7
+     - 798.5
+     - 839.0
+     - 799.0
+     - -40.5
    * - scan
-     - ``scan_out[11]``
+     - ``scan_out[15]``
      - clock to output, min
-     - 839.3
-     - 767.7
-     - 808.1
-     - 71.6
+     - 797.4
+     - 730.6
+     - 769.0
+     - 66.8
    * - clock
      - ``core_clk``
      - insertion, earliest
-     - 221.2 (estimate)
-     - 210.2 (estimate)
-     - 221.2 (estimate)
-     - 11.1 (estimate)
+     - 211.7 (estimate)
+     - 201.1 (estimate)
+     - 211.7 (estimate)
+     - 10.6 (estimate)
    * - clock
      - ``core_clk``
      - insertion, latest
-     - 410.5
-     - 431.0
-     - 410.5
-     - -20.5
+     - 407.1
+     - 427.4
+     - 407.1
+     - -20.4
    * - clock
      - ``fabric_clk``
      - insertion, earliest
-     - 41.8
-     - 39.7
-     - 41.8
-     - 2.1
+     - 46.3
+     - 44.0
+     - 46.3
+     - 2.3
    * - clock
      - ``fabric_clk``
      - insertion, latest
-     - 48.9
-     - 51.3
-     - 48.9
-     - -2.4
+     - 59.1
+     - 62.1
+     - 59.1
+     - -3.0
 
-Without derates the model agrees with the flat block in everything but the earliest clock-to-output. Setup, hold
-and clock insertion are equal within 0.1 ps, and the latest clock-to-output is within 0.5 ps at six of the seven
-outputs. At ``pass_out[22]`` the model is 6.2 ps early, for a reason that has not been traced. With the sign-off
-derates, 25 of the 32 figures differ by more than 2% of the period (20 ps on ``core_clk``, 50 ps on
-``fabric_clk``). The seven that stay within it are the four AHB-Lite figures, the earliest ``core_clk`` insertion
-and both ``fabric_clk`` insertions.
+Without derates the model agrees with the flat block in everything but the earliest clock-to-output. Setup, hold and
+clock insertion are equal within 0.1 ps, and the latest clock-to-output is within 0.5 ps at five of the seven
+outputs. At ``snp_data[34]`` the model is 0.8 ps early and at ``pass_out[263]`` 5.9 ps early, for a reason that has
+not been traced. With the sign-off derates, 25 of the 32 figures differ by more than 2% of the period (20 ps on
+``core_clk``, 50 ps on ``fabric_clk``). The seven that stay within it are the four AHB-Lite figures, the earliest
+``core_clk`` insertion and both ``fabric_clk`` insertions.
 
 Most of the difference is the derate, which the model does not carry because ``write_timing_model`` sets every
-derate aside. At the ``core_clk`` ports the flat block needs data 30.2 to 37.4 ps earlier and held 27.0 to 33.4 ps
-longer, and its latest clock-to-output is 26.4 to 42.7 ps later. At the AHB-Lite ports on ``fabric_clk`` these
-differences are 16.0, 12.8 and 12.2 ps. The flat block's clock-to-output and insertion figures are its no-derate
+derate aside. At the ``core_clk`` ports the flat block needs data 32.6 to 37.8 ps earlier and held 25.9 to 34.3 ps
+longer, and its latest clock-to-output is 26.6 to 40.5 ps later. At the AHB-Lite ports on ``fabric_clk`` these
+differences are 15.9, 12.9 and 13.2 ps. The flat block's clock-to-output and insertion figures are its no-derate
 figures scaled by 1.05 for the latest and 0.95 for the earliest, within 0.1 ps. A parent that applies its own 5%
-late derate to the model's clock-to-output arcs therefore comes within 0.6 ps of the flat figure, except at
-``pass_out[22]``, where it is 6.5 ps short. A cell delay derate does not reach the model's setup and hold arcs,
+late derate to the model's clock-to-output arcs therefore comes within 0.8 ps of the flat figure, except at
+``pass_out[263]``, where it is 6.2 ps short. A cell delay derate does not reach the model's setup and hold arcs,
 which are timing checks, so the parent must add the input margins below itself. The insertion figures serve to
 balance the parent's tree, which must itself allow for the flat block's latest ``core_clk`` insertion coming
-20.5 ps later than the model's and its earliest 11.1 ps earlier (an estimate).
+20.4 ps later than the model's and its earliest 10.6 ps earlier (an estimate).
 
 The earliest clock-to-output does not follow the derate, and this is an open point for the integrator. At every
-output the model's earliest clock-to-output is later than the flat block's, by 35.0 to 71.6 ps with the sign-off
-derates and by 13.1 to 31.2 ps even without them. With the parent's 5% early derate on the model's arcs it is
-still 12.5 to 29.7 ps late.
+output the model's earliest clock-to-output is later than the flat block's, by 22.4 to 66.8 ps with the sign-off
+derates and by 10.0 to 28.4 ps even without them. With the parent's 5% early derate on the model's arcs it is
+still 9.5 to 26.9 ps late.
 
-.. list-table:: Earliest clock-to-output of the SS model against the flat block, in ps (run clean-11)
+.. list-table:: Earliest clock-to-output of the SS model against the flat block, in ps (run rel-13)
    :header-rows: 1
 
    * - port
@@ -644,40 +698,40 @@ still 12.5 to 29.7 ps late.
      - model less flat, no derate
      - model with a 5% early derate, less flat with derates
    * - ``req0_ready``
-     - 579.5
-     - 555.8
-     - 23.7
-     - 22.5
-   * - ``rsp3_data[23]``
-     - 582.6
-     - 560.6
+     - 576.6
+     - 554.6
      - 22.0
      - 20.9
-   * - ``snp_data[20]``
-     - 547.9
-     - 524.2
-     - 23.7
+   * - ``rsp3_data[23]``
+     - 625.4
+     - 598.2
+     - 27.2
+     - 25.8
+   * - ``snp_data[34]``
+     - 526.9
+     - 504.3
      - 22.6
-   * - ``mc_req_data[37]``
-     - 515.3
-     - 494.8
+     - 21.5
+   * - ``mc_req_data[10]``
+     - 519.3
+     - 498.8
      - 20.5
      - 19.5
-   * - ``pass_out[22]``
-     - 636.6
-     - 623.5
-     - 13.1
-     - 12.5
-   * - ``ahb_hreadyout``
-     - 225.4
-     - 200.5
-     - 24.9
-     - 23.7
-   * - ``scan_out[11]``
-     - 839.3
-     - 808.1
-     - 31.2
-     - 29.7
+   * - ``pass_out[263]``
+     - 578.5
+     - 562.9
+     - 15.6
+     - 14.9
+   * - ``ahb_hrdata[27]``
+     - 257.6
+     - 247.6
+     - 10.0
+     - 9.5
+   * - ``scan_out[15]``
+     - 797.4
+     - 769.0
+     - 28.4
+     - 26.9
 
 On the model, then, a block output appears to change later than it does, and the parent's hold check on that
 output is optimistic by these amounts. The parent must time hold on the block's outputs flat, from the netlist and
@@ -690,7 +744,7 @@ The cause is in the model writer. In the OpenSTA source of ``write_timing_model`
 function ``findClkedOutputPaths``), the arrivals of every path at an output are merged into one figure for each
 output edge at the model's own analysis point, the latest, and that figure becomes the output's one delay table for
 the edge. The model's earliest clock-to-output is therefore the lesser of its rising and falling tables for the
-latest path: at ``req0_ready`` its latest and earliest figures differ by 6.3 ps, the block's by 30.3 ps, because the
+latest path: at ``req0_ready`` its latest and earliest figures differ by 2.3 ps, the block's by 24.7 ps, because the
 block's earliest path is a shorter one. A Liberty arc has no separate table for the earliest path, so no setting of
 the writer mends this; a parent that needs the output hold checks from the model takes the margins below.
 
@@ -699,7 +753,7 @@ The margins below cover the differences above at SS. Each is the largest differe
 clock-to-output later, or its earliest earlier. The margins rest on the one input and one output of each interface
 that the check times, and the other ports have not been compared.
 
-.. list-table:: Margins for timing the parent on the SS model, in ps (run clean-11)
+.. list-table:: Margins for timing the parent on the SS model, in ps (run rel-13)
    :header-rows: 1
 
    * - check at the parent
@@ -709,49 +763,49 @@ that the check times, and the other ports have not been compared.
      - margin, model with the parent's 5% derate
    * - input setup
      - ``core_clk`` inputs
-     - -37.4 (``req0_data[50]``)
+     - -37.8 (``req3_valid``)
      - 40
      - 40
    * - input setup
      - ``fabric_clk`` inputs
-     - -16.0 (``ahb_haddr[10]``)
+     - -15.9 (``ahb_haddr[10]``)
      - 20
      - 20
    * - input hold
      - ``core_clk`` inputs
-     - -33.4 (``pass_in[362]``)
+     - -34.3 (``req3_valid``)
      - 35
      - 35
    * - input hold
      - ``fabric_clk`` inputs
-     - -12.8 (``ahb_haddr[10]``)
+     - -12.9 (``ahb_haddr[10]``)
      - 15
      - 15
    * - latest clock-to-output
      - ``core_clk`` outputs
-     - -42.7 (``scan_out[11]``)
+     - -40.5 (``scan_out[15]``)
      - 45
      - 10
    * - latest clock-to-output
      - ``fabric_clk`` outputs
-     - -12.2 (``ahb_hreadyout``)
+     - -13.2 (``ahb_hrdata[27]``)
      - 15
      - 5
    * - earliest clock-to-output, output hold
      - ``core_clk`` outputs except ``scan_out``
-     - 51.5 (``req0_ready``)
-     - 55
-     - 25
+     - 57.1 (``rsp3_data[23]``)
+     - 60
+     - 30
    * - earliest clock-to-output, output hold
      - ``scan_out`` on ``core_clk``
-     - 71.6 (``scan_out[11]``)
-     - 75
+     - 66.8 (``scan_out[15]``)
+     - 70
      - 30
    * - earliest clock-to-output, output hold
      - ``fabric_clk`` outputs
-     - 35.0 (``ahb_hreadyout``)
-     - 35
+     - 22.4 (``ahb_hrdata[27]``)
      - 25
+     - 10
 
 Note that with ideal clocks OpenSTA takes the model's clock tree path off each of its arcs, as if the parent's
 tree already balanced the block's registers, so figures read on the model before the parent's clock tree is built
@@ -760,48 +814,48 @@ are early by the insertion delay.
 Open items
 ----------
 
-Run clean-11 ended with SIGNOFF PASS (28 checks passed, 6 not applicable), and nothing stands in the pending
+Run rel-13 ended with SIGNOFF PASS (29 checks passed, 5 not applicable), and nothing stands in the pending
 list. The project's own sign-off scripts (scan shift, four-state reset simulation and final checks) passed. Hold
 passes at every corner in both modes after the threshold swaps of the hold ECO stage (*Dagupan-DIR
-specification*, section *Routing and ECO*, and the run record *ECO on the routed database*, eco-11). In clean-11
-the stage gave four launching flops the next slower flavour of the same cell, all four from LVT to RVT, so no cell
-was added and no wire changed. On the stage's own extraction, with the test inputs free, hold went from
--10.27 ps to +0.16 ps, and func setup at SS stayed at +5.22 ps. The margin at FF is thin. Sign-off's worst hold
-there is a scan link that starts at ``u_bank5/write_sharer_words[1]``, one of the four swapped flops.
+specification*, section *Routing and ECO*, and the run record *ECO on the routed database*, eco-11). In rel-13
+the stage gave four launching flops in ``u_bank3`` the next slower flavour of the same cell, all four from LVT to
+RVT, so no cell was added and no wire changed. On the stage's own extraction, with the test inputs free, hold went
+from -2.97 ps to +1.56 ps, and func setup at SS stayed at +6.84 ps. The margin at FF is thin. Sign-off's worst hold
+there is the path from ``u_bank3/read_op[1]`` to ``u_bank3/update_op[1]``, in both modes.
 
-.. list-table:: Worst hold slack in ps (run clean-11)
+.. list-table:: Worst hold slack in ps (run rel-13)
    :header-rows: 1
 
    * - corner
      - functional mode
      - shift mode
    * - SS
-     - 12.38
-     - 12.38
+     - 14.64
+     - 14.64
    * - TT
-     - 6.65
-     - 6.65
+     - 7.86
+     - 7.86
    * - FF
-     - 0.16
-     - 0.16
+     - 1.56
+     - 1.56
 
-Run clean-7 had missed hold at FF, at -2.8 ps on four register-to-register paths. The hold ECO stage can also add
-hold buffers and route them with the other nets parked, but that path is off by default, since in run clean-8 it
-left spacing violations against the parked nets (same run record).
+The hold ECO stage can also add hold buffers and route them with the other nets parked, but that path is off by
+default, because it left spacing violations against the parked nets (same run record).
 
-Two items stay open. The SS timing model of clean-11 puts the block's earliest output change 13.1 to 31.2 ps
-later than the flat block does without derates, and 35.0 to 71.6 ps later than it does with the sign-off derates, so
+Two items stay open. The SS timing model of rel-13 puts the block's earliest output change 10.0 to 28.4 ps
+later than the flat block does without derates, and 22.4 to 66.8 ps later than it does with the sign-off derates, so
 the parent's hold check on the outputs is optimistic on the model. The model writer keeps one delay table an edge,
 from the latest path to each output (`Timing model against the block`_), and the TT and FF models have not been
-compared. Until this is resolved, the parent times hold on the block's outputs flat or adds the
-margins in `Timing model against the block`_. Figures that rest on the SRAMs' typical-only view stay estimates until
-the macros have slow and fast views (see `Estimates`_).
+compared. Until this is resolved, the parent times hold on the block's outputs flat or adds the margins in
+`Timing model against the block`_. Figures that rest on the SRAMs' typical-only view stay estimates until the
+macros have slow and fast views (see `Estimates`_).
 
 Estimates
 ---------
 
-These figures rest on the SRAMs' typical-only view and are estimates: the power (131.3 mW, run clean-11) and both
-IR drops (run clean-11), the earliest ``core_clk`` insertion, which ends at an SRAM clock pin, and every timing path
-through an SRAM. No port path passes through an SRAM, so the port budgets and the port figures of the model
-comparison do not depend on it. In sign-off and in the functional constraints the SRAMs get a 10% derate in place of
-slow and fast views. The timing models carry no derate, so their SRAM delays are the typical ones at every corner.
+These figures rest on the SRAMs' typical-only view and are estimates: the power (132.0 mW, run rel-13) and both IR
+drops (run rel-13), the earliest ``core_clk`` insertion and the SRAM clock leads, which end at SRAM clock pins, and
+every timing path through an SRAM. No port path passes through an SRAM, so the port budgets and the port figures of
+the model comparison do not depend on it. In sign-off and in the functional constraints the SRAMs get a 10% derate
+in place of slow and fast views. The timing models carry no derate, so their SRAM delays are the typical ones at
+every corner.

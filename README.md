@@ -39,7 +39,7 @@ path through a macro are estimates.
 | clock slew | at most 60 ps at TT | 53.7 ps (at a spare flop), no clock pin over | met |
 | clock skew at port registers | 5% of the period (aim 40 ps) | 35.0 ps at SS (39.4 at FF) | met |
 | clock insertion, ``core_clk`` mean at SS | planned well below 478 ps | 375.2 ps | met |
-| SRAM clock lead | about 60 ps (window 50 to 70) ahead of the driving flops | 53.0 to 64.0 ps, all 16 in the window, at the tree stage; routed leads in the integration notes | met before routing |
+| SRAM clock lead | about 60 ps (window 50 to 70) ahead of the driving flops | 53.0 to 64.0 ps, all 16 in the window, at the tree stage; 54.4 to 78.2 ps, 11 of 16 in the window, on the routed design (estimate) | met before routing, missed once routed |
 | spare cells | about 1% of the cells, in clusters of about ten | 840 cells in 70 clusters of 12 (0.98% of 85,652), listed in ``views/spare_cells.txt`` | met |
 | SLVT share | at most 25% | 6.30% (5,396 of 85,652 cells) | met |
 | routing layers | signals M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker | met |
@@ -104,8 +104,9 @@ Open:
 * the worst data slew: 12 hold delay cells (HB4xp67) read 326 to 333 ps once routed and were given the SLVT flavour
   by the swap ECO; sign-off's worst is 318.9 ps, against the aim of 10% under the limit;
 * detailed routing takes 1 h 54 min, against the target of one hour (``runs/routing_time.rst``);
-* the SRAM clock lead once routed: the branches are aimed on placement parasitics (clean-11 had 8 of 16 routed leads
-  in the window; rel-13's are in the integration notes);
+* the SRAM clock lead once routed: the branches are aimed on placement parasitics, and 11 of rel-13's 16 routed
+  leads are in the 50 to 70 ps window (54.4 to 78.2 ps; clean-11 had 8). No setup or hold path misses at a macro
+  pin;
 * an ECO stage that can add a cell with DRC clean (``runs/eco.rst``); it is off by default;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
   is optimistic. The integration notes give the margins the parent must add (``make model-check``);
