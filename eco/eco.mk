@@ -54,7 +54,7 @@ eco-route: eco-base-check
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_OUT_ODB=$(ECO_LAYOUT)/halt_eco.odb ECO_OUT_NETLIST=$(ECO_LAYOUT)/halt_eco.v \
 	  ECO_REPORT=$(ECO_LAYOUT)/halt_eco.txt ECO_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt \
 	  ECO_BASE_CHAINS=$(dir $(ECO_BASE_ODB))reports/scan_chains.txt ECO_REPORT_DIR=$(ECO_LAYOUT) \
-	  ECO_ROUTED_ODB=$(ECO_FLOW)/5_5_eco_hold.odb \
+	  ECO_ROUTED_ODB=$(ECO_FLOW)/5_5_eco_hold.odb ECO_LOG=$(ECO_LAYOUT)/halt_route.log \
 	  $(FLOW_TIME) -o $(ECO_LAYOUT)/route.time $(FLOW_OPENROAD) eco/halt_route.tcl > $(ECO_LAYOUT)/halt_route.log 2>&1 \
 	  || { grep -v STA-1212 $(ECO_LAYOUT)/halt_route.log | tail -n 20; exit 1; }
 	@grep '^eco' $(ECO_LAYOUT)/halt_route.log

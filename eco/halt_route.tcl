@@ -27,9 +27,32 @@ global_route -end_incremental -congestion_report_file $::env(ECO_REPORT_DIR)/con
 # detailed route
 # The router walks the whole routed design and reroutes only what lacks a wire or breaks a rule. Its result is
 # written even with violations left, so that the ECO's sign-off runs and names them.
+# On a routed database the router can stop at a pin that it finds no access point for (DRT-1231), often on a net
+# that the change did not touch. That net's wire goes too, and the route starts again, up to five times. The
+# router's message reaches only the log, so the pin is read from there.
 set drc_report $::env(ECO_REPORT_DIR)/route_drc.rpt
 set start [clock seconds]
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set released {}
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  set log [open $::env(ECO_LOG)]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  set pin_name [lindex $pins end]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    puts "eco route: detailed route stopped ($message), and no wire to release for '$pin_name'"
+    break
+  }
+  set net [$iterm getNet]
+  puts "eco route: attempt $attempt stopped at $pin_name, releasing [$net getName]"
+  lappend released [$net getName]
+  global_route -start_incremental
+  odb::dbWire_destroy [$net getWire]
+  global_route -end_incremental
+}
 set seconds [expr {[clock seconds] - $start}]
 write_db $::env(ECO_ROUTED_ODB)
 
@@ -51,7 +74,7 @@ foreach net [$block getNets] {
   }
 }
 set summary [open $::env(ECO_REPORT_DIR)/route.txt w]
-puts $summary "nets routed again: [llength $route_nets]"
+puts $summary "nets routed again: [llength $route_nets], and [llength $released] released for the router: $released"
 puts $summary "detailed route: $seconds s, $violations violations"
 puts $summary "nets without wire: [llength $unrouted] [lrange $unrouted 0 9]"
 close $summary
