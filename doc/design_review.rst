@@ -329,14 +329,17 @@ follow the order in which they were found, and the two releases each had a J1.
        changed.
      - high
      - The ECO stage compares the rebuilt base with 1.3's committed digest before it changes anything.
-     - Open.
+     - ``make eco-route`` on release run rel-13's database: 236,005 instances in 237 masters equal
+       ``views/base_layers.txt``. Shown to stop on a database whose cells differ (trial on spares-13's tree-stage
+       database). The ECO's sign-off is open.
    * - J2
      - A halt bit left off the chains breaks full scan, and a spliced one breaks the scan shift run unless the
        chain list follows.
      - high
      - The halt bit is a spare flop spliced by metal into the nearest core chain, and the ECO writes its own
        chain list for the scan shift run.
-     - Open.
+     - Trial on spares-13's database: scan shift passes on the ECO netlist with its chain list (chain 8 at 800
+       flops). On rel-13's database the same splice was made; its scan shift run is open.
    * - J4
      - One ``views/`` folder cannot pass both configurations once a timing arc moves.
      - medium
@@ -347,4 +350,6 @@ follow the order in which they were found, and the two releases each had a J1.
      - medium
      - The ECO stage always writes its best routed database and the router's violation count, and fails only
        on a crash or a net without wire.
-     - Open.
+     - Open. The first route on rel-13's database stopped in detailed routing with DRT-1231 on a pin the change
+       did not touch, and wrote nothing; the stage now releases that pin's net, routes again and writes the
+       database whatever is left.

@@ -191,7 +191,12 @@ result. On that database:
    * - ``eco/base_check.tcl`` on the tree stage's database against the stitch stage's digest
      - stops with an error, as it should
 
-The route, timing, DRC, LVS and the rest of the ECO's sign-off have not been run on release 1.3's database yet.
+On release 1.3's own database (run rel-13), ``make eco-route`` found the base layers equal to the committed digest
+(236,005 instances in 237 masters) and made the same change as on the trial database: the same 20 spare cells,
+the same splice and the same 46 nets. Its first detailed route stopped after 6 minutes with DRT-1231, a pin without
+an access point (``u_spine/g_lane[4].u_lane/stage_rtag[3]/SE``), and the stage wrote no database. The stage now
+releases the net of such a pin, routes again and writes its database whatever the router leaves. The routed result,
+the ECO's timing, DRC, LVS, views and the rest of its sign-off have not been obtained yet.
 
 The patched copy also passes Verilator lint with the options of ``make lint``, run by hand inside the copy. Not run
 on the ECO: coverage, gate-level simulation, the crossing and structure checks, and the layout checks.
