@@ -91,7 +91,7 @@ Closed:
 * hold at every corner in both modes, clock slew, port skew and insertion, equivalence, crossings, structure,
   power, IR drop, DRC and LVS, the outline and the scan chains;
 * the hand-off views and releases 1.0 to 1.3;
-* CI on a clean checkout with an empty HOME (see Building and testing).
+* CI on a clean checkout of 0764ea7 with an empty HOME, 15 min 45 s (see Building and testing).
 
 Open:
 
@@ -121,9 +121,10 @@ The design is signed off (release 1.3, run rel-13).
 
 The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It lints the RTL, runs
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants``, the four-state reset simulation,
-the flow through placement, ``signoff run --early`` on the placed database and the floorplan check. On a clean
-checkout of c798f60 with an empty HOME it passed in 12 min 35 s, with only light runs beside it, and on a clean
-checkout of d49cd31 in 13 min 47 s beside a detailed-routing run.
+the halt-on-error revision's bench and planted faults on its patched copy (``make eco-faults``), the flow through
+placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan check. On a clean
+checkout of 0764ea7 with an empty HOME it passed in 15 min 45 s (7 steps), with the integration notes' model check
+running beside it.
 
 | target | what it does |
 |---|---|
