@@ -195,8 +195,12 @@ On release 1.3's own database (run rel-13), ``make eco-route`` found the base la
 (236,005 instances in 237 masters) and made the same change as on the trial database: the same 20 spare cells,
 the same splice and the same 46 nets. Its first detailed route stopped after 6 minutes with DRT-1231, a pin without
 an access point (``u_spine/g_lane[4].u_lane/stage_rtag[3]/SE``), and the stage wrote no database. The stage now
-releases the net of such a pin, routes again and writes its database whatever the router leaves. The routed result,
-the ECO's timing, DRC, LVS, views and the rest of its sign-off have not been obtained yet.
+releases the net of such a pin, routes again and writes its database whatever the router leaves. In its second run
+the stage released the pin's net (``net19908``, a scan-enable net), and the router's next attempt went past the
+point where the first had stopped: 30% of its first pass after about 8 minutes, with 5,970 violations open and a
+28 GB footprint. That run was stopped unfinished when the session's time ran out, so the routed result, the ECO's
+timing, DRC, LVS, views and the rest of its sign-off have not been obtained yet. A whole-design pass of the router
+takes about 2 hours from guides on this block, so the ECO route should be started early in a session.
 
 The patched copy also passes Verilator lint with the options of ``make lint``, run by hand inside the copy. Not run
 on the ECO: coverage, gate-level simulation, the crossing and structure checks, and the layout checks.
