@@ -417,6 +417,16 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 0
      - 0
      - 
+   * - eco-13
+     - 83d7a04 and 4f933df, ``make eco-route`` on rel-13's database in its clone
+     - base check passed and the halt-on-error change made; the first route stopped at DRT-1231, the second was
+       stopped unfinished at 30% of the router's first pass (``eco/README.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 5,970 open (router, unfinished)
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the
