@@ -37,6 +37,7 @@ step lint make lint
 step bench signoff_step build/signoff/ci_bench --only lock,design,bench,coverage,mutants
 step xcheck make xcheck
 step eco make eco-faults
+step eco_base bash eco/base_inputs.sh check
 step place make place
 step early signoff_step build/signoff/ci_early --early build/flow/3_place.odb
 step floorplan make check-floorplan
