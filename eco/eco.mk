@@ -66,7 +66,8 @@ eco-layout: eco-base-check
 # the ECO revision's last routed stage. The release's own final stage then writes its final database, netlist,
 # parasitics and DEF into $(ECO_FLOW), and KLayout its GDS.
 ECO_ROUTE_INPUTS = $(ECO_BASE_ODB) $(ECO_BASE_DIGEST) $(ECO_BASE_CHAINS) flow/settings.tcl eco/base_inputs.txt \
-                   eco/base_inputs.sh eco/base_check.tcl eco/halt_eco.tcl eco/halt_route.tcl
+                   eco/base_inputs.sh eco/base_check.tcl eco/halt_eco.tcl eco/halt_park.py flow/eco_park.py \
+                   eco/halt_route_def.tcl eco/halt_neighbours.py eco/halt_route.tcl
 ECO_FINAL_INPUTS = $(ECO_FLOW)/5_5_eco_hold.odb $(FLOW_SDC) flow/settings.tcl flow/corners.tcl flow/final.tcl
 
 $(ECO_HASH)/route.sha: $(ECO_ROUTE_INPUTS) flow-force
@@ -82,7 +83,7 @@ $(ECO_FLOW)/5_5_eco_hold.odb: $(ECO_HASH)/route.sha
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_OUT_ODB=$(ECO_LAYOUT)/halt_eco.odb ECO_OUT_NETLIST=$(ECO_LAYOUT)/halt_eco.v \
 	  ECO_REPORT=$(ECO_LAYOUT)/halt_eco.txt ECO_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt \
 	  ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) ECO_REPORT_DIR=$(ECO_LAYOUT) \
-	  ECO_ROUTED_ODB=$@ ECO_LOG=$(ECO_LAYOUT)/halt_route.log \
+	  ECO_ROUTED_ODB=$@ \
 	  $(FLOW_TIME) -o $(ECO_LAYOUT)/route.time $(FLOW_OPENROAD) eco/halt_route.tcl > $(ECO_LAYOUT)/halt_route.log 2>&1 \
 	  || { grep -v STA-1212 $(ECO_LAYOUT)/halt_route.log | tail -n 20; rm -f $(ECO_HASH)/route.sha; exit 1; }
 	@grep '^eco' $(ECO_LAYOUT)/halt_route.log
