@@ -62,6 +62,10 @@ eco-layout: eco-base-check
 	  || { grep -v STA-1212 $(ECO_LAYOUT)/halt_eco.log | tail -n 20; exit 1; }
 	@grep '^eco:' $(ECO_LAYOUT)/halt_eco.log
 
+# The ECO's own files lie in $(ECO_FLOW), which the synthesis above runs as the flow's build folder; in that run
+# only the flow's rules apply.
+ifneq ($(FLOW_BUILD),$(ECO_FLOW))
+
 # ECO stage: the base check, then the change and the route of its nets on release 1.3's final database, written as
 # the ECO revision's last routed stage. The release's own final stage then writes its final database, netlist,
 # parasitics and DEF into $(ECO_FLOW), and KLayout its GDS.
@@ -134,6 +138,8 @@ $(ECO_VIEW_FILES) &: $(ECO_VIEW_INPUTS)
 	  > $(ECO_FLOW)/logs/views_base_layers.log 2>&1 || { tail -n 20 $(ECO_FLOW)/logs/views_base_layers.log; exit 1; }
 
 eco-views: $(ECO_VIEW_FILES)
+
+endif
 
 eco-update-views: eco-views
 	mkdir -p eco/views/pin_order

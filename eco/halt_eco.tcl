@@ -366,6 +366,7 @@ set spare_ways {
   inv  {{inv0 {A}} {inv1 {A}}}
   mux  {{ao22 {A1 A2 B1 B2}}}
   flop {{flop {}}}
+  buf  {{buf {A}}}
 }
 
 proc center {inst} {
@@ -575,7 +576,16 @@ while {[regexp {^(BUF|HB|INV)} [[[$source getInst] getMaster] getName]]} {
 if {[$source getInst] ne $previous_flop} {
   error "eco: SI of [$next_flop getName] comes from [[$source getInst] getName], not [$previous_flop getName]"
 }
-connect [$halt_flop findITerm SI] $link
+# The halt flop hangs on a leaf of the register tree, while the flops of a bank's chain hang on its gated clocks,
+# which arrive earlier: the first route of this change (run eco-14) read -1.37 ps of hold at FF on the link from
+# u_bank5/side_summary[1] into the halt flop's SI, its clock 36 ps after the launching one. So the link passes the
+# free spare buffer nearest the halt flop.
+lassign [nearest_spare buf [center $halt_flop]] hold_buffer
+connect [$hold_buffer findITerm A] $link
+set halt_si [new_net eco_halt_scan_in]
+connect [$hold_buffer findITerm Y] $halt_si
+connect [$halt_flop findITerm SI] $halt_si
+lappend spare_uses [list [$hold_buffer getName] [[$hold_buffer getMaster] getName] "buf on A, eco_halt_scan_in"]
 connect [$next_flop findITerm SI] $halt_qn
 connect [$halt_flop findITerm SE] [[$next_flop findITerm SE] getNet]
 set chain_lines [linsert $chain_lines $splice_index "  [$halt_flop getName]"]
