@@ -103,9 +103,34 @@ The change is made on release 1.3's final database by ``halt_eco.tcl``. It finds
 access and address decodes, the ``CONTROL`` write decode and every register's polarity by case analysis on the
 database, since gate and net names differ from build to build while register names do not. It then builds the new
 logic from the free spare gates nearest to the drivers of their inputs, puts the halt bit in the spare flop nearest
-the enable register, splices that flop into the core chain link that it lengthens least, and writes the new chain
-list. It stops if any instance was added, removed, moved or turned. ``base_check.tcl`` runs first and stops unless
-the database's base layers equal the committed digest (``views/base_layers.txt``).
+the enable register, splices that flop into the core chain link that it lengthens least, with the nearest free
+spare buffer ahead of its scan input, and writes the new chain list. It stops if any instance was added, removed,
+moved or turned.
+
+Before it changes anything, the stage checks the base: ``base_inputs.sh check`` stops unless every flow input of
+this tree (``design.json`` and every committed file under ``rtl``, ``constraints`` and ``flow``) equals release
+1.3's list (``base_inputs.txt``, 52 files, written from tag ``v1.3`` by ``base_inputs.sh write``), and
+``base_check.tcl`` stops unless the database's base layers equal the committed digest (``views/base_layers.txt``).
+
+The route (``halt_route.tcl``) keeps every net that the change leaves alone. The detailed router, given the
+routed database as it stands, rips up and reroutes every net in its first passes (run eco-13 and the first try of
+eco-14: 1 h 55 min and 37 GB, the same work as routing the block again). Given a net's wiring as FIXED, it keeps it
+and checks new wires against it by every rule, but each of its first three passes still costs 27 minutes when
+every net is FIXED. Given a net parked as special wiring, it spends nothing on it, but checks new wires against it
+for plain spacing only (run clean-8 in the run record *ECO on the routed database*). So the stage:
+
+* makes the change inside an incremental global route, which gives the touched nets their guides, and removes
+  their old wires;
+* keeps every net with a shape within 0.5 um of a guide of a net to route as FIXED wiring, and parks every other
+  net (``halt_park.py``);
+* routes the touched nets from DEF in a session of its own (``halt_route_def.tcl``) and splices their wiring into
+  the database (``flow/eco_park.py``, shape for shape);
+* checks that no parked net has a shape within 60 nm of a new shape on the same layer (``halt_neighbours.py``),
+  60 nm being past the spacing rules of the signal layers, M2 to M7. A parked net within reach is kept as FIXED in a
+  further round, up to three;
+* releases the net of a pin that the router finds no access point for (DRT-1231) and starts the round again;
+* writes its database and the router's violation count whatever the router leaves, and fails only on a crash or a
+  net without wire.
 
 .. list-table::
    :header-rows: 1
@@ -115,19 +140,26 @@ the database's base layers equal the committed digest (``views/base_layers.txt``
    * - ``make eco-synth``
      - the patched copy's synthesis by the release's own rule, into ``build/eco/flow/1_synth.v``
    * - ``make eco-base-check``
-     - the base layers of ``ECO_BASE_ODB`` (default ``build/flow/final.odb``) against the committed digest
+     - the flow inputs against release 1.3's list, and the base layers of ``ECO_BASE_ODB`` (default
+       ``build/flow/final.odb``) against the committed digest
    * - ``make eco-layout``
      - the change alone, without routing, into ``build/eco/layout``
    * - ``make eco-route``
-     - the change inside an incremental global route, the old wires of every touched net removed, and a detailed
-       route of the whole design. The routed database is written even with router violations left, and the stage
-       fails only on a crash or a net without wire
+     - the base check, the change and the route of the touched nets described above, into
+       ``build/eco/flow/5_5_eco_hold.odb``, with the round files and ``route.txt`` in ``build/eco/layout``
    * - ``make eco-final``
      - the release's final stage on the ECO database (netlist, parasitics, DEF) and its GDS, in ``build/eco/flow``
    * - ``make eco-views``, ``make eco-update-views``
      - the ECO revision's abstract, timing models, pin order and base-layer digest, committed in ``eco/views``
    * - ``make eco-signoff``
      - ``signoff run eco/dagupan_dir_eco.toml``
+   * - ``make eco-scan-shift``, ``make eco-check-final``
+     - the scan shift run on the ECO's netlist with its own chain list, and the final checks on its database
+   * - ``make signoff``
+     - release 1.3's database and sign-off, then the ECO stage and the ECO's sign-off, scan shift, four-state reset
+       and final checks (``scripts/signoff.sh``)
+
+Each ECO stage, like the flow's, reruns only when the content of one of its inputs changes.
 
 Results
 -------
