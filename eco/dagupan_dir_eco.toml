@@ -120,6 +120,10 @@ built = "$eco/views/pin_order/*.txt"
 committed = "eco/views/base_layers.txt"
 built = "$eco/views/base_layers.txt"
 
+[[rebuilt]]
+committed = "eco/views/spare_cells.txt"
+built = "$eco/views/spare_cells.txt"
+
 # no cell added, removed or moved
 [[goal]]
 figure = "cells_added"
