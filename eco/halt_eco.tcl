@@ -601,6 +601,39 @@ close $chain_file
 puts [format "eco: %s spliced into chain %d between %s and %s, %.1f um longer" [$halt_flop getName] \
   $splice_chain [$previous_flop getName] [$next_flop getName] [expr {double($added_length) / $dbu}]]
 
+# The changed chain's inversion: each scan flop inverts, its only output being QN, and so does each inverter on a
+# link. It goes to the report and, beside the chain list, to a note of the changed chain for the scan test.
+proc link_inverters {net} {
+  set count 0
+  set source [driver $net]
+  while {$source ne "" && [regexp {^(BUF|HB|INV)} [[[$source getInst] getMaster] getName]]} {
+    if {[string match INV* [[[$source getInst] getMaster] getName]]} {
+      incr count
+    }
+    set source [driver [[[$source getInst] findITerm A] getNet]]
+  }
+  return $count
+}
+set chain_stages 0
+set in_chain 0
+foreach line $chain_lines {
+  if {[regexp {^chain (\d+)} $line -> chain]} {
+    set in_chain [expr {$chain == $splice_chain}]
+    continue
+  }
+  if {$in_chain && [string trim $line] ne ""} {
+    set inst [$block findInst [string trim $line]]
+    incr chain_stages [expr {1 + [link_inverters [[$inst findITerm SI] getNet]]}]
+  }
+}
+incr chain_stages [link_inverters [[$block findBTerm "scan_out\[$splice_chain\]"] getNet]]
+set chain_inversion [expr {$chain_stages % 2 ? "inverting" : "not inverting"}]
+set chain_note [open [file rootname $::env(ECO_CHAINS)]_change.txt w]
+puts $chain_note "# the chain that the halt-on-error ECO changed: index, clock, flops, inverting stages, inversion"
+puts $chain_note "chain $splice_chain core_clk $splice_length $chain_stages $chain_inversion"
+close $chain_note
+puts "eco: chain $splice_chain has $splice_length flops and $chain_stages inverting stages, $chain_inversion"
+
 # same cells in the same places
 set instances_after [instance_lines]
 if {$instances_after ne $instances_before} {
@@ -631,7 +664,9 @@ foreach {what signals} [list reset [list $rst_n] access [list $access_signal] "C
   puts $report [format "  %-16s %s" $what [signal_name $signals]]
 }
 puts $report "  (a name with ! carries the complement)"
-puts $report "\nscan: [$halt_flop getName] in chain $splice_chain, now $splice_length flops"
+puts $report "\nscan: [$halt_flop getName] in chain $splice_chain, now $splice_length flops and $chain_stages inverting\
+  stages, $chain_inversion"
+puts $report "  scan input through [$hold_buffer getName]"
 foreach {where inst} [list after $previous_flop before $next_flop] {
   puts $report [format "  %-6s %s, %.1f um away" $where [$inst getName] \
     [expr {double([distance [center $inst] [center $halt_flop]]) / $dbu}]]
