@@ -257,9 +257,14 @@ foreach index $chains {
 # Spare flops stay off the chains until an ECO splices one in.
 set scan_flops 0
 set spare_flops 0
+set spliced_spares 0
 foreach inst [$block getInsts] {
   if {[string match $scan_master_pattern [[$inst getMaster] getName]] && [string match $spare_prefix* [$inst getName]]} {
-    incr spare_flops
+    if {[info exists chain_of([$inst getName])]} {
+      incr spliced_spares
+    } else {
+      incr spare_flops
+    }
   } elseif {[string match $scan_master_pattern [[$inst getMaster] getName]]} {
     incr scan_flops
     if {![info exists chain_of([$inst getName])]} {
@@ -275,7 +280,7 @@ foreach index $chains {
 set core_lengths [lsort -integer [lrange $lengths 0 15]]
 verdict scan [expr {[llength $chains] > 0 && [llength $scan_faults] == 0}] \
   [expr {[llength $scan_faults] ? "[llength $scan_faults] faults: [join [lrange $scan_faults 0 9] {; }]" : \
-    "[llength $chains] chains of [lindex $core_lengths 0] to [lindex $core_lengths end] core flops and [lindex $lengths 16] fabric flops, $scan_flops scan flops each on one chain, each SI driven by the QN before it, $spare_flops spare flops off the chains"}]
+    "[llength $chains] chains of [lindex $core_lengths 0] to [lindex $core_lengths end] core flops and [lindex $lengths 16] fabric flops, $scan_flops scan flops each on one chain, each SI driven by the QN before it, $spare_flops spare flops off the chains[expr {$spliced_spares ? " and $spliced_spares spliced in" : ""}]"}]
 
 puts "FINAL CHECKS [expr {$failed ? {FAIL} : {PASS}}]"
 exit [expr {$failed > 0}]
