@@ -328,28 +328,32 @@ follow the order in which they were found, and the two releases each had a J1.
      - The frozen check compares with the rebuilt base, which differs from 1.3's masks if any base input or tool
        changed.
      - high
-     - The ECO stage compares the rebuilt base with 1.3's committed digest before it changes anything.
-     - ``make eco-route`` on release run rel-13's database: 236,005 instances in 237 masters equal
-       ``views/base_layers.txt``. Shown to stop on a database whose cells differ (trial on spares-13's tree-stage
-       database). The ECO's sign-off is open.
+     - The ECO stage checks that every flow input equals release 1.3's list (``eco/base_inputs.txt``, written from
+       tag ``v1.3``) and that the rebuilt base equals 1.3's committed digest, before it changes anything.
+     - Run eco-14: 52 flow inputs equal release 1.3's, and 236,005 instances in 237 masters equal
+       ``views/base_layers.txt``; the ECO's ``frozen`` check passed (4 of 4). The input check was seen to fail on a
+       changed flow file and on an added one, and the digest check on the tree stage's database (trial on
+       spares-13). CI runs the input check.
    * - J2
      - A halt bit left off the chains breaks full scan, and a spliced one breaks the scan shift run unless the
        chain list follows.
      - high
-     - The halt bit is a spare flop spliced by metal into the nearest core chain, and the ECO writes its own
-       chain list for the scan shift run.
-     - Trial on spares-13's database: scan shift passes on the ECO netlist with its chain list (chain 8 at 800
-       flops). On rel-13's database the same splice was made; its scan shift run is open.
+     - The halt bit is a spare flop spliced by metal into the nearest core chain, behind a spare buffer that mends
+       the new link's hold, and the ECO writes its own chain list and a note of the changed chain.
+     - Run eco-14: chain 8 at 800 flops and 800 inverting stages (not inverting); scan shift PASS on the ECO's
+       netlist with its chain list, final checks PASS (69 spare flops off the chains and 1 spliced in), hold at
+       FF +1.56 ps after the buffer where the first route read -1.37 ps on the new link.
    * - J4
      - One ``views/`` folder cannot pass both configurations once a timing arc moves.
      - medium
      - The ECO's views go in a folder of their own, checked by the ECO configuration's ``[[rebuilt]]`` entries.
-     - Open.
+     - Run eco-14: ``eco/views`` passed ``rebuilt`` (10 of 10) with ``views/`` left as release 1.3's. The arcs
+       did move: ``scan_out[8]``'s clock-to-output by up to 4.5 ps at SS. The straight release run is open.
    * - J5
      - An ECO route that stops writes no database, so the ECO's sign-off never runs and nothing can be listed.
      - medium
-     - The ECO stage always writes its best routed database and the router's violation count, and fails only
-       on a crash or a net without wire.
-     - Open. The first route on rel-13's database stopped in detailed routing with DRT-1231 on a pin the change
-       did not touch, and wrote nothing; the stage now releases that pin's net, routes again and writes the
-       database whatever is left.
+     - The ECO stage routes only the touched nets, with the nets near them FIXED and the rest parked, releases the
+       net of a pin without access point and starts again, writes its database and the router's violation count
+       whatever is left, and fails only on a crash or a net without wire.
+     - Run eco-14: 47 nets routed to 0 violations in 908 s (20 GB), against a whole-design route that stopped at
+       DRT-1231 (eco-13) or took its first pass at 37 GB (eco-14's first try); the ECO's sign-off ran to its end.

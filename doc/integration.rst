@@ -811,6 +811,37 @@ Note that with ideal clocks OpenSTA takes the model's clock tree path off each o
 tree already balanced the block's registers, so figures read on the model before the parent's clock tree is built
 are early by the insertion delay.
 
+Halt-on-error revision (release 1.4, in progress)
+-------------------------------------------------
+
+Release 1.4 adds halt on error to release 1.3 as a metal-only ECO on its routed database (``eco/README.rst``).
+The figures here are from run eco-14, the ECO on run rel-13's database, which signed off except for the two items
+that the release run settles (the views, committed after it, and the first record of the ECO's figures). Release
+1.4 itself is not yet built by a straight run, so release 1.3 is what the block hands off.
+
+What changes for the parent:
+
+* **Register map.** ``CONTROL`` bit 2 (RW, reset 0) is halt on error, reserved in release 1.3. With it set, a lookup
+  that sees a parity error and a memory response with the error bit or with no open operation each clear
+  ``CONTROL`` bit 0 at the edge at which their counter takes them, and the request ports stop taking requests
+  until software sets bit 0 again (*Dagupan-DIR interface*, sections *Registers*, *Halt on error* and *Order and
+  collisions*). With bit 2 clear the block behaves as release 1.3.
+* **ID.** ``ID`` reads 0x44495231 (release 1.3: 0x44495230).
+* **Scan.** The halt bit is spare flop ``spare_66_flop``, spliced into chain 8 between ``u_bank5/side_summary[1]``
+  and ``u_bank5/side_set[5]`` with spare buffer ``spare_66_buf`` ahead of its scan input. Chain 8 has 800 flops
+  and 800 inverting stages, so ``scan_out[8]`` gives ``scan_in[8]`` from 800 shift cycles before, not inverted;
+  every other chain is as in *Test*. The ECO writes its own chain list and a note of the changed chain (index,
+  clock, length, inverting stages), and the scan shift simulation of the ECO's netlist with that list passed on all
+  17 chains.
+* **Pins, abstract, pin order.** Unchanged: ``eco/views`` holds the same abstract and pin order files as ``views/``,
+  and the same base-layer digest.
+* **Timing models.** ``eco/views`` holds the ECO revision's models. Against release 1.3's, the clock-to-output of
+  ``scan_out[8]`` is up to 4.5 ps later at SS, and every other arc moves by under 0.7 ps; input capacitances move
+  by under 0.006 fF.
+* **Timing, clocks, power.** Sign-off's worst setup at SS is +6.84 ps and worst hold at FF +1.56 ps in both modes,
+  as in release 1.3. Shift-mode setup at SS falls from +149.1 to +89.0 ps. Clock arrivals move by under 0.01 ps,
+  and the power estimate stays at 132.0 mW.
+
 Open items
 ----------
 

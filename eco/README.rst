@@ -223,16 +223,90 @@ result. On that database:
    * - ``eco/base_check.tcl`` on the tree stage's database against the stitch stage's digest
      - stops with an error, as it should
 
-On release 1.3's own database (run rel-13), ``make eco-route`` found the base layers equal to the committed digest
-(236,005 instances in 237 masters) and made the same change as on the trial database: the same 20 spare cells,
-the same splice and the same 46 nets. Its first detailed route stopped after 6 minutes with DRT-1231, a pin without
-an access point (``u_spine/g_lane[4].u_lane/stage_rtag[3]/SE``), and the stage wrote no database. The stage now
-releases the net of such a pin, routes again and writes its database whatever the router leaves. In its second run
-the stage released the pin's net (``net19908``, a scan-enable net), and the router's next attempt went past the
-point where the first had stopped: 30% of its first pass after about 8 minutes, with 5,970 violations open and a
-28 GB footprint. That run was stopped unfinished when the session's time ran out, so the routed result, the ECO's
-timing, DRC, LVS, views and the rest of its sign-off have not been obtained yet. A whole-design pass of the router
-takes about 2 hours from guides on this block, so the ECO route should be started early in a session.
+Run eco-13 was the first try on release 1.3's own database (run rel-13). ``make eco-route`` found the base layers
+equal to the committed digest (236,005 instances in 237 masters) and made the same change as on the trial
+database. Its first detailed route, of the whole design, stopped after 6 minutes with DRT-1231, a pin without an
+access point (``u_spine/g_lane[4].u_lane/stage_rtag[3]/SE``), and wrote no database. With the pin's net released,
+the second try went past that point and was stopped unfinished when the session's time ran out.
 
-The patched copy also passes Verilator lint with the options of ``make lint``, run by hand inside the copy. Not run
-on the ECO: coverage, gate-level simulation, the crossing and structure checks, and the layout checks.
+eco-14: the ECO on release 1.3's database
+-----------------------------------------
+
+Run eco-14 ran the ECO stage and the ECO's sign-off in the clone of run rel-13, on its final database, at 8 threads:
+the route tries at commits 4f933df to a4bd5c2, then ``make -k eco-signoff eco-scan-shift eco-check-final`` at
+a4bd5c2 and ``signoff run eco/dagupan_dir_eco.toml --only rebuilt`` once the views were committed (8ecdb7e). Commit
+4094a9e later added the chain's inversion to the report (the database is the same), and the first line below comes
+from a standalone run of that script on the same base.
+
+The whole-design route was tried once more, to the end of the router's first pass: 25,157 violations after it,
+against 25,186 for release 1.3's own detailed route. The router had ripped up and rerouted every net, as a full
+route does. Two probes followed, each a session of its own on the changed database:
+
+* every net other than the touched ones without guides: the first pass again walked every net (35 GB at 30%);
+* every net other than the touched ones given as FIXED wiring in a DEF: 41 violations at 30% of the first pass, so
+  the FIXED wires were kept, but the pass still took 27 min and 39 GB, like a full pass, and the second pass ran at
+  the same pace.
+
+Parking every net as special wiring routed the 46 nets in 334 s, but releasing the parked nets within reach of the
+new shapes into the next round grew from 665 nets to 5,916 in two rounds, since rerouted nets do not take their old
+tracks. The stage now keeps the nets within 0.5 um of the guides as FIXED wiring and parks the rest. Its first run
+(at 499ba6b, without the hold buffer) routed the 46 nets in one round, and the 4,303 kept nets came
+back from the routing session shape for shape; the flow's final report then read -1.37 ps of hold at FF on the new
+scan link into the halt flop (its clock 36 ps after the launching one), so the change now puts a spare buffer on
+that link. The run of a4bd5c2::
+
+    base inputs: 52 flow inputs equal release 1.3's
+    base check: 236005 instances in 237 masters equal views/base_layers.txt
+    eco: 21 spare cells, 21 nets created, 26 reconnected
+    eco park: 4252 nets kept near the change, 81899 nets with 1583789 shapes parked, 47 nets to route, in 18 s
+    eco route session: 854 s, 0 violations, 47 nets routed, 4646 nets kept
+    eco neighbours: 47 nets routed, 2456 new shapes, 0 parked nets within 60 units of them (4252 kept nets left out)
+    eco route: 47 nets, 908 s, 1 rounds, 1 sessions, 0 violations, 0 parked nets within reach of new shapes
+    5_5_eco_hold.odb: 1066.55 s elapsed, 19833992 kB peak
+    eco: chain 8 has 800 flops and 800 inverting stages, not inverting
+
+The ECO's sign-off::
+
+    SIGNOFF FAIL dagupan_dir_eco (not signed off): 30 passed; failed: rebuilt, record; not applicable: antenna, levels
+
+``rebuilt`` failed because ``eco/views`` did not exist yet when the run started. Once ``make eco-update-views`` had
+copied the run's views there, ``--only rebuilt`` passed (10 of 10). ``record`` failed because ``runs/signoff.csv``
+holds no figures of the ECO configuration yet; the release run records them (``scripts/signoff.sh`` passes
+``--record`` when the file has none). Every other check passed, ``frozen`` and ``equiv`` among them. The project's
+own scripts on the ECO database: SCAN SHIFT PASS (17 chains, chain 8 at 800 flops) and FINAL CHECKS PASS.
+
+.. list-table:: ECO figures (run eco-14, sign-off) against release 1.3 (run rel-13)
+   :header-rows: 1
+
+   * - figure
+     - rel-13
+     - eco-14
+   * - cells added, removed, moved, resized
+     - (the base)
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - (the base)
+     - 47
+   * - router violations, DRC violations
+     - 0, 0
+     - 0, 0
+   * - setup at SS, func / shift
+     - +6.84 / +149.1 ps
+     - +6.84 / +89.0 ps
+   * - hold at FF, func and shift
+     - +1.56 ps
+     - +1.56 ps
+   * - wire length
+     - 862,318 um
+     - 863,020 um
+   * - power (estimate)
+     - 132.0 mW
+     - 132.0 mW
+   * - registers
+     - 12,884
+     - 12,885
+
+The views (``eco/views``) keep release 1.3's abstract, pin order and base-layer digest byte for byte. In the timing
+models, the clock-to-output of ``scan_out[8]`` moves by up to 4.5 ps at SS and every other arc by under 0.7 ps.
+
+The patched copy also passes Verilator lint with the options of ``make lint``, run by hand inside the copy.

@@ -427,6 +427,18 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 5,970 open (router, unfinished)
      - 
+   * - eco-14
+     - 4f933df to a4bd5c2, the ECO stage on rel-13's database in its clone; views committed in 8ecdb7e
+     - whole-die route tried again and stopped after its first pass; FIXED and unguided probes; 47 nets routed
+       with the nets near the change FIXED and the rest parked, in 908 s; ECO sign-off 30 passed, failed only
+       ``rebuilt`` (views not yet committed, then passed) and ``record`` (no ECO figures recorded)
+       (``eco/README.rst``)
+     - +6.8
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the

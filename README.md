@@ -91,7 +91,7 @@ Closed:
 * hold at every corner in both modes, clock slew, port skew and insertion, equivalence, crossings, structure,
   power, IR drop, DRC and LVS, the outline and the scan chains;
 * the hand-off views and releases 1.0 to 1.3;
-* CI on a clean checkout of 0764ea7 with an empty HOME, 15 min 45 s (see Building and testing).
+* CI on a clean checkout of 0eac5b9 with an empty HOME, 16 min 21 s (see Building and testing).
 
 Open:
 
@@ -110,10 +110,13 @@ Open:
 * an ECO stage that can add a cell with DRC clean (``runs/eco.rst``); it is off by default;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
   is optimistic. The integration notes give the margins the parent must add (``make model-check``);
-* release 1.4, the halt-on-error change as a metal-only ECO on release 1.3 (``eco/README.rst``): the specification,
-  RTL and bench patches, the netlist change by spare cells and the ECO stage's scripts are written and tried on a
-  scratch database (equivalence proved against the patched RTL), but the route on release 1.3's database, the ECO's
-  views and its sign-off have not been run.
+* release 1.4, the halt-on-error change as a metal-only ECO on release 1.3 (``eco/README.rst``). Run eco-14 made it
+  on rel-13's database: 21 spare cells, 47 nets routed to 0 router violations in 15 min with the nets near the change
+  held as FIXED wiring, and the ECO's own sign-off passed 30 checks (``frozen`` with no cell added, removed or moved,
+  ``equiv`` against the patched RTL, timing, DRC, LVS) and failed only ``rebuilt`` (its views were committed after
+  it started; ``--only rebuilt`` then passed) and ``record`` (no ECO figures recorded yet). The straight release run,
+  ``make signoff NUM_CORES=8`` from an empty build folder, which builds 1.3, signs it off and then applies and signs
+  off the ECO (about 4 h 40 min: rel-13's 3 h 38 min and eco-14's stage times), has not been run.
 
 The design is signed off (release 1.3, run rel-13).
 
@@ -122,9 +125,9 @@ The design is signed off (release 1.3, run rel-13).
 The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It lints the RTL, runs
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants``, the four-state reset simulation,
 the halt-on-error revision's bench and planted faults on its patched copy (``make eco-faults``), the flow through
-placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan check. On a clean
-checkout of 0764ea7 with an empty HOME it passed in 15 min 45 s (7 steps), with the integration notes' model check
-running beside it.
+placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan check, and checks
+that the flow inputs still equal release 1.3's (``eco/base_inputs.sh check``). On a clean checkout of 0eac5b9 with
+an empty HOME it passed in 16 min 21 s (8 steps), beside the ECO sign-off of run eco-14.
 
 | target | what it does |
 |---|---|
@@ -142,9 +145,9 @@ running beside it.
 | ``make bumps`` | bump feed points for the IR check |
 | ``make views`` | the hand-off views in ``build/views``: GDS, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF by corner, SDC of each mode, the pin order of the four edges that face a neighbour, the base-layer digest and the spare-cell list |
 | ``make update-views`` | copies the abstract, the three Liberty models, the pin order, the base-layer digest and the spare-cell list into ``views/``, where they are committed and checked by sign-off's ``rebuilt`` |
-| ``make eco-bench``, ``make eco-faults``, ``make eco-route``, ``make eco-signoff`` and the rest of ``eco/eco.mk`` | the halt-on-error revision (release 1.4 in progress) on a patched copy and on release 1.3's database, described in ``eco/README.rst`` |
+| ``make eco-bench``, ``make eco-faults``, ``make eco-route``, ``make eco-signoff`` and the rest of ``eco/eco.mk`` | the halt-on-error revision (release 1.4 in progress) on a patched copy and on release 1.3's database, described in ``eco/README.rst``; its views are committed in ``eco/views`` |
 | ``make model-check`` | the SS timing model against the flat block at one port of each interface |
-| ``make signoff`` | everything to GDS and the views, then the whole sign-off run and the project's own scripts (scan shift, four-state reset, final checks); a run with no ``runs/signoff.csv`` records its figures there |
+| ``make signoff`` | everything to GDS and the views, then the whole sign-off run and the project's own scripts (scan shift, four-state reset, final checks); then the halt-on-error ECO stage on that database and the same for the ECO revision with its own configuration; each configuration records its figures in ``runs/signoff.csv`` when the file has none of them |
 
 Tools: the ``signoff`` command (the project's sign-off, which it needs and does not contain), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its SystemVerilog front end, Verilator, Icarus Verilog,
