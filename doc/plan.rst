@@ -723,7 +723,17 @@ cells skips the spare tie-high cells.
 ``views/spare_cells.txt``, and writes the base-layer digest of the final database, ``views/base_layers.txt``,
 from ``scripts/base_layers.tcl``. The digest hashes every instance's name, master, place and orientation, fill
 and taps included, in name order, as a whole and master by master. A metal-only ECO must leave it unchanged, and
-the ECO stage compares the rebuilt base with it before it changes anything.
+the ECO stage compares the rebuilt base with it before it changes anything, after checking that every flow input
+equals the release's.
+
+A metal-only ECO routes only the nets that it changes. Handed the routed database as it stands, the detailed router
+rips up and reroutes every net in its first passes, which costs as much as routing the block again (about two
+hours). The ECO stage therefore gives the router every net with a shape within 0.5 um of the changed nets' guides
+as FIXED wiring, which it keeps and checks new wires against by every rule, and parks every other net as special
+wiring, which costs it nothing. It checks after the route that no parked net lies within 60 nm of a new shape on
+the same layer, a reach past the spacing rules of the signal layers, and keeps any such net as FIXED in a further
+round. The halt-on-error ECO of release 1.4 is the first such change (record *Halt on error ECO*): its new scan link
+into the halt flop passes a spare buffer, since its first route missed hold there by 1.37 ps at FF.
 
 Power grid
 ----------
