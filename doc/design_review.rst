@@ -348,7 +348,8 @@ follow the order in which they were found, and the two releases each had a J1.
      - medium
      - The ECO's views go in a folder of their own, checked by the ECO configuration's ``[[rebuilt]]`` entries.
      - Run eco-14: ``eco/views`` passed ``rebuilt`` (10 of 10) with ``views/`` left as release 1.3's. The arcs
-       did move: ``scan_out[8]``'s clock-to-output by up to 4.5 ps at SS. The straight release run is open.
+       did move: ``scan_out[8]``'s clock-to-output by up to 4.5 ps at SS. In run dry-14 both configurations signed
+       off in one ``make signoff``. The straight release run is open.
    * - J5
      - An ECO route that stops writes no database, so the ECO's sign-off never runs and nothing can be listed.
      - medium

@@ -309,4 +309,28 @@ own scripts on the ECO database: SCAN SHIFT PASS (17 chains, chain 8 at 800 flop
 The views (``eco/views``) keep release 1.3's abstract, pin order and base-layer digest byte for byte. In the timing
 models, the clock-to-output of ``scan_out[8]`` moves by up to 4.5 ps at SS and every other arc by under 0.7 ps.
 
+dry-14: the sign-off half of the release procedure
+--------------------------------------------------
+
+``make signoff NUM_CORES=8`` in the same clone at d50c85b, on rel-13's build and eco-14's ECO folder, ran
+``scripts/signoff.sh`` as a release run will. The ECO stage ran again, since the change's script had changed (the
+chain note), and wrote a database equal in content to eco-14's, so the final stage and the views did not run
+again. Both configurations signed off::
+
+    SIGNOFF PASS dagupan_dir: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dagupan_dir_eco: 31 passed; not applicable: antenna, levels, record
+    signoff        PASS   1356 s
+    scan_shift     PASS    104 s
+    xcheck         PASS      1 s
+    final_checks   PASS      4 s
+    eco_build      PASS   1130 s
+    eco_signoff    PASS   1526 s
+    eco_scan_shift PASS    105 s
+    eco_xcheck     PASS      1 s
+    eco_final_checks PASS      4 s
+
+Release 1.3's ``record`` compared its figures with ``runs/signoff.csv`` and passed. The ECO's was not applicable
+because it wrote the ECO's figures there for the first time; those rows are committed, so the release run compares
+with them. This is not the release: the 1.3 database was rel-13's, not rebuilt in the same run.
+
 The patched copy also passes Verilator lint with the options of ``make lint``, run by hand inside the copy.

@@ -439,6 +439,16 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 0
      - 0
      - 
+   * - dry-14
+     - d50c85b, ``make signoff`` in rel-13's clone on its build and eco-14's ECO folder
+     - sign-off half of the release procedure: SIGNOFF PASS for release 1.3 (30 passed) and for the ECO (31
+       passed), own scripts pass on both; the ECO's figures recorded (``eco/README.rst``)
+     - +6.8
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the

@@ -114,7 +114,9 @@ Open:
   on rel-13's database: 21 spare cells, 47 nets routed to 0 router violations in 15 min with the nets near the change
   held as FIXED wiring, and the ECO's own sign-off passed 30 checks (``frozen`` with no cell added, removed or moved,
   ``equiv`` against the patched RTL, timing, DRC, LVS) and failed only ``rebuilt`` (its views were committed after
-  it started; ``--only rebuilt`` then passed) and ``record`` (no ECO figures recorded yet). The straight release run,
+  it started; ``--only rebuilt`` then passed) and ``record`` (no ECO figures recorded yet). Run dry-14 then ran
+  ``make signoff`` on that build: SIGNOFF PASS for both configurations (30 and 31 passed), own scripts passing, and
+  the ECO's figures recorded in ``runs/signoff.csv``. The straight release run,
   ``make signoff NUM_CORES=8`` from an empty build folder, which builds 1.3, signs it off and then applies and signs
   off the ECO (about 4 h 40 min: rel-13's 3 h 38 min and eco-14's stage times), has not been run.
 
