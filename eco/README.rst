@@ -334,3 +334,9 @@ because it wrote the ECO's figures there for the first time; those rows are comm
 with them. This is not the release: the 1.3 database was rel-13's, not rebuilt in the same run.
 
 The patched copy also passes Verilator lint with the options of ``make lint``, run by hand inside the copy.
+
+Listed weaknesses of the scripts: ``halt_park.py`` and ``halt_neighbours.py`` repeat the wire-shape walk and the
+parking of ``flow/eco_park.py`` (about eleven lines), and ``halt_route_def.tcl`` the reading of LEFs and DEF of
+``flow/eco_route.tcl``. The flow's files must keep release 1.3's content for the base check, so they were not made
+shareable. The two new Python scripts also repeat six lines between them. ``base_check.tcl`` repeats the digest of
+``scripts/base_layers.tcl`` (nine lines).
