@@ -333,7 +333,8 @@ follow the order in which they were found, and the two releases each had a J1.
      - Run eco-14: 52 flow inputs equal release 1.3's, and 236,005 instances in 237 masters equal
        ``views/base_layers.txt``; the ECO's ``frozen`` check passed (4 of 4). The input check was seen to fail on a
        changed flow file and on an added one, and the digest check on the tree stage's database (trial on
-       spares-13). CI runs the input check.
+       spares-13). CI runs the input check. Release run rel-14: both checks passed on a 1.3 database rebuilt
+       from an empty build folder, and ``frozen`` passed against it (0 cells added, removed, moved or resized).
    * - J2
      - A halt bit left off the chains breaks full scan, and a spliced one breaks the scan shift run unless the
        chain list follows.
@@ -342,14 +343,16 @@ follow the order in which they were found, and the two releases each had a J1.
        the new link's hold, and the ECO writes its own chain list and a note of the changed chain.
      - Run eco-14: chain 8 at 800 flops and 800 inverting stages (not inverting); scan shift PASS on the ECO's
        netlist with its chain list, final checks PASS (69 spare flops off the chains and 1 spliced in), hold at
-       FF +1.56 ps after the buffer where the first route read -1.37 ps on the new link.
+       FF +1.56 ps after the buffer where the first route read -1.37 ps on the new link. Release run rel-14: the
+       same splice, scan shift and final checks PASS.
    * - J4
      - One ``views/`` folder cannot pass both configurations once a timing arc moves.
      - medium
      - The ECO's views go in a folder of their own, checked by the ECO configuration's ``[[rebuilt]]`` entries.
      - Run eco-14: ``eco/views`` passed ``rebuilt`` (10 of 10) with ``views/`` left as release 1.3's. The arcs
        did move: ``scan_out[8]``'s clock-to-output by up to 4.5 ps at SS. In run dry-14 both configurations signed
-       off in one ``make signoff``. The straight release run is open.
+       off in one ``make signoff``. Release run rel-14, from an empty build folder: ``rebuilt`` passed in both
+       configurations (10 of 10 each), and both signed off in the one run.
    * - J5
      - An ECO route that stops writes no database, so the ECO's sign-off never runs and nothing can be listed.
      - medium
@@ -358,3 +361,4 @@ follow the order in which they were found, and the two releases each had a J1.
        whatever is left, and fails only on a crash or a net without wire.
      - Run eco-14: 47 nets routed to 0 violations in 908 s (20 GB), against a whole-design route that stopped at
        DRT-1231 (eco-13) or took its first pass at 37 GB (eco-14's first try); the ECO's sign-off ran to its end.
+       Release run rel-14: the same 47 nets, 0 violations in 916 s (19.9 GB).

@@ -18,6 +18,11 @@ the block's, because the model writer keeps only the latest path to each output,
 check on the block's outputs optimistic. The SRAM macros have a typical view only, so figures marked *estimate*
 rest on that view (see `Estimates`_).
 
+Run rel-14, the release run of 1.4 (``make signoff NUM_CORES=8`` at commit 18a479b, set up as rel-13 was), rebuilt
+release 1.3's database equal to rel-13's: its views and netlist byte for byte, its GDS apart from the dates. The
+figures of rel-13 below therefore hold for it too. Section `Halt-on-error revision (release 1.4)`_ gives what
+release 1.4 changes for the parent.
+
 Clocks
 ------
 
@@ -811,13 +816,14 @@ Note that with ideal clocks OpenSTA takes the model's clock tree path off each o
 tree already balanced the block's registers, so figures read on the model before the parent's clock tree is built
 are early by the insertion delay.
 
-Halt-on-error revision (release 1.4, in progress)
--------------------------------------------------
+Halt-on-error revision (release 1.4)
+------------------------------------
 
 Release 1.4 adds halt on error to release 1.3 as a metal-only ECO on its routed database (``eco/README.rst``).
-The figures here are from run eco-14, the ECO on run rel-13's database, which signed off except for the two items
-that the release run settles (the views, committed after it, and the first record of the ECO's figures). Release
-1.4 itself is not yet built by a straight run, so release 1.3 is what the block hands off.
+The figures here are from run rel-14, the straight release run, which rebuilt release 1.3's database (equal to run
+rel-13's), signed it off, and then made the ECO and signed it off with the ECO's own configuration: SIGNOFF PASS
+for both. Release 1.4 is what the block hands off; its views are in ``eco/views``, and ``views/`` keeps release
+1.3's for a parent that stays on 1.3. The ECO made in run eco-14 on rel-13's database gave the same figures.
 
 What changes for the parent:
 
@@ -839,7 +845,7 @@ What changes for the parent:
   ``scan_out[8]`` is up to 4.5 ps later at SS, and every other arc moves by under 0.7 ps; input capacitances move
   by under 0.006 fF.
 * **Timing, clocks, power.** Sign-off's worst setup at SS is +6.84 ps and worst hold at FF +1.56 ps in both modes,
-  as in release 1.3. Shift-mode setup at SS falls from +149.1 to +89.0 ps. Clock arrivals move by under 0.01 ps,
+  as in release 1.3. Shift-mode setup at SS falls from +149.1 to +89.0 ps (+371.1 ps at TT, +533.2 ps at FF). Clock arrivals move by under 0.01 ps,
   and the power estimate stays at 132.0 mW.
 
 Open items

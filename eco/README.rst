@@ -333,6 +333,59 @@ Release 1.3's ``record`` compared its figures with ``runs/signoff.csv`` and pass
 because it wrote the ECO's figures there for the first time; those rows are committed, so the release run compares
 with them. This is not the release: the 1.3 database was rel-13's, not rebuilt in the same run.
 
+rel-14: the release run of 1.4
+------------------------------
+
+``make signoff NUM_CORES=8`` at 18a479b, in a clean clone placed beside the specification's locked limits, with an
+empty build folder and an empty HOME, on an otherwise idle machine (``runs/rel14_signoff.txt``). It took 15,885 s
+(4 h 25 min) at a peak of 36.8 GB, in detailed routing. In order, it:
+
+* built release 1.3 from the committed flow inputs. The placed, tree and stitched databases were byte for byte
+  rel-13's. The global-routed database differed in 198 bytes (the stored pin-access data) with the same log, and the
+  router reported the same violation counts in every pass, 0 at the end, and the same 862,318 um of wire. The views
+  came out equal to rel-13's: abstract, timing models, pin order, base-layer digest, spare list and netlist byte for
+  byte, and the GDS record for record apart from its dates. Detailed routing took 6,447 s (rel-13: 6,847 s);
+* signed off release 1.3: ``SIGNOFF PASS dagupan_dir: 30 passed``, with ``lock``, ``rebuilt`` (``views/``) and
+  ``record`` (against ``runs/signoff.csv``) among them, and the scan shift, four-state reset and final checks passing;
+* ran the ECO stage on that database: 52 flow inputs equal release 1.3's, the base equal to
+  ``views/base_layers.txt``, the same 21 spare cells and 47 nets, routed to 0 violations in one round and one session
+  (916 s, stage 1,075 s at 19.9 GB), no parked net within reach of a new shape;
+* signed off the ECO revision: ``SIGNOFF PASS dagupan_dir_eco: 32 passed``, not applicable only ``antenna`` and
+  ``levels``. ``frozen`` passed with 0 cells added, removed, moved or resized and 47 nets rerouted. ``rebuilt``
+  (``eco/views``) and ``record`` (against the ECO rows of ``runs/signoff.csv``) passed, and the built ECO views are
+  byte for byte those committed. Its own scripts passed: scan shift (chain 8 at 800 flops), four-state reset and
+  final checks.
+
+Nothing was recorded or committed during the run: ``runs/signoff.csv`` and both views folders were left as they were.
+
+.. list-table:: Release 1.4 against release 1.3 (run rel-14, sign-off)
+   :header-rows: 1
+
+   * - figure
+     - 1.3 database
+     - 1.4 (ECO)
+   * - cells added, removed, moved, resized
+     - (the base)
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - (the base)
+     - 47
+   * - setup, func, at SS / TT / FF
+     - +6.84 / +189.3 / +263.3 ps
+     - +6.84 / +188.3 / +261.9 ps
+   * - setup, shift, at SS / TT / FF
+     - +149.1 / +416.4 / +565.5 ps
+     - +89.0 / +371.1 / +533.2 ps
+   * - hold, both modes, at SS / TT / FF
+     - +14.64 / +7.86 / +1.56 ps
+     - +14.68 / +7.89 / +1.56 ps
+   * - wire length
+     - 862,318 um
+     - 863,020 um
+   * - power at TT (estimate)
+     - 132.0 mW
+     - 132.0 mW
+
 The patched copy also passes Verilator lint with the options of ``make lint``, run by hand inside the copy.
 
 Listed weaknesses of the scripts: ``halt_park.py`` and ``halt_neighbours.py`` repeat the wire-shape walk and the

@@ -449,6 +449,17 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 0
      - 0
      - 
+   * - rel-14
+     - 18a479b, clean clone beside the locked limits, empty build folder and HOME, ``make signoff NUM_CORES=8``
+     - release 1.4: release 1.3 rebuilt equal to rel-13 (views, netlist, GDS apart from its dates) and signed off
+       (30 passed), then the ECO stage (47 nets, 0 violations) and the ECO's sign-off (32 passed), own scripts pass
+       on both; 15,885 s (``rel14_signoff.txt``, ``eco/README.rst``)
+     - +6.8
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the

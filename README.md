@@ -14,13 +14,14 @@ spare-cell clusters in black (drawn larger than they are).
 
 ## Targets and results
 
-Figures are from run rel-13, the release run of 1.3, unless a row names another run. Rel-13 is ``make signoff
-NUM_CORES=8`` at 7b9a25c in a clean clone placed beside the specification's locked limits, with an empty build
-folder and an empty HOME (13,076 s). Every stage ran, and its sign-off failed only ``rebuilt``, on the views
-committed before the run. Its own views were then committed (7e4a302, tag ``v1.3``), and ``make signoff
-NUM_CORES=8`` ran again in the same clone, rebuilding nothing: SIGNOFF PASS, 29 checks passed (``lock`` among
-them). Main's flow inputs equal release 1.3's. The SRAM macros have only a typical view, so power, IR drop and every
-path through a macro are estimates.
+Figures are from run rel-14, the release run of 1.4, unless a row names another run. Rel-14 is ``make signoff
+NUM_CORES=8`` at 18a479b in a clean clone placed beside the specification's locked limits, with an empty build
+folder and an empty HOME (15,885 s). It built release 1.3's database, signed it off, then applied the halt-on-error
+ECO and signed off the ECO revision with its own configuration: SIGNOFF PASS for both. The 1.3 database came out
+equal to release 1.3's own (run rel-13): the same router counts and wire length, the views and netlist byte for
+byte, and the GDS equal apart from its dates. So the figures below are those of release 1.3's database, and a row
+gives release 1.4's figure where it differs. Main's flow inputs equal release 1.3's. The SRAM macros have only a
+typical view, so power, IR drop and every path through a macro are estimates.
 
 | target | limit | result | status |
 |---|---|---|---|
@@ -29,9 +30,9 @@ path through a macro are estimates.
 | hit latency spread between banks and edges | 0 | 0 | met |
 | passing bus latency | exactly 1 cycle | 1 | met |
 | outline | frozen die 263.25 x 210.60 um | 263.25 x 210.60 um (55,440 um2) | met |
-| setup slack, func | at least 0 at SS, TT and FF | +6.8 ps at SS, +189.3 at TT, +263.3 at FF | met |
-| setup slack, shift | at least 0 | +149.1 ps at SS, +416.4 at TT, +565.5 at FF | met |
-| hold slack, both modes | at least 0 | +14.6 ps at SS, +7.9 at TT, +1.6 at FF | met |
+| setup slack, func | at least 0 at SS, TT and FF | +6.8 ps at SS, +189.3 at TT, +263.3 at FF; release 1.4: +6.8, +188.3, +261.9 | met |
+| setup slack, shift | at least 0 | +149.1 ps at SS, +416.4 at TT, +565.5 at FF; release 1.4: +89.0, +371.1, +533.2 (the new scan link) | met |
+| hold slack, both modes | at least 0 | +14.6 ps at SS, +7.9 at TT, +1.6 at FF; release 1.4: +14.7, +7.9, +1.6 | met |
 | setup at SS before the ECO stages, flow's extraction | within 10 ps of zero | -0.99 ps (clean-11: -45.94) | met |
 | hold at FF before the hold ECO, both modes, flow's extraction | at least 0 | -2.97 ps on three D pins in ``u_bank3`` (clean-11: -10.27); four threshold swaps gave +1.56 | missed |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst data slew 318.9 ps against 320 at SS | met |
@@ -40,20 +41,20 @@ path through a macro are estimates.
 | clock skew at port registers | 5% of the period (aim 40 ps) | 35.0 ps at SS (39.4 at FF) | met |
 | clock insertion, ``core_clk`` mean at SS | planned well below 478 ps | 375.2 ps | met |
 | SRAM clock lead | about 60 ps (window 50 to 70) ahead of the driving flops | 53.0 to 64.0 ps, all 16 in the window, at the tree stage; 54.4 to 78.2 ps, 11 of 16 in the window, on the routed design (estimate) | met before routing, missed once routed |
-| spare cells | about 1% of the cells, in clusters of about ten | 840 cells in 70 clusters of 12 (0.98% of 85,652), listed in ``views/spare_cells.txt`` | met |
+| spare cells | about 1% of the cells, in clusters of about ten | 840 cells in 70 clusters of 12 (0.98% of 85,652), listed in ``views/spare_cells.txt``; release 1.4 uses 21 of them | met |
 | SLVT share | at most 25% | 6.30% (5,396 of 85,652 cells) | met |
 | routing layers | signals M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker | met |
 | DRC and LVS | no marker beyond a stock block's | DRC passes, 0 opens and 0 shorts | met |
 | static IR drop | within 3% per rail | 1.53% on VDD, 1.80% on VSS (estimate) | met |
-| power, workload run at TT | reported | 132.0 mW (estimate) | reported |
-| scan | about 16 core chains and one fabric chain | 16 chains of 799 flops and one of 95, scan shift simulation passes; the 70 spare flops are off the chains | met |
+| power, workload run at TT | reported | 132.0 mW (estimate), in both releases | reported |
+| scan | about 16 core chains and one fabric chain | 16 chains of 799 flops and one of 95, scan shift simulation passes; the 70 spare flops are off the chains. Release 1.4: the halt flop is spliced into chain 8 (800 flops, not inverting), and its scan shift simulation passes | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | met |
 | hold buffers before detailed routing | below 2,000 | 2,231 (1,151 at the stitch, 1,080 at global route); the hold margins by path class cost about 630 | missed |
-| detailed routing time, 8 threads | under 1 hour, and the spare cells to add at most 5% to clean-12's 2 h 1 min | 1 h 54 min (6,847 s) on an otherwise idle machine, 0 violations, 862,318 um of wire, 37.2 GB | missed the hour; met against clean-12 |
+| detailed routing time, 8 threads | under 1 hour, and the spare cells to add at most 5% to clean-12's 2 h 1 min | 1 h 47 min (6,447 s) on an otherwise idle machine, 0 violations, 862,318 um of wire, 36.8 GB (rel-13: 1 h 54 min) | missed the hour; met against clean-12 |
 | cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,879 synthesized, 85,652 placed and routed | plan corrected |
 | ECO stage that can add a cell | new cells routed with LVS and DRC clean | hold buffers routed alone with LVS clean and hold met, but 353 spacing violations against the parked nets (clean-8); off by default | missed |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, ``signoff/pending`` empty, own scripts pass | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS for release 1.3's database (30 passed) and for release 1.4 (32 passed), ``signoff/pending`` empty, own scripts pass on both | met |
 
 ## Releases
 
@@ -63,6 +64,7 @@ path through a macro are estimates.
 | 1.1 (tag ``v1.1``) | 9c655fb | run clean-9 | SIGNOFF PASS, signed off |
 | 1.2 (tag ``v1.2``) | b0ee75e | run clean-11 | SIGNOFF PASS, signed off |
 | 1.3 (tag ``v1.3``) | 7e4a302 | run rel-13 (``runs/signoff.csv`` records its figures, 0994cda) | SIGNOFF PASS, signed off |
+| 1.4 (tag ``v1.4``) | 18a479b | run rel-14 (``runs/rel14_signoff.txt``); ``frozen`` against 1.3: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 47 | SIGNOFF PASS, signed off (both configurations) |
 
 Release 1.3 is handed off from rel-13's routed database, built in one straight run from an empty build folder with
 sign-off's ``lock`` check running. Against 1.2 it has 70 clusters of spare cells for metal-only changes (the
@@ -73,13 +75,27 @@ The release commits a digest of its base layers, ``views/base_layers.txt`` (236,
 order are unchanged since 1.0, and the three timing models were rebuilt. All views are listed under Building and
 testing, and sign-off's ``rebuilt`` check found every committed one equal to rel-13's build.
 
+Release 1.4 is handed off from rel-14's ECO database. It adds halt on error (``CONTROL`` bit 2) and reads ``ID``
+0x44495231, as a metal-only ECO on release 1.3's routed database (``eco/README.rst``): 21 spare cells connected, the
+halt bit in a spare flop spliced into scan chain 8, and 47 nets routed again with 0 router violations. Sign-off's
+``frozen`` check proved it against the rebuilt 1.3 database: no cell added, removed, moved or resized, and the base
+layers equal to release 1.3's committed digest. The same run rebuilt and signed off release 1.3, so both stay
+buildable from one commit. Release 1.4's views are in ``eco/views``; ``views/`` stays release 1.3's. The abstract,
+the pin order and the base-layer digest are unchanged; the timing models differ from 1.3's by up to 4.5 ps (the
+clock-to-output of ``scan_out[8]`` at SS). The integration notes give what changes for the parent. The tag ``v1.4``
+is the commit of the run; the commits after it add only its records and the documents.
+
 ## Status
 
 Closed:
 
-* sign-off: SIGNOFF PASS in run rel-13 (29 checks passed, ``lock`` among them, and 5 not applicable: frozen,
-  antenna, levels, faults, record), with ``signoff/pending`` empty and the scan shift, four-state reset and final
-  checks passing;
+* sign-off: SIGNOFF PASS for both configurations in run rel-14, the straight release run of 1.4: release 1.3's
+  database 30 passed (``lock``, ``rebuilt`` and ``record`` among them; frozen, antenna, levels and faults not
+  applicable) and the ECO revision 32 passed (``frozen`` with 0 cells added, removed, moved or resized and 47 nets
+  rerouted; antenna and levels not applicable), with ``signoff/pending`` empty and the scan shift, four-state reset
+  and final checks passing on both;
+* release 1.4, halt on error as a metal-only ECO on release 1.3's routed database (``eco/README.rst``), with its
+  specification change, bench run, planted faults, ECO script, views in ``eco/views`` and integration notes;
 * the spare cells: 840 cells in 70 clusters, FIRM through every stage, listed with their places, with the spare
   flops on the clock tree and off the chains;
 * setup before the ECO stages: -0.99 ps at SS where clean-11 read -45.94 ps, from the margins by path class that the
@@ -90,7 +106,7 @@ Closed:
 * the RTL, with one fix since clean-1 (review row T2), and the bench, mutants and coverage, all in CI;
 * hold at every corner in both modes, clock slew, port skew and insertion, equivalence, crossings, structure,
   power, IR drop, DRC and LVS, the outline and the scan chains;
-* the hand-off views and releases 1.0 to 1.3;
+* the hand-off views and releases 1.0 to 1.4;
 * CI on a clean checkout of 099fb56 with an empty HOME, 16 min 29 s (see Building and testing).
 
 Open:
@@ -103,24 +119,20 @@ Open:
   uncertainty at the capturing register, so they also act on its other pin;
 * the worst data slew: 12 hold delay cells (HB4xp67) read 326 to 333 ps once routed and were given the SLVT flavour
   by the swap ECO; sign-off's worst is 318.9 ps, against the aim of 10% under the limit;
-* detailed routing takes 1 h 54 min, against the target of one hour (``runs/routing_time.rst``);
+* detailed routing takes 1 h 47 min in rel-14 (1 h 54 min in rel-13), against the target of one hour
+  (``runs/routing_time.rst``);
 * the SRAM clock lead once routed: the branches are aimed on placement parasitics, and 11 of rel-13's 16 routed
   leads are in the 50 to 70 ps window (54.4 to 78.2 ps; clean-11 had 8). No setup or hold path misses at a macro
   pin;
 * an ECO stage that can add a cell with DRC clean (``runs/eco.rst``); it is off by default;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
   is optimistic. The integration notes give the margins the parent must add (``make model-check``);
-* release 1.4, the halt-on-error change as a metal-only ECO on release 1.3 (``eco/README.rst``). Run eco-14 made it
-  on rel-13's database: 21 spare cells, 47 nets routed to 0 router violations in 15 min with the nets near the change
-  held as FIXED wiring, and the ECO's own sign-off passed 30 checks (``frozen`` with no cell added, removed or moved,
-  ``equiv`` against the patched RTL, timing, DRC, LVS) and failed only ``rebuilt`` (its views were committed after
-  it started; ``--only rebuilt`` then passed) and ``record`` (no ECO figures recorded yet). Run dry-14 then ran
-  ``make signoff`` on that build: SIGNOFF PASS for both configurations (30 and 31 passed), own scripts passing, and
-  the ECO's figures recorded in ``runs/signoff.csv``. The straight release run,
-  ``make signoff NUM_CORES=8`` from an empty build folder, which builds 1.3, signs it off and then applies and signs
-  off the ECO (about 4 h 40 min: rel-13's 3 h 38 min and eco-14's stage times), has not been run.
+* the ECO scripts' listed weaknesses (``eco/README.rst``): the halt link's hold buffer is always placed, with no
+  timing check in the change script; the 60 nm reach of the parked-net check covers the spacing rules of M2 to M7
+  as read from the LEF, so a rule with a longer reach would go unchecked; and the scripts repeat about eleven lines
+  of the frozen flow files, which must keep release 1.3's content for the base check.
 
-The design is signed off (release 1.3, run rel-13).
+The design is signed off: release 1.4, run rel-14, and release 1.3, rebuilt and signed off in the same run.
 
 ## Building and testing
 
@@ -147,7 +159,7 @@ an empty HOME it passed in 16 min 29 s (8 steps).
 | ``make bumps`` | bump feed points for the IR check |
 | ``make views`` | the hand-off views in ``build/views``: GDS, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF by corner, SDC of each mode, the pin order of the four edges that face a neighbour, the base-layer digest and the spare-cell list |
 | ``make update-views`` | copies the abstract, the three Liberty models, the pin order, the base-layer digest and the spare-cell list into ``views/``, where they are committed and checked by sign-off's ``rebuilt`` |
-| ``make eco-bench``, ``make eco-faults``, ``make eco-route``, ``make eco-signoff`` and the rest of ``eco/eco.mk`` | the halt-on-error revision (release 1.4 in progress) on a patched copy and on release 1.3's database, described in ``eco/README.rst``; its views are committed in ``eco/views`` |
+| ``make eco-bench``, ``make eco-faults``, ``make eco-route``, ``make eco-signoff`` and the rest of ``eco/eco.mk`` | the halt-on-error revision (release 1.4) on a patched copy and on release 1.3's database, described in ``eco/README.rst``; its views are committed in ``eco/views`` |
 | ``make model-check`` | the SS timing model against the flat block at one port of each interface |
 | ``make signoff`` | everything to GDS and the views, then the whole sign-off run and the project's own scripts (scan shift, four-state reset, final checks); then the halt-on-error ECO stage on that database and the same for the ECO revision with its own configuration; each configuration records its figures in ``runs/signoff.csv`` when the file has none of them |
 
