@@ -107,7 +107,7 @@ Closed:
 * hold at every corner in both modes, clock slew, port skew and insertion, equivalence, crossings, structure,
   power, IR drop, DRC and LVS, the outline and the scan chains;
 * the hand-off views and releases 1.0 to 1.4;
-* CI on a clean checkout of 099fb56 with an empty HOME, 16 min 29 s (see Building and testing).
+* CI on a clean checkout of 90f7a68 with an empty HOME, 16 min 19 s (see Building and testing).
 
 Open:
 
@@ -140,8 +140,8 @@ The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants``, the four-state reset simulation,
 the halt-on-error revision's bench and planted faults on its patched copy (``make eco-faults``), the flow through
 placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan check, and checks
-that the flow inputs still equal release 1.3's (``eco/base_inputs.sh check``). On a clean checkout of 099fb56 with
-an empty HOME it passed in 16 min 29 s (8 steps).
+that the flow inputs still equal release 1.3's (``eco/base_inputs.sh check``). On a clean checkout of 90f7a68 with
+an empty HOME it passed in 16 min 19 s (8 steps).
 
 | target | what it does |
 |---|---|
