@@ -8,7 +8,8 @@ export TMPDIR ?= /tmp
 
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
-.PHONY: all lint bench mutants model xcheck ci early check-floorplan clean bumps views signoff scan-shift check-final
+.PHONY: all lint bench mutants model xcheck ci early check-floorplan clean bumps views signoff signoff-release scan-shift \
+        check-final
 
 all: place
 
@@ -128,9 +129,16 @@ $(FLOW_BUILD)/4_5_stitch.v $(SCAN_CHAINS): $(FLOW_BUILD)/4_5_stitch.odb ;
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	bash tests/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
-# full sign-off from the routed design: the signoff command and the project's own scripts
+# full sign-off from the routed design: the signoff command and the project's own scripts. A configuration with no
+# rows in runs/signoff.csv (or every one, with RECORD=1) gets a record run, the others the release bars; the last
+# lines say which ran.
 signoff: $(FINAL_GDS) signoff/bumps.toml
 	bash scripts/signoff.sh
+
+# the release bars alone on the build as it is, for every configuration: nothing is built or rebuilt, and the
+# recorded figures must be committed
+signoff-release:
+	bash scripts/signoff.sh --release-only
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
