@@ -329,7 +329,8 @@ follow the order in which they were found, and the two releases each had a J1.
        changed.
      - high
      - The ECO stage checks that every flow input equals release 1.3's list (``eco/base_inputs.txt``, written from
-       tag ``v1.3``) and that the rebuilt base equals 1.3's committed digest, before it changes anything.
+       release 1.3's commit 7e4a302) and that the rebuilt base equals 1.3's committed digest, before it changes
+       anything.
      - Run eco-14: 52 flow inputs equal release 1.3's, and 236,005 instances in 237 masters equal
        ``views/base_layers.txt``; the ECO's ``frozen`` check passed (4 of 4). The input check was seen to fail on a
        changed flow file and on an added one, and the digest check on the tree stage's database (trial on
@@ -362,3 +363,62 @@ follow the order in which they were found, and the two releases each had a J1.
      - Run eco-14: 47 nets routed to 0 violations in 908 s (20 GB), against a whole-design route that stopped at
        DRT-1231 (eco-13) or took its first pass at 37 GB (eco-14's first try); the ECO's sign-off ran to its end.
        Release run rel-14: the same 47 nets, 0 violations in 916 s (19.9 GB).
+
+Speed grade
+-----------
+
+These cases came up when a faster speed grade of the block was planned at 1.1 GHz (0.909 ns), with the same cycle
+counts, outline and pins, and its bench and limits were to be fixed before the work. "Next job" in the last column
+means that the speed grade's own work will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The bench derives the fabric period from the core period, so at a 0.909 ns core clock the fabric runs at
+       2.27 ns, and sign-off's power check, which holds each clock to its mode's period, fails. Once the bench is
+       locked it can't be mended.
+     - high
+     - The bench takes the fabric period from ``+fabric_period_ns``. Without it every run is as before, and a
+       value that is not positive fails the run.
+     - The workload at ``+period_ns=0.909 +fabric_period_ns=2.5`` passed, and sign-off's probe read 0.910 and
+       2.500 ns (record *Placed timing at 0.909 ns, by path class*). The bench check with its recorded figures,
+       the ECO revision's bench and both planted faults passed on the changed bench, and run bars-14 ran the
+       bench and gate-level checks of both configurations with it. The power check of a 0.909 ns configuration:
+       next job, since that configuration does not exist yet.
+   * - K2
+     - A release run can't pass ``record`` for a new layout, and ``signoff run --release`` refuses ``--record``.
+     - high
+     - ``make signoff`` gives a configuration with no recorded rows a record run and says so; once the file is
+       committed, ``make signoff-release`` runs the release bars on the same build with no stage built.
+     - Run bars-14: ``make signoff-release`` on rel-14's build, SIGNOFF PASS for both configurations with
+       ``release`` true in each report (30 and 32 passed). The target was seen to stop on uncommitted rows and on
+       a configuration without rows. The record run of a new layout: next job, on the speed grade's first layout.
+   * - K3
+     - 1.1 GHz at the same cycle counts is unproven. Place-7's classes scale to about -98 ps (table state), -97 ps
+       (bank update) and -35 ps (crossbar) at 0.909 ns, before about 36 ps of routed drift, and an extra stage
+       would change the miss count that the bench checks.
+     - high
+     - Place and time release 1.4's function at 0.909 ns by path class before anything is locked.
+     - Runs speed-1 and speed-2 (record *Placed timing at 0.909 ns, by path class*): the flow as it is stops at
+       -50.4 ps, a threshold mix on the failing paths closes placement at 8.0% SLVT, and about 0.89 ns is
+       expected to close with every cycle count kept. The grade itself: next job.
+   * - K4
+     - Once the speed grade's limits are locked, a rebuild of release 1.4's commit fails ``lock`` beside them.
+     - medium
+     - The README says how a release is rebuilt (check out its commit, run ``make signoff``) and against which
+       locked limits, and names each release by its commit alone.
+     - README, *Releases*. ``lock`` reported not applicable in a clone with no locked copy beside it.
+   * - K5
+     - Port budgets given as shares of a shorter period would assume neighbours faster than the specification
+       states, and a crossing bound of one core period must hold in every mode.
+     - medium
+     - Keep the port budgets in absolute picoseconds, and bound crossings and resets at 909 ps in both modes.
+     - Run speed-1's scratch SDC: every port path held (worst +103.6 ps at the request ports), and the register
+       bridge crossing held at +56.5 ps in both modes. The grade's own SDC: next job.

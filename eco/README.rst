@@ -109,8 +109,9 @@ moved or turned.
 
 Before it changes anything, the stage checks the base: ``base_inputs.sh check`` stops unless every flow input of
 this tree (``design.json`` and every committed file under ``rtl``, ``constraints`` and ``flow``) equals release
-1.3's list (``base_inputs.txt``, 52 files, written from tag ``v1.3`` by ``base_inputs.sh write``), and
-``base_check.tcl`` stops unless the database's base layers equal the committed digest (``views/base_layers.txt``).
+1.3's list (``base_inputs.txt``, 52 files, written from release 1.3's commit 7e4a302 by ``base_inputs.sh
+write``), and ``base_check.tcl`` stops unless the database's base layers equal the committed digest
+(``views/base_layers.txt``).
 
 The route (``halt_route.tcl``) keeps every net that the change leaves alone. The detailed router, given the
 routed database as it stands, rips up and reroutes every net in its first passes (run eco-13 and the first try of

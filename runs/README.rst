@@ -460,6 +460,36 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 0
      - 0
      - 
+   * - speed-1
+     - c6d1b76 in a scratch clone with release 1.4's function and the period at 0.909 ns
+       (``speed_timing.rst``), ``make place NUM_CORES=4``
+     - placement: setup repair stopped with 5,411 endpoints failing and 3.3% SLVT; every cell on a failing path
+       given SLVT (8.0%) closes it at the same sizes
+     - -50.4
+     - -14,686
+     - +30.9
+     - 
+     - 
+     - 
+   * - speed-2
+     - speed-1's placement with SLVT on its failing paths, ``make build/flow/5_1_grt.odb NUM_CORES=8``
+     - global route at 0.909 ns (``speed_timing.rst``)
+     - +5.4
+     - 0
+     - -15.5 (FF, input-port margin)
+     - 0
+     - 
+     - 
+   * - bars-14
+     - 4adaab6, ``make signoff-release`` on rel-14's build in a clone beside the locked limits
+     - the release bars alone on release 1.3's database and the 1.4 ECO: SIGNOFF PASS for both (30 and 32
+       passed), own scripts pass on both; 3,345 s (``bars14_signoff.txt``)
+     - +6.8
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the
@@ -496,6 +526,9 @@ Records:
   spares-13.
 * *Workload throughput at 8 entries* (``throughput.rst``): the bench runs before and after the crossbar, snoop
   queue and spare changes, and place-8.
+* *Placed timing at 0.909 ns, by path class* (``speed_timing.rst``): speed-1 and speed-2, the path classes at
+  the speed grade's period, the threshold mix and the fixes by class.
+* *Release bars on rel-14's build* (``bars14_signoff.txt``): bars-14, the first ``make signoff-release``.
 
 ``place.png`` shows the placement of route-2 (``make picture``): macros in grey, bank logic in blue, the pending table in red, the spine lanes in
 pink, the crossbar and snoop generator in orange, ingress and egress in green, the register file and AHB-Lite

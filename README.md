@@ -60,11 +60,11 @@ typical view, so power, IR drop and every path through a macro are estimates.
 
 | release | commit | figures from | verdict |
 |---|---|---|---|
-| 1.0 (tag ``v1.0``) | 6348a07 | run clean-7 | SIGNOFF OPEN, not signed off: hold at FF misses by 2.8 ps on four register-to-register paths |
-| 1.1 (tag ``v1.1``) | 9c655fb | run clean-9 | SIGNOFF PASS, signed off |
-| 1.2 (tag ``v1.2``) | b0ee75e | run clean-11 | SIGNOFF PASS, signed off |
-| 1.3 (tag ``v1.3``) | 7e4a302 | run rel-13 (``runs/signoff.csv`` records its figures, 0994cda) | SIGNOFF PASS, signed off |
-| 1.4 (tag ``v1.4``) | 18a479b | run rel-14 (``runs/rel14_signoff.txt``); ``frozen`` against 1.3: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 47 | SIGNOFF PASS, signed off (both configurations) |
+| 1.0 | 6348a07 | run clean-7 | SIGNOFF OPEN, not signed off: hold at FF misses by 2.8 ps on four register-to-register paths |
+| 1.1 | 9c655fb | run clean-9 | SIGNOFF PASS, signed off |
+| 1.2 | b0ee75e | run clean-11 | SIGNOFF PASS, signed off |
+| 1.3 | 7e4a302 | run rel-13 (``runs/signoff.csv`` records its figures, 0994cda) | SIGNOFF PASS, signed off |
+| 1.4 | 18a479b | run rel-14 (``runs/rel14_signoff.txt``); ``frozen`` against 1.3: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 47 | SIGNOFF PASS, signed off (both configurations) |
 
 Release 1.3 is handed off from rel-13's routed database, built in one straight run from an empty build folder with
 sign-off's ``lock`` check running. Against 1.2 it has 70 clusters of spare cells for metal-only changes (the
@@ -82,8 +82,16 @@ halt bit in a spare flop spliced into scan chain 8, and 47 nets routed again wit
 layers equal to release 1.3's committed digest. The same run rebuilt and signed off release 1.3, so both stay
 buildable from one commit. Release 1.4's views are in ``eco/views``; ``views/`` stays release 1.3's. The abstract,
 the pin order and the base-layer digest are unchanged; the timing models differ from 1.3's by up to 4.5 ps (the
-clock-to-output of ``scan_out[8]`` at SS). The integration notes give what changes for the parent. The tag ``v1.4``
+clock-to-output of ``scan_out[8]`` at SS). The integration notes give what changes for the parent. Commit 18a479b
 is the commit of the run; the commits after it add only its records and the documents.
+
+A checkout holds branch main and no tags, so each release is named by its commit alone. To rebuild a release, check
+out its commit and run ``make signoff``: every stage is rebuilt from that commit's files, and sign-off judges the
+result against the figures recorded in its ``runs/signoff.csv``. Sign-off's ``lock`` check compares the
+configuration's limits with the specification's locked copy placed beside the checkout, and a release passed it
+against the locked limits of the time when it was signed off, which equal that commit's own
+``signoff/dagupan_dir.limits.toml``. A rebuild beside later locked limits (those of a faster speed grade, say)
+fails ``lock``, and a rebuild with no locked copy beside the checkout reports ``lock`` as not applicable.
 
 ## Status
 
@@ -107,6 +115,10 @@ Closed:
 * hold at every corner in both modes, clock slew, port skew and insertion, equivalence, crossings, structure,
   power, IR drop, DRC and LVS, the outline and the scan chains;
 * the hand-off views and releases 1.0 to 1.4;
+* the release bars in ``make signoff``: a layout's first run records its figures, and ``make signoff-release``
+  then runs ``signoff run --release`` on the same build. In run bars-14 it gave SIGNOFF PASS for both
+  configurations on rel-14's build (``runs/bars14_signoff.txt``);
+* the bench's own fabric period (``+fabric_period_ns``), which a configuration with a shorter core period needs;
 * CI on a clean checkout of 90f7a68 with an empty HOME, 16 min 19 s (see Building and testing).
 
 Open:
@@ -125,6 +137,13 @@ Open:
   leads are in the 50 to 70 ps window (54.4 to 78.2 ps; clean-11 had 8). No setup or hold path misses at a macro
   pin;
 * an ECO stage that can add a cell with DRC clean (``runs/eco.rst``); it is off by default;
+* the speed grade at 1.1 GHz, studied at placement (``runs/speed_timing.rst``). In run speed-1 the flow as it is
+  stops at -50.4 ps at 0.909 ns, with 3.3% of the cells SLVT. Giving SLVT to every cell on a failing path closes
+  that placement at 8.0%, and with every cycle count kept we expect about 0.89 ns to close once routed. The
+  placement stage's repair must first learn to use that budget. In run speed-2 that placement went through the tree,
+  stitch and global-route stages with setup met (+5.35 ps), but hold took 2,858 buffers, and a passing-bus input
+  misses hold by 6.8 ps because its register's clock arrives 45 ps after the mean. At the tree stage a port
+  register sat 53.6 ps from the mean, over 5% of the period (45.5 ps);
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
   is optimistic. The integration notes give the margins the parent must add (``make model-check``);
 * the ECO scripts' listed weaknesses (``eco/README.rst``): the halt link's hold buffer is always placed, with no
@@ -161,7 +180,8 @@ an empty HOME it passed in 16 min 19 s (8 steps).
 | ``make update-views`` | copies the abstract, the three Liberty models, the pin order, the base-layer digest and the spare-cell list into ``views/``, where they are committed and checked by sign-off's ``rebuilt`` |
 | ``make eco-bench``, ``make eco-faults``, ``make eco-route``, ``make eco-signoff`` and the rest of ``eco/eco.mk`` | the halt-on-error revision (release 1.4) on a patched copy and on release 1.3's database, described in ``eco/README.rst``; its views are committed in ``eco/views`` |
 | ``make model-check`` | the SS timing model against the flat block at one port of each interface |
-| ``make signoff`` | everything to GDS and the views, then the whole sign-off run and the project's own scripts (scan shift, four-state reset, final checks); then the halt-on-error ECO stage on that database and the same for the ECO revision with its own configuration; each configuration records its figures in ``runs/signoff.csv`` when the file has none of them |
+| ``make signoff`` | everything to GDS and the views, then the whole sign-off run and the project's own scripts (scan shift, four-state reset, final checks); then the halt-on-error ECO stage on that database and the same for the ECO revision with its own configuration. A configuration with no rows in ``runs/signoff.csv`` (or each one, with ``RECORD=1``) gets a record run (``signoff run --record``), which writes its figures there and is not a release; the others get the release bars (``signoff run --release``). The last lines say which ran for each configuration, with its verdict |
+| ``make signoff-release`` | the release bars alone (``signoff run --release``) for both configurations on the build as it is, with no stage built or rebuilt, and the project's own scripts; it stops unless ``runs/signoff.csv`` has both configurations' rows and they are committed. A new layout is released in two steps: ``make signoff`` records its figures, the file is committed, then ``make signoff-release`` runs on the same build |
 
 Tools: the ``signoff`` command (the project's sign-off, which it needs and does not contain), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its SystemVerilog front end, Verilator, Icarus Verilog,
