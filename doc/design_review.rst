@@ -408,7 +408,8 @@ means that the speed grade's own work will cover it.
      - Place and time release 1.4's function at 0.909 ns by path class before anything is locked.
      - Runs speed-1 and speed-2 (record *Placed timing at 0.909 ns, by path class*): the flow as it is stops at
        -50.4 ps, a threshold mix on the failing paths closes placement at 8.0% SLVT, and about 0.89 ns is
-       expected to close with every cycle count kept. The grade itself: next job.
+       expected to close with every cycle count kept. Speed-2 routed that placement to +6.53 ps of setup after the
+       swap ECO. The grade itself: next job.
    * - K4
      - Once the speed grade's limits are locked, a rebuild of release 1.4's commit fails ``lock`` beside them.
      - medium

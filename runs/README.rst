@@ -472,13 +472,15 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 
    * - speed-2
-     - speed-1's placement with SLVT on its failing paths, ``make build/flow/5_1_grt.odb NUM_CORES=8``
-     - global route at 0.909 ns (``speed_timing.rst``)
-     - +5.4
+     - speed-1's placement with SLVT on its failing paths, ``make build/flow/final.odb NUM_CORES=8``
+     - at 0.909 ns: global route with 2,858 hold buffers, detailed route in 6,524 s to 0 violations, setup -34.69
+       ps at extraction and +6.53 ps after the swap ECO; the hold ECO stage stopped on a port path
+       (``speed_timing.rst``)
+     - +6.5
      - 0
-     - -15.5 (FF, input-port margin)
+     - -2.2 (FF)
      - 0
-     - 
+     - 0
      - 
    * - bars-14
      - 4adaab6, ``make signoff-release`` on rel-14's build in a clone beside the locked limits

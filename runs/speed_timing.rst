@@ -29,8 +29,8 @@ equal to release 1.3's). Nothing of their SDC or settings is committed. The clas
        or twelve rounds have passed, timed at 0.909, 0.870 and 0.830 ns; same sizes, same placement, nothing
        written
    * - speed-2
-     - speed-1 SLVT at 0.909 ns, written as the placed database and taken through the flow's tree, stitch and
-       global-route stages at 8 threads
+     - speed-1 SLVT at 0.909 ns, written as the placed database and taken through the flow's tree, stitch,
+       global-route, detailed-route, fill and ECO stages at 8 threads
 
 The scratch tree was made in a clone of c6d1b76 with these commands, then built with ``make place NUM_CORES=4``::
 
@@ -55,7 +55,8 @@ The class tables were written by::
 
 with ``CLASS_SLVT_ROUNDS=10`` (0.909 ns) or ``12`` (0.870 and 0.830 ns) for speed-1 SLVT, and with
 ``CLASS_WRITE_ODB`` naming speed-2's ``3_place.odb``, after which speed-2 ran ``make build/flow/5_1_grt.odb
-NUM_CORES=8``.
+NUM_CORES=8``, then ``make build/flow/final.odb NUM_CORES=8``. Its classes at global route and at extraction were
+read with ``CLASS_PARASITICS=global_routing`` and ``CLASS_PARASITICS=build/flow/5_4_eco_before.spef``.
 
 The bench at this configuration
 -------------------------------
@@ -257,10 +258,11 @@ At 0.830 ns every other class holds, with the egress arbitration at +2.3 ps and 
 threshold can make them. It reaches zero at about 0.888 ns. Standard-cell leakage at TT rises from 57.5 µW (base)
 and 70.8 µW (speed-1) to 114.8 µW at 8.0% SLVT, against 132 mW for the block.
 
-Through global route
---------------------
+Through routing
+---------------
 
-Speed-2 took speed-1 SLVT at 0.909 ns through the flow's tree, stitch and global-route stages.
+Speed-2 took speed-1 SLVT at 0.909 ns through the flow's tree, stitch and global-route stages, whose repairs raised
+the SLVT share from 8.0% to 13.1%, and then routed it.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +321,84 @@ The port delay counts from the mean clock arrival (270.1 ps at FF), and this pas
 45 ps later. It is the same skew at the port registers that the tree stage showed. Every other endpoint holds,
 the next at +0.59 ps (``rsp_valid_q`` in the table) and the rest from +4.0 ps.
 
+Speed-2 then routed in 6,524 s at 8 threads to 0 violations, with a peak of 36.9 GB (rel-13: 6,847 s). The flow's
+extraction of the filled database, before the ECO stages, read::
+
+    before: setup -34.69 ps (TNS -199.0), hold -2.18 ps, 17 slew and 0 capacitance violations
+    SLVT share before: 11685 of 89383 standard cells
+    after setup swaps: setup 6.53 ps (TNS 0.0), hold -2.18 ps, 17 slew and 0 capacitance violations
+    after slew swaps: setup 6.53 ps (TNS 0.0), hold -2.18 ps, 0 slew and 0 capacitance violations
+
+Rel-13 read -0.99 ps of setup at the same point. The setup miss lies on the passing bus's inputs, which the drift
+record never measured and no margin covers. Its worst path carries a hold delay cell that the global-route
+stage put at the pin, driving the long wire to the register (255 ps at SS, 330 ps slew), and the register's clock
+comes 73 ps before the mean arrival that the port delay counts from. The swap ECO gave 19 input buffers and three
+other cells the SLVT flavour and reached +6.53 ps (rel-13: +6.84 ps after nine swaps). Class by class, from global
+route to extraction (worst endpoint of each class):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - global route, ps
+     - extraction, ps
+     - change, ps
+   * - passing-bus inputs
+     - +36.3
+     - -34.8
+     - -71.1
+   * - spine to banks
+     - +82.5
+     - +18.0
+     - -64.5
+   * - spine to ingress
+     - +65.3
+     - +42.8
+     - -22.5
+   * - bank update to the bank's own write words
+     - +5.9
+     - -5.1
+     - -11.0
+   * - table state
+     - +8.9
+     - -0.4
+     - -9.3
+   * - spine to lanes
+     - +35.4
+     - +32.9
+     - -2.5
+   * - request ports to ingress
+     - +7.7
+     - +14.7
+     - +7.0
+   * - victim tag through the line compare
+     - +29.7
+     - +41.2
+     - +11.5
+   * - bank update to the snoop generator
+     - +5.4
+     - +21.9
+     - +16.5
+   * - bank update to the lanes' response slots
+     - +8.1
+     - +25.4
+     - +17.3
+
+The paths that leave the spine lost up to 64.5 ps, a little beyond the drift record's 5th percentile (-59.9 ps),
+and the 50 ps margin with the repair's surplus still kept them at +18.0 ps. The bank classes gained, as they did at
+1.0 ns.
+
+Hold at FF with the test inputs free was -2.18 ps before the hold ECO stage, on a scan link in ``u_bank3``
+(``write_sharer_words[1]``), then -0.98 ps on ``pass_out[3]`` from its port and 0.00 ps on one more scan link.
+Rel-13 read -2.97 ps at the same point. The hold ECO stage then stopped in its swap loop::
+
+    before: hold -2.18 ps (test inputs free), setup 6.53 ps (func)
+    Error: eco_hold.tcl, 171 invalid command name "NULL"
+
+The loop takes every cell on a failing path, and on the port path to ``pass_out[3]`` that includes the top
+instance behind the input port, which has no database instance. At 1.0 ns no port path was ever under the
+stage's target, so it had never met one. The final stage did not run, and sign-off was not run at 0.909 ns.
+
 What would fix each class
 -------------------------
 
@@ -375,10 +455,11 @@ With every cycle count kept (a hit in 6 cycles on every bank, a miss in 13 cycle
 the passing bus in 1), we expect about 0.89 ns to close after routing with the threshold mix alone, and 0.909 ns
 (1.1 GHz) with about 20 ps to spare on its worst class at placement. The limit is the victim tag through the line
 compare, whose slack fell by the whole 40 ps between 0.870 and 0.830 ns, so the threshold mix had nothing more to
-give it. Its routed drift (banks to the spine) is +15 ps on average
-but +0.1 ps at its 5th percentile, so no credit is taken for it. The paths that leave the spine lose 36 ps once
-routed, which the flow's 50 ps margin already covers at 1.0 ns. With the three logic changes above as well, about
-0.85 ns should close, set then by the read stage and the egress arbitration (estimates, typical-only SRAM model).
+give it. Its routed drift (banks to the spine) is +15 ps on average but +0.1 ps at its 5th percentile, so no
+credit is taken for it, although speed-2 gained 11.5 ps on it. The paths that leave the spine lost 36 ps on
+average at 1.0 ns and up to 64.5 ps in speed-2, which the flow's 50 ps margin covered both times. With the three
+logic changes above as well, about 0.85 ns should close, set then by the read stage and the egress arbitration
+(estimates, typical-only SRAM model).
 
 One uniform extra stage would be the wire stage that the plan allows on the response path, between a bank's update
 and its response slot. It adds a cycle to a hit (7 cycles, 6.36 ns at 0.909 ns against 6.0 ns today) and to a miss
@@ -390,18 +471,20 @@ moves the closing period nowhere beyond 0.89 ns. The bench checks the miss at 13
 change a checked count.
 
 So the speed grade looks reachable at 0.909 ns with the same cycle counts, and no RTL change is needed for it.
-Speed-2 bears this out for setup through global route (+5.35 ps). The grade's flow must mend three things first:
-the placement stage's repair must use SLVT on its failing paths, hold must take fewer buffers (2,858 before
-detailed routing against the target of 2,000), and the tree must keep the port registers within 5% of the period
-(45.5 ps), which also costs the passing-bus input its hold.
+Speed-2 bears this out through routing: setup +6.53 ps after the swap ECO, and hold -2.18 ps before the hold ECO,
+as rel-13 had at 1.0 ns. The grade's flow must mend four things first:
+
+* the placement stage's repair must use SLVT on its failing paths;
+* hold must take fewer buffers (2,858 before detailed routing, against the target of 2,000);
+* the tree must keep the port registers within 5% of the period (45.5 ps), since the passing-bus registers' spread
+  cost both their setup and their hold;
+* the hold ECO stage must pass over a path's port, where it stops today.
 
 Not done
 --------
 
-* Nothing was routed in detail, so the routed figures are estimates from the drift record's classes. Those were
-  measured at 1.0 ns and may differ at 0.909 ns.
-* The port-register skew was read at the tree stage and in the one hold path at global route. It was neither
-  repaired nor measured once routed.
+* Speed-2 was routed once. Its hold ECO and final stages did not finish, and no sign-off check ran at 0.909 ns.
+* The port-register skew was read at the tree stage and on single paths after it. It was not repaired.
 * Why the placement stage's repair stopped with its SLVT budget unused was not traced.
 * Setup in shift was read at placement only. The fast corner was timed only by the flow's own stages in speed-2.
 * No RTL change was tried in the scratch build. Every gain in the table above is read from the paths.

@@ -5,6 +5,8 @@
 #   CLASS_ODB=build/flow/3_place.odb CLASS_SDC=constraints/func.sdc CLASS_OUT=classes.txt \
 #     openroad -no_init -no_splash -threads 4 -exit scripts/path_classes.tcl
 #
+# CLASS_PARASITICS=global_routing or a SPEF file reads a later stage, with propagated clocks.
+#
 # CLASS_SLACK_MAX (ps, default 400) bounds the endpoints read; a class whose worst slack lies above it is not listed.
 #
 # CLASS_SLVT_ROUNDS=N first gives every standard cell on a failing path its SLVT twin, N times over, in this session
@@ -12,9 +14,26 @@
 # unless CLASS_WRITE_ODB names a database for the result.
 source flow/settings.tcl
 load_stage $::env(CLASS_ODB) 0
-read_constraints $::env(CLASS_SDC)
+
+# After the tree the clocks are propagated, and CLASS_PARASITICS may name a SPEF or "global_routing".
+set parasitics [expr {[info exists ::env(CLASS_PARASITICS)] ? $::env(CLASS_PARASITICS) : "placement"}]
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$parasitics eq "placement"} {
+  read_constraints $::env(CLASS_SDC)
+  estimate_parasitics -placement
+} else {
+  # The port delays count from the mean clock arrival, so the SDC is read again once the clock wires have their
+  # parasitics.
+  set ::clock_tree_built 1
+  read_constraints $::env(CLASS_SDC)
+  if {$parasitics eq "global_routing"} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -global_routing
+  } else {
+    read_spef $parasitics
+  }
+  read_constraints $::env(CLASS_SDC)
+}
 
 set slvt_rounds [expr {[info exists ::env(CLASS_SLVT_ROUNDS)] ? $::env(CLASS_SLVT_ROUNDS) : 0}]
 set slvt_log {}

@@ -137,13 +137,15 @@ Open:
   leads are in the 50 to 70 ps window (54.4 to 78.2 ps; clean-11 had 8). No setup or hold path misses at a macro
   pin;
 * an ECO stage that can add a cell with DRC clean (``runs/eco.rst``); it is off by default;
-* the speed grade at 1.1 GHz, studied at placement (``runs/speed_timing.rst``). In run speed-1 the flow as it is
-  stops at -50.4 ps at 0.909 ns, with 3.3% of the cells SLVT. Giving SLVT to every cell on a failing path closes
-  that placement at 8.0%, and with every cycle count kept we expect about 0.89 ns to close once routed. The
-  placement stage's repair must first learn to use that budget. In run speed-2 that placement went through the tree,
-  stitch and global-route stages with setup met (+5.35 ps), but hold took 2,858 buffers, and a passing-bus input
-  misses hold by 6.8 ps because its register's clock arrives 45 ps after the mean. At the tree stage a port
-  register sat 53.6 ps from the mean, over 5% of the period (45.5 ps);
+* the speed grade at 1.1 GHz, studied at placement and routed once (``runs/speed_timing.rst``). In run speed-1 the
+  flow as it is stops at -50.4 ps at 0.909 ns, with 3.3% of the cells SLVT. Giving SLVT to every cell on a failing
+  path closes that placement at 8.0%, and with every cycle count kept we expect about 0.89 ns to close once routed.
+  The placement stage's repair must first learn to use that budget. Run speed-2 took that placement through the
+  flow's stages up to the hold ECO. Setup was +6.53 ps after the swap ECO (-34.69 ps before it, on the passing bus's
+  inputs) and hold -2.18 ps before the hold ECO, as at 1.0 ns, but hold took 2,858 buffers before detailed routing,
+  the port registers spread beyond 5% of the period (53.6 ps from the mean at the tree stage), and the hold ECO
+  stage stopped on a port path (``eco_hold.tcl``, ``invalid command name "NULL"``), which no 1.0 ns run ever
+  reached;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
   is optimistic. The integration notes give the margins the parent must add (``make model-check``);
 * the ECO scripts' listed weaknesses (``eco/README.rst``): the halt link's hold buffer is always placed, with no
