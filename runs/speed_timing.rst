@@ -81,6 +81,7 @@ The flow as it is
 
 Synthesis gave 75,723 cells at 0.909 ns, against 75,879 for release 1.3's function at 1.0 ns, so its mapping
 hardly moves with the period.
+
 Placement stopped short: setup repair took the worst slack from -322 ps to -49 ps and gave up with 5,411
 endpoints still failing (``RSZ-0062``) and only 3.3% of the cells SLVT, far below the cap of 25%::
 
@@ -254,8 +255,8 @@ failing path its SLVT twin, round after round, at the same sizes and places:
      - victim tag -58.2, response slots -43.6, table state -22.3
 
 At 0.830 ns every other class holds, with the egress arbitration at +2.3 ps and the read stage at +5.2 ps. Between
-0.870 and 0.830 ns the victim-tag class loses exactly the 40 ps of period, so its cells are already as fast as a
-threshold can make them. It reaches zero at about 0.888 ns. Standard-cell leakage at TT rises from 57.5 µW (base)
+0.870 and 0.830 ns the victim-tag class loses exactly the 40 ps of period, so the threshold mix has nothing more to
+give it. It reaches zero at about 0.888 ns. Standard-cell leakage at TT rises from 57.5 µW (base)
 and 70.8 µW (speed-1) to 114.8 µW at 8.0% SLVT, against 132 mW for the block.
 
 Through routing
