@@ -119,7 +119,7 @@ Closed:
   then runs ``signoff run --release`` on the same build. In run bars-14 it gave SIGNOFF PASS for both
   configurations on rel-14's build (``runs/bars14_signoff.txt``);
 * the bench's own fabric period (``+fabric_period_ns``), which a configuration with a shorter core period needs;
-* CI on a clean checkout of 33651b0 with an empty HOME, 15 min 16 s (see Building and testing).
+* CI on a clean checkout of c86a32b with an empty HOME, 15 min 3 s (see Building and testing).
 
 Open:
 
@@ -161,8 +161,8 @@ The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants``, the four-state reset simulation,
 the halt-on-error revision's bench and planted faults on its patched copy (``make eco-faults``), the flow through
 placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan check, and checks
-that the flow inputs still equal release 1.3's (``eco/base_inputs.sh check``). On a clean checkout of 33651b0 with
-an empty HOME it passed in 15 min 16 s (8 steps).
+that the flow inputs still equal release 1.3's (``eco/base_inputs.sh check``). On a clean checkout of c86a32b with
+an empty HOME it passed in 15 min 3 s (8 steps).
 
 | target | what it does |
 |---|---|
