@@ -67,7 +67,8 @@
       "+test=directed",
       "+test=random",
       "+test=spares",
-      "+test=victim"
+      "+test=victim",
+      "+test=halt"
     ],
     "timescale": "1ns/1ps"
   },

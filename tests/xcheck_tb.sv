@@ -249,7 +249,7 @@ module dir_xcheck_tb;
       $display("request ports not ready after %0d idle cycles: %b", IDLE_CYCLES, req_ready);
     end
     ahb_read(12'h000, data);
-    if (data !== 32'h4449_5230) begin
+    if (data !== 32'h4449_5231) begin
       errors++;
       $display("ID reads %h", data);
     end
