@@ -8,8 +8,8 @@ export TMPDIR ?= /tmp
 
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
-.PHONY: all lint bench mutants model xcheck ci early check-floorplan clean bumps views signoff signoff-release scan-shift \
-        check-final
+.PHONY: all lint bench bench-fast mutants model xcheck ci early check-floorplan clean bumps views signoff \
+        signoff-release scan-shift check-final
 
 all: place
 
@@ -25,6 +25,17 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
+# 1.1 GHz speed grade: the bench on its own design description, generated from design.json
+FAST_CONFIG := signoff/$(TOP)_fast.toml
+FAST_DESIGN := build/design_fast.json
+
+$(FAST_DESIGN): design.json scripts/fast_design.py
+	@mkdir -p $(@D)
+	python3 scripts/fast_design.py design.json $@
+
+bench-fast: $(FAST_DESIGN)
+	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff/bench-fast
+
 model:
 	bash model/run.sh
 
@@ -32,7 +43,6 @@ xcheck:
 	bash tests/xcheck.sh
 
 include flow/Makefile.inc
-include eco/eco.mk
 
 # bump feed points for the IR check, from the grid
 bumps: signoff/bumps.toml
@@ -129,14 +139,13 @@ $(FLOW_BUILD)/4_5_stitch.v $(SCAN_CHAINS): $(FLOW_BUILD)/4_5_stitch.odb ;
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	bash tests/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
-# full sign-off from the routed design: the signoff command and the project's own scripts. A configuration with no
-# rows in runs/signoff.csv (or every one, with RECORD=1) gets a record run, the others the release bars; the last
-# lines say which ran.
+# full sign-off from the routed design: the signoff command and the project's own scripts. With no dagupan_dir rows
+# in runs/signoff.csv, or with RECORD=1, it is a record run, otherwise the release bars; the last line says which.
 signoff: $(FINAL_GDS) signoff/bumps.toml
 	bash scripts/signoff.sh
 
-# the release bars alone on the build as it is, for every configuration: nothing is built or rebuilt, and the
-# recorded figures must be committed
+# the release bars alone on the build as it is: nothing is built or rebuilt, and the recorded figures must be
+# committed
 signoff-release:
 	bash scripts/signoff.sh --release-only
 

@@ -819,11 +819,12 @@ are early by the insertion delay.
 Halt-on-error revision (release 1.4)
 ------------------------------------
 
-Release 1.4 adds halt on error to release 1.3 as a metal-only ECO on its routed database (``eco/README.rst``).
-The figures here are from run rel-14, the straight release run, which rebuilt release 1.3's database (equal to run
-rel-13's), signed it off, and then made the ECO and signed it off with the ECO's own configuration: SIGNOFF PASS
-for both. Release 1.4 is what the block hands off; its views are in ``eco/views``, and ``views/`` keeps release
-1.3's for a parent that stays on 1.3. The ECO made in run eco-14 on rel-13's database gave the same figures.
+Release 1.4 adds halt on error to release 1.3 as a metal-only ECO on its routed database (run record *Halt on error
+ECO*). The figures here are from run rel-14, the straight release run, which rebuilt release 1.3's database (equal
+to run rel-13's), signed it off, and then made the ECO and signed it off with the ECO's own configuration: SIGNOFF
+PASS for both. Release 1.4 is what the block hands off. Its views are in ``eco/views`` at commit 18a479b, and
+``views/`` keeps release 1.3's for a parent that stays on 1.3. The ECO made in run eco-14 on rel-13's database gave
+the same figures.
 
 What changes for the parent:
 
@@ -839,11 +840,11 @@ What changes for the parent:
   every other chain is as in *Test*. The ECO writes its own chain list and a note of the changed chain (index,
   clock, length, inverting stages), and the scan shift simulation of the ECO's netlist with that list passed on all
   17 chains.
-* **Pins, abstract, pin order.** Unchanged: ``eco/views`` holds the same abstract and pin order files as ``views/``,
-  and the same base-layer digest.
-* **Timing models.** ``eco/views`` holds the ECO revision's models. Against release 1.3's, the clock-to-output of
-  ``scan_out[8]`` is up to 4.5 ps later at SS, and every other arc moves by under 0.7 ps; input capacitances move
-  by under 0.006 fF.
+* **Pins, abstract, pin order.** Unchanged: release 1.4's views hold the same abstract and pin order files as
+  ``views/``, and the same base-layer digest.
+* **Timing models.** Release 1.4's views hold the ECO revision's models. Against release 1.3's, the
+  clock-to-output of ``scan_out[8]`` is up to 4.5 ps later at SS, and every other arc moves by under 0.7 ps; input
+  capacitances move by under 0.006 fF.
 * **Timing, clocks, power.** Sign-off's worst setup at SS is +6.84 ps and worst hold at FF +1.56 ps in both modes,
   as in release 1.3. Shift-mode setup at SS falls from +149.1 to +89.0 ps (+371.1 ps at TT, +533.2 ps at FF). Clock arrivals move by under 0.01 ps,
   and the power estimate stays at 132.0 mW.

@@ -420,7 +420,7 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
    * - eco-13
      - 83d7a04 and 4f933df, ``make eco-route`` on rel-13's database in its clone
      - base check passed and the halt-on-error change made; the first route stopped at DRT-1231, the second was
-       stopped unfinished at 30% of the router's first pass (``eco/README.rst``)
+       stopped unfinished at 30% of the router's first pass (``halt_eco.rst``)
      - 
      - 
      - 
@@ -432,7 +432,7 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - whole-die route tried again and stopped after its first pass; FIXED and unguided probes; 47 nets routed
        with the nets near the change FIXED and the rest parked, in 908 s; ECO sign-off 30 passed, failed only
        ``rebuilt`` (views not yet committed, then passed) and ``record`` (no ECO figures recorded)
-       (``eco/README.rst``)
+       (``halt_eco.rst``)
      - +6.8
      - 0
      - +1.6 (FF)
@@ -442,7 +442,7 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
    * - dry-14
      - d50c85b, ``make signoff`` in rel-13's clone on its build and eco-14's ECO folder
      - sign-off half of the release procedure: SIGNOFF PASS for release 1.3 (30 passed) and for the ECO (31
-       passed), own scripts pass on both; the ECO's figures recorded (``eco/README.rst``)
+       passed), own scripts pass on both; the ECO's figures recorded (``halt_eco.rst``)
      - +6.8
      - 0
      - +1.6 (FF)
@@ -453,7 +453,7 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 18a479b, clean clone beside the locked limits, empty build folder and HOME, ``make signoff NUM_CORES=8``
      - release 1.4: release 1.3 rebuilt equal to rel-13 (views, netlist, GDS apart from its dates) and signed off
        (30 passed), then the ECO stage (47 nets, 0 violations) and the ECO's sign-off (32 passed), own scripts pass
-       on both; 15,885 s (``rel14_signoff.txt``, ``eco/README.rst``)
+       on both; 15,885 s (``rel14_signoff.txt``, ``halt_eco.rst``)
      - +6.8
      - 0
      - +1.6 (FF)
@@ -528,6 +528,8 @@ Records:
   spares-13.
 * *Workload throughput at 8 entries* (``throughput.rst``): the bench runs before and after the crossbar, snoop
   queue and spare changes, and place-8.
+* *Halt on error ECO* (``halt_eco.rst``): release 1.4's metal-only change on release 1.3's database, its trial on
+  spares-13, eco-13, eco-14, dry-14 and rel-14.
 * *Placed timing at 0.909 ns, by path class* (``speed_timing.rst``): speed-1 and speed-2, the path classes at
   the speed grade's period, the threshold mix and the fixes by class.
 * *Release bars on rel-14's build* (``bars14_signoff.txt``): bars-14, the first ``make signoff-release``.

@@ -25,21 +25,28 @@ step() {
 
 # A signoff run passes here only with its own verdict line.
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/dagupan_dir.toml "$@" --out "$out" | tee "$out.txt"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" "$@" --out "$out" | tee "$out.txt"
   grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.txt"
+}
+
+# the 1.1 GHz grade's bench, on its design description generated from design.json
+bench_fast() {
+  make --no-print-directory build/design_fast.json &&
+    signoff_step signoff/dagupan_dir_fast.toml build/signoff/ci_bench_fast --only lock,design,bench
 }
 
 mkdir -p build/ci build/signoff
 
 step lint make lint
-step bench signoff_step build/signoff/ci_bench --only lock,design,bench,coverage,mutants
+step bench signoff_step signoff/dagupan_dir.toml build/signoff/ci_bench \
+  --only lock,design,bench,coverage,mutants,faults
+step bench_fast bench_fast
 step xcheck make xcheck
-step eco make eco-faults
-step eco_base bash eco/base_inputs.sh check
 step place make place
-step early signoff_step build/signoff/ci_early --early build/flow/3_place.odb
+step early signoff_step signoff/dagupan_dir.toml build/signoff/ci_early --early build/flow/3_place.odb
 step floorplan make check-floorplan
 
 if [ "$failed" -gt 0 ]; then

@@ -84,6 +84,19 @@ reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] tells an 
 [power]
 workload = "test=workload"
 
+# planted faults, each caught by the bench
+[[fault]]
+patch = "tests/cases/fault_halt_bit_before_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_halt_parity_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_request_third_stage.patch"
+fails = "bench"
+
 # hand-off views, committed by make update-views and rebuilt by make views
 [[rebuilt]]
 committed = "views/dagupan_dir.lef"

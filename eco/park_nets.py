@@ -1,14 +1,14 @@
-"""Halt-on-error ECO: the routing session's DEF, with the nets near the change kept and every other net parked.
+"""The routing session's DEF for eco/route_nets.tcl, with the nets near the change kept and the others parked.
 
-openroad -python eco/halt_park.py INPUT ROUTE GROW EXTRA DEF GUIDES KEPT
+openroad -python eco/park_nets.py INPUT ROUTE GROW EXTRA DEF GUIDES KEPT
 
 INPUT is the changed database, in which the nets to route (listed in ROUTE) have no wire. A net is kept if one of
-its shapes lies within GROW (database units) of a guide of a net to route, or if EXTRA lists it; the kept nets are
-written to KEPT. Every kept net keeps its wiring as a regular net and loses its guides, so that the router neither routes nor rips it up, and
-checks the new wires against it by every rule once eco/halt_route.tcl has marked its wiring FIXED in the DEF.
-Every other routed net is parked: its shapes are copied as special wiring and it is marked special, so that the
-router takes them as fixed shapes, which costs it nothing in regions where nothing is routed. The guides of the
-nets to route go to GUIDES in the form that read_guides takes, and the design to DEF. INPUT itself is not changed.
+its shapes lies within GROW (database units) of a guide of a net to route, or if EXTRA lists it. The kept nets are
+written to KEPT. A kept net keeps its wiring as a regular net and loses its guides, so that the router neither
+routes nor rips it up, and checks new wires against it by every rule once its wiring is FIXED in the DEF. Every
+other routed net is parked: its shapes are copied as special wiring and it is marked special, which costs the
+router nothing in regions where nothing is routed. The guides of the nets to route go to GUIDES in the form that
+read_guides takes, and the design to DEF. INPUT itself is not changed.
 """
 import sys
 import time

@@ -1,24 +1,21 @@
-# Dagupan-DIR sign-off configuration, ECO revision (halt on error)
-include = ["signoff/dagupan_dir.limits.toml", "signoff/bumps.toml"]
-design = "$eco/design.json"
+# Dagupan-DIR sign-off configuration, 1.1 GHz speed grade
+include = ["signoff/dagupan_dir_fast.limits.toml", "signoff/bumps.toml"]
+design = "build/design_fast.json"
+
+# a flat design of about 90,000 cells, whose tools need more than the default time-outs
 patience = 3
 
-# eco/apply.sh writes the patched copy to $eco/src and its design file to $eco/design.json
+# The routed database can be another build's, with -D flow=FOLDER.
 [vars]
-eco = "build/eco"
+flow = "build/flow"
 
-# The netlist is the patched copy's synthesis (make eco-synth), and the database is release 1.3's with the
-# spare-cell change (make eco-layout) once routed.
 [files]
-synth = "$eco/flow/1_synth.v"
-odb = "$eco/flow/final.odb"
-gds = "$eco/flow/final.gds"
+synth = "build/flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
-# A metal-only change: the base layers, pins and outline of the rebuilt release 1.3 database stay as they are.
-[frozen]
-start = "build/flow/final.odb"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-
+# modes, functional first
+# These are the 1.0 GHz SDC files. The grade's own SDC and flow come with its release.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -27,14 +24,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# SRAM macros, with the bench's models from the patched copy
+# SRAM macros, with our own models in place of the kit's
 [[macro]]
 name = "fakeram_256x128"
-model = ["$eco/src/tb/dir_tb_pkg.sv", "$eco/src/tb/models/fakeram_256x128.v"]
+model = ["tb/dir_tb_pkg.sv", "tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["$eco/src/tb/models/fakeram_256x64.v"]
+model = ["tb/models/fakeram_256x64.v"]
 
 # resets
 [[crossing]]
@@ -49,7 +46,7 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asserted asynchronously and passes a two-flop reset synchronizer in its own domain"
 
-# register handshake between the clocks; the halt bit is loaded from the same held write data
+# register handshake between the clocks
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.bridge_request"]
@@ -89,50 +86,19 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] tells an active transfer"
 
+# Runs are named after their plusargs, so the workload's name carries the fabric period.
 [power]
-workload = "test=workload"
+workload = "test=workload,fabric_period_ns=2.5"
 
-# faults in the new logic, planted in the patched copy
+# planted faults, each caught by the bench
 [[fault]]
-name = "halt_bit_before_write"
-build = "bash eco/apply.sh $eco && patch -p1 -d $eco/src < eco/fault_old_halt_bit.patch"
+patch = "tests/cases/fault_halt_bit_before_write.patch"
 fails = "bench"
 
 [[fault]]
-name = "halt_ignores_memory_errors"
-build = "bash eco/apply.sh $eco && patch -p1 -d $eco/src < eco/fault_parity_only.patch"
+patch = "tests/cases/fault_halt_parity_only.patch"
 fails = "bench"
 
-# the ECO revision's views, committed by make eco-update-views
-[[rebuilt]]
-committed = "eco/views/dagupan_dir.lef"
-built = "$eco/views/dagupan_dir.lef"
-
-[[rebuilt]]
-committed = "eco/views/dagupan_dir_*.lib"
-built = "$eco/views/dagupan_dir_*.lib"
-
-[[rebuilt]]
-committed = "eco/views/pin_order/*.txt"
-built = "$eco/views/pin_order/*.txt"
-
-[[rebuilt]]
-committed = "eco/views/base_layers.txt"
-built = "$eco/views/base_layers.txt"
-
-[[rebuilt]]
-committed = "eco/views/spare_cells.txt"
-built = "$eco/views/spare_cells.txt"
-
-# no cell added, removed or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+[[fault]]
+patch = "tests/cases/fault_request_third_stage.patch"
+fails = "bench"

@@ -1,16 +1,15 @@
-"""Halt-on-error ECO: the parked nets that a round's new wiring comes near.
+"""The parked nets that a round of eco/route_nets.tcl brought new wiring near.
 
-openroad -python eco/halt_neighbours.py BASE SPLICED ROUTED KEPT REACH OUT
+openroad -python eco/reach_check.py BASE SPLICED ROUTED KEPT REACH OUT
 
-BASE is release 1.3's routed database and SPLICED the round's result, with the routed nets' wiring spliced in.
-ROUTED lists the nets routed in the round and KEPT the nets that the routing session held as regular FIXED wiring.
-A shape of a routed net that its wiring in BASE does not cover is new. Every net that is neither routed nor kept and
+BASE is the routed database before the change and SPLICED the round's result, with the routed nets' wiring spliced
+in. ROUTED lists the nets routed in the round and KEPT the nets that the routing session held as FIXED wiring. A
+shape of a routed net that its wiring in BASE does not cover is new. Every net that is neither routed nor kept and
 has a shape on the same layer within REACH (database units) of a new shape is written to OUT, one name a line.
 
-Those nets were parked as special wiring, which the router checks new wires against for plain spacing only: corner
-and end-of-line spacing against parked wires go unchecked (run clean-8 in the run record "ECO on the routed
-database"). A net named here is kept as FIXED wiring in the next round, so that the router checks every rule
-between it and the new wiring. Unchanged shapes keep release 1.3's clean neighbourhood.
+Those nets were parked as special wiring, which the router checks new wires against for plain spacing only, so
+corner and end-of-line spacing to them went unchecked (run clean-8 in the run record "ECO on the routed
+database"). A net named here is kept as FIXED wiring in the next round, where the router checks every rule.
 """
 import sys
 import time
@@ -92,7 +91,7 @@ new_shapes = 0
 for name in routed_names:
     net = spliced.findNet(name)
     if net is None:
-        sys.exit(f"eco neighbours: {name} is not in {spliced_path}")
+        sys.exit(f"eco reach: {name} is not in {spliced_path}")
     old_net = base.findNet(name)
     old = {}
     for layer, x1, y1, x2, y2 in shapes(old_net) if old_net is not None else []:
@@ -131,5 +130,5 @@ for net in spliced.getNets():
 with open(out_path, "w") as out:
     for name in sorted(neighbours):
         out.write(name + "\n")
-print(f"eco neighbours: {len(routed_names)} nets routed, {new_shapes} new shapes, {len(neighbours)} parked nets "
+print(f"eco reach: {len(routed_names)} nets routed, {new_shapes} new shapes, {len(neighbours)} parked nets "
       f"within {reach} units of them ({len(kept_names)} kept nets left out), in {time.time() - start:.0f} s")

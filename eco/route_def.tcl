@@ -1,16 +1,12 @@
-# Halt-on-error ECO, routing session: a detailed route of the nets that the ECO changed, with every other net's
-# wiring FIXED. The session reads the kit's LEFs, the design as DEF and the guides of the nets to route: a route
-# started from a database with parked wiring crashed while writing its pin access points back (run record "ECO on
-# the routed database", eco-9). It writes its scratch database and the router's violation count whatever the
-# router leaves. In that database the nets it routed stay regular and every other net is made special, so that
-# the splice copies only the routed nets.
-# Called by eco/halt_route.tcl with ECO_ROUTE_DEF, ECO_ROUTE_GUIDES, ECO_ROUTE_NETS, ECO_ROUTE_ROUTED and
-# ECO_ROUTE_DRC set.
+# Routing session of eco/route_nets.tcl
 source flow/settings.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
+
+# The session starts from DEF and guides rather than a database, because a route started from a database with
+# parked wiring crashed while it wrote its pin access points back (run record "ECO on the routed database", eco-9).
 read_def $::env(ECO_ROUTE_DEF)
 read_guides $::env(ECO_ROUTE_GUIDES)
 set block [ord::get_db_block]
@@ -28,6 +24,7 @@ if {[file exists $drc_report]} {
   close $file
 }
 
+# The routed nets stay regular and every other net is made special, so that the splice copies only the routed nets.
 set file [open $::env(ECO_ROUTE_NETS)]
 set routed [split [string trim [read $file]] \n]
 close $file

@@ -6,6 +6,9 @@ ports, sends back-invalidate snoops, keeps the in-memory directory bits of lines
 credit-based link to the memory controller, and has AHB-Lite registers. A 576-bit bus of the memory controller
 crosses it with one register stage. The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
+Release 1.4 (commit 18a479b) is the release that is signed off. Main carries release 1.4's function in its RTL and
+release 1.3's flow. Its own layout is not signed off, and will not be until the release of the 1.1 GHz speed grade.
+
 ![Routed design, run rel-13](runs/final.png)
 
 Cells of the routed design by unit: macros in grey, banks in blue, the pending table in red, the spine lanes in pink,
@@ -14,14 +17,14 @@ spare-cell clusters in black (drawn larger than they are).
 
 ## Targets and results
 
-Figures are from run rel-14, the release run of 1.4, unless a row names another run. Rel-14 is ``make signoff
-NUM_CORES=8`` at 18a479b in a clean clone placed beside the specification's locked limits, with an empty build
-folder and an empty HOME (15,885 s). It built release 1.3's database, signed it off, then applied the halt-on-error
-ECO and signed off the ECO revision with its own configuration: SIGNOFF PASS for both. The 1.3 database came out
-equal to release 1.3's own (run rel-13): the same router counts and wire length, the views and netlist byte for
-byte, and the GDS equal apart from its dates. So the figures below are those of release 1.3's database, and a row
-gives release 1.4's figure where it differs. Main's flow inputs equal release 1.3's. The SRAM macros have only a
-typical view, so power, IR drop and every path through a macro are estimates.
+Figures are from run rel-14, the release run of 1.4 at commit 18a479b, unless a row names another run. Rel-14 is
+``make signoff NUM_CORES=8`` at 18a479b in a clean clone placed beside the specification's locked limits, with an
+empty build folder and an empty HOME (15,885 s). It built release 1.3's database, signed it off, then applied the
+halt-on-error ECO and signed off the ECO revision with its own configuration: SIGNOFF PASS for both. The 1.3
+database came out equal to release 1.3's own (run rel-13): the same router counts and wire length, the views and
+netlist byte for byte, and the GDS equal apart from its dates. So the figures below are those of release 1.3's
+database, and a row gives release 1.4's figure where it differs. No figure in the table is of main's own layout. The
+SRAM macros have only a typical view, so power, IR drop and every path through a macro are estimates.
 
 | target | limit | result | status |
 |---|---|---|---|
@@ -76,14 +79,20 @@ order are unchanged since 1.0, and the three timing models were rebuilt. All vie
 testing, and sign-off's ``rebuilt`` check found every committed one equal to rel-13's build.
 
 Release 1.4 is handed off from rel-14's ECO database. It adds halt on error (``CONTROL`` bit 2) and reads ``ID``
-0x44495231, as a metal-only ECO on release 1.3's routed database (``eco/README.rst``): 21 spare cells connected, the
-halt bit in a spare flop spliced into scan chain 8, and 47 nets routed again with 0 router violations. Sign-off's
-``frozen`` check proved it against the rebuilt 1.3 database: no cell added, removed, moved or resized, and the base
-layers equal to release 1.3's committed digest. The same run rebuilt and signed off release 1.3, so both stay
-buildable from one commit. Release 1.4's views are in ``eco/views``; ``views/`` stays release 1.3's. The abstract,
-the pin order and the base-layer digest are unchanged; the timing models differ from 1.3's by up to 4.5 ps (the
-clock-to-output of ``scan_out[8]`` at SS). The integration notes give what changes for the parent. Commit 18a479b
-is the commit of the run; the commits after it add only its records and the documents.
+0x44495231, as a metal-only ECO on release 1.3's routed database (run record *Halt on error ECO*): 21 spare cells
+connected, the halt bit in a spare flop spliced into scan chain 8, and 47 nets routed again with 0 router
+violations. Sign-off's ``frozen`` check proved it against the rebuilt 1.3 database: no cell added, removed, moved or
+resized, and the base layers equal to release 1.3's committed digest. Release 1.4's views are in ``eco/views`` at
+18a479b, and ``views/`` stays release 1.3's. The abstract, the pin order and the base-layer digest are unchanged;
+the timing models differ from 1.3's by up to 4.5 ps (the clock-to-output of ``scan_out[8]`` at SS). The integration
+notes give what changes for the parent.
+
+Commit 18a479b keeps the ECO as it was, with its patches, scripts, make targets, sign-off configuration and views
+in ``eco/``. Checking out 18a479b and running ``make signoff`` rebuilds release 1.3 and signs it off, then makes
+release 1.4's ECO on that database and signs off release 1.4 with the ECO's configuration. Main has since taken
+release 1.4's function into its RTL and bench and dropped the ECO, so neither release is rebuilt from main.
+``runs/signoff.csv`` keeps the figures of the release runs. Its ``dagupan_dir`` rows are release 1.3's, and its
+``dagupan_dir_eco`` rows are release 1.4's.
 
 A checkout holds branch main and no tags, so each release is named by its commit alone. To rebuild a release, check
 out its commit and run ``make signoff``: every stage is rebuilt from that commit's files, and sign-off judges the
@@ -102,8 +111,9 @@ Closed:
   applicable) and the ECO revision 32 passed (``frozen`` with 0 cells added, removed, moved or resized and 47 nets
   rerouted; antenna and levels not applicable), with ``signoff/pending`` empty and the scan shift, four-state reset
   and final checks passing on both;
-* release 1.4, halt on error as a metal-only ECO on release 1.3's routed database (``eco/README.rst``), with its
-  specification change, bench run, planted faults, ECO script, views in ``eco/views`` and integration notes;
+* release 1.4, halt on error as a metal-only ECO on release 1.3's routed database (run record *Halt on error
+  ECO*), with its specification change, bench run, planted faults, ECO script, views and integration notes, all
+  kept at 18a479b. Main has its function in the RTL and bench, and its planted faults in ``tests/cases``;
 * the spare cells: 840 cells in 70 clusters, FIRM through every stage, listed with their places, with the spare
   flops on the clock tree and off the chains;
 * setup before the ECO stages: -0.99 ps at SS where clean-11 read -45.94 ps, from the margins by path class that the
@@ -111,7 +121,8 @@ Closed:
 * the specification (``doc/plan.rst``) with its frozen outline, clock trees, scan order, spare cells, margins and ECO
   stages; the interface (``doc/interface.rst``); the review table (``doc/design_review.rst``) and the integration
   notes (``doc/integration.rst``);
-* the RTL, with one fix since clean-1 (review row T2), and the bench, mutants and coverage, all in CI;
+* the RTL, with one fix since clean-1 (review row T2) and release 1.4's halt on error, and the bench, mutants,
+  coverage and planted faults, all in CI;
 * hold at every corner in both modes, clock slew, port skew and insertion, equivalence, crossings, structure,
   power, IR drop, DRC and LVS, the outline and the scan chains;
 * the hand-off views and releases 1.0 to 1.4;
@@ -148,26 +159,30 @@ Open:
   reached;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
   is optimistic. The integration notes give the margins the parent must add (``make model-check``);
-* the ECO scripts' listed weaknesses (``eco/README.rst``): the halt link's hold buffer is always placed, with no
-  timing check in the change script; the 60 nm reach of the parked-net check covers the spacing rules of M2 to M7
-  as read from the LEF, so a rule with a longer reach would go unchecked; and the scripts repeat about eleven lines
-  of the frozen flow files, which must keep release 1.3's content for the base check.
+* the route scripts for a metal-only change in ``eco/`` (*Routing a metal-only change*). They were last run in
+  release 1.4's ECO stage and not since in their present form, with the change in a session of its own. The 60 nm
+  reach of their parked-net check covers the spacing rules of M2 to M7 as read from the LEF, so a rule with a
+  longer reach would go unchecked, and they repeat about eleven lines of the flow files.
 
-The design is signed off: release 1.4, run rel-14, and release 1.3, rebuilt and signed off in the same run.
+The design is signed off as release 1.4 (run rel-14, commit 18a479b), and release 1.3 was rebuilt and signed off
+in the same run. Main's own layout is not signed off.
 
 ## Building and testing
 
 The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It lints the RTL, runs
-``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants``, the four-state reset simulation,
-the halt-on-error revision's bench and planted faults on its patched copy (``make eco-faults``), the flow through
-placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan check, and checks
-that the flow inputs still equal release 1.3's (``eco/base_inputs.sh check``). On a clean checkout of c86a32b with
-an empty HOME it passed in 15 min 3 s (8 steps).
+``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants,faults`` with the planted faults
+of ``tests/cases``, the bench of the 1.1 GHz configuration, the four-state reset simulation, the flow through
+placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan check. On a clean
+checkout of c86a32b with an empty HOME it passed in 15 min 3 s (8 steps).
+
+The 1.1 GHz speed grade's limits are locked (``signoff/dagupan_dir_fast.limits.toml``), and its configuration runs
+the bench in CI.
 
 | target | what it does |
 |---|---|
 | ``make lint`` | Verilator lint of the RTL |
-| ``make bench`` | sign-off's bench check: the ten bench runs on the RTL |
+| ``make bench`` | sign-off's bench check: the eleven bench runs on the RTL |
+| ``make bench-fast`` | the same check in the 1.1 GHz configuration (``signoff/dagupan_dir_fast.toml``), on the design description that ``scripts/fast_design.py`` writes from ``design.json`` into ``build/design_fast.json`` |
 | ``make mutants`` | the bench check and mutants |
 | ``make xcheck`` | four-state reset simulation in Icarus Verilog |
 | ``make model`` | the Murphi message and pipeline models (rumur) |
@@ -180,10 +195,9 @@ an empty HOME it passed in 15 min 3 s (8 steps).
 | ``make bumps`` | bump feed points for the IR check |
 | ``make views`` | the hand-off views in ``build/views``: GDS, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF by corner, SDC of each mode, the pin order of the four edges that face a neighbour, the base-layer digest and the spare-cell list |
 | ``make update-views`` | copies the abstract, the three Liberty models, the pin order, the base-layer digest and the spare-cell list into ``views/``, where they are committed and checked by sign-off's ``rebuilt`` |
-| ``make eco-bench``, ``make eco-faults``, ``make eco-route``, ``make eco-signoff`` and the rest of ``eco/eco.mk`` | the halt-on-error revision (release 1.4) on a patched copy and on release 1.3's database, described in ``eco/README.rst``; its views are committed in ``eco/views`` |
 | ``make model-check`` | the SS timing model against the flat block at one port of each interface |
-| ``make signoff`` | everything to GDS and the views, then the whole sign-off run and the project's own scripts (scan shift, four-state reset, final checks); then the halt-on-error ECO stage on that database and the same for the ECO revision with its own configuration. A configuration with no rows in ``runs/signoff.csv`` (or each one, with ``RECORD=1``) gets a record run (``signoff run --record``), which writes its figures there and is not a release; the others get the release bars (``signoff run --release``). The last lines say which ran for each configuration, with its verdict |
-| ``make signoff-release`` | the release bars alone (``signoff run --release``) for both configurations on the build as it is, with no stage built or rebuilt, and the project's own scripts; it stops unless ``runs/signoff.csv`` has both configurations' rows and they are committed. A new layout is released in two steps: ``make signoff`` records its figures, the file is committed, then ``make signoff-release`` runs on the same build |
+| ``make signoff`` | everything to GDS and the views, then the whole sign-off run of ``signoff/dagupan_dir.toml`` and the project's own scripts (scan shift, four-state reset, final checks). With no ``dagupan_dir`` rows in ``runs/signoff.csv``, or with ``RECORD=1``, the run is a record run (``signoff run --record``), which writes its figures there and is not a release; otherwise it gets the release bars (``signoff run --release``). The last line says which ran, with its verdict |
+| ``make signoff-release`` | the release bars alone (``signoff run --release``) on the build as it is, with no stage built or rebuilt, and the project's own scripts; it stops unless ``runs/signoff.csv`` has the ``dagupan_dir`` rows and they are committed. A new layout is released in two steps: ``make signoff`` records its figures, the file is committed, then ``make signoff-release`` runs on the same build |
 
 Tools: the ``signoff`` command (the project's sign-off, which it needs and does not contain), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its SystemVerilog front end, Verilator, Icarus Verilog,
@@ -195,13 +209,13 @@ KLayout with its Python module (``$PYTHON_EXE``), and rumur from Debian's packag
 |---|---|
 | ``rtl/`` | SystemVerilog, one module per file |
 | ``tb/`` | the top-level bench and its SRAM and clock-gate models |
-| ``tests/`` | the four-state reset and scan shift simulations and the lint configuration |
+| ``tests/`` | the four-state reset and scan shift simulations, the lint configuration, and the planted faults in ``tests/cases`` |
 | ``model/`` | Murphi models and the reference model used by the bench |
 | ``constraints/`` | one SDC for each mode |
 | ``flow/`` | synthesis settings and our own OpenROAD stages |
-| ``scripts/`` | CI steps, floorplan and final checks, bump feed points, pin order, model check, sign-off script, layout picture |
-| ``signoff/`` | sign-off configuration, the specification's limits, open items |
-| ``views/`` | the committed hand-off abstract, timing models, pin order, base-layer digest and spare-cell list, written by ``make update-views`` |
-| ``eco/`` | the halt-on-error revision: specification patches, ECO scripts, its sign-off configuration and record |
+| ``scripts/`` | CI steps, floorplan and final checks, bump feed points, pin order, model check, sign-off script, layout picture, the speed grade's design description |
+| ``signoff/`` | sign-off configurations at 1.0 GHz and at 1.1 GHz, the specification's limits for each, open items |
+| ``views/`` | release 1.3's hand-off abstract, timing models, pin order, base-layer digest and spare-cell list, written by ``make update-views`` |
+| ``eco/`` | the route of the nets that a metal-only change touched, outside the default flow |
 | ``doc/`` | specification, interface, review table, integration notes |
 | ``runs/`` | run table and records |
