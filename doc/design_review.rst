@@ -328,14 +328,15 @@ follow the order in which they were found, and the two releases each had a J1.
      - The frozen check compares with the rebuilt base, which differs from 1.3's masks if any base input or tool
        changed.
      - high
-     - The ECO stage checks that every flow input equals release 1.3's list (``eco/base_inputs.txt``, written from
-       release 1.3's commit 7e4a302) and that the rebuilt base equals 1.3's committed digest, before it changes
-       anything.
+     - The ECO stage checks that every flow input equals release 1.3's list (``eco/base_inputs.txt`` at 18a479b,
+       written from release 1.3's commit 7e4a302) and that the rebuilt base equals 1.3's committed digest, before
+       it changes anything.
      - Run eco-14: 52 flow inputs equal release 1.3's, and 236,005 instances in 237 masters equal
        ``views/base_layers.txt``; the ECO's ``frozen`` check passed (4 of 4). The input check was seen to fail on a
        changed flow file and on an added one, and the digest check on the tree stage's database (trial on
-       spares-13). CI runs the input check. Release run rel-14: both checks passed on a 1.3 database rebuilt
-       from an empty build folder, and ``frozen`` passed against it (0 cells added, removed, moved or resized).
+       spares-13). CI ran the input check until the ECO left the branch. Release run rel-14: both checks passed
+       on a 1.3 database rebuilt from an empty build folder, and ``frozen`` passed against it (0 cells added,
+       removed, moved or resized).
    * - J2
      - A halt bit left off the chains breaks full scan, and a spliced one breaks the scan shift run unless the
        chain list follows.
@@ -423,3 +424,62 @@ means that the speed grade's own work will cover it.
      - Keep the port budgets in absolute picoseconds, and bound crossings and resets at 909 ps in both modes.
      - Run speed-1's scratch SDC: every port path held (worst +103.6 ps at the request ports), and the register
        bridge crossing held at +56.5 ps in both modes. The grade's own SDC: next job.
+
+Speed grade bench
+-----------------
+
+These cases came up when the bench was tried under the 1.1 GHz grade's clocks before it is locked, and when this
+step and the grade's release were read through. M4 was refuted by a trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The halt run fails at 0.909/2.5 ns, at 0.909 ns alone and at 1.0/2.75 ns, and passes only while the fabric
+       period is a fixed multiple of the core period. It assumed that a ``CONTROL`` write lands a fixed number of
+       core edges after an even fabric edge.
+     - high
+     - *Dagupan-DIR interface*, section *AHB-Lite timing*, gives the edge at which an access is served from both
+       clocks' edge times. The bench computes the edge of each write by that rule, launches its trials only from a
+       fabric edge at least 10% of a core period from every core edge, and steps the fabric clock's phase when no
+       edge qualifies.
+     - Record *The bench at both grades' clocks*: the halt run at nine clock pairs with seeds 1 to 10, 90 of 90
+       passed, against failures of the old run at 0.909/2.5, 0.909 alone and 1.0/2.75.
+   * - M2
+     - A landing edge taken from the ports can't be seen when an error meets a resuming write, and is circular
+       where it can be seen, so a design one edge late passes. A fault in which an error and a halt-clearing
+       write fall on the same edge showed only on some seeds.
+     - high
+     - The bench computes the edge, checks it wherever the ports show it (every resuming write of the run), and
+       repeats each of the four cases until it has run at its exact offset, failing if one never does. The run
+       prints the offsets it ran. The three planted faults, one of them a third synchronizer stage on the
+       register request, are in both configurations.
+     - Record *The bench at both grades' clocks*: each fault failed all 90 halt runs at the nine pairs, and the
+       ``faults`` check caught all three in both configurations. The old run passed with the late-write fault in
+       all 20 runs at 1.0/2.5 and 1.0/3.0 ns, and at 0.909/2.5 ns it failed with or without a fault.
+   * - M3
+     - The ``resets`` run cuts an AHB transfer with a core reset 0 to 11 core edges into its data phase, so at
+       0.909 ns the fall of the acknowledge is never cut. Gate simulation reseeds the bench and gives the fabric
+       phase values that the RTL runs never had.
+     - medium
+     - Both cut loops of the ``resets`` run step by time over the whole handshake, taken from both periods, at
+       most 0.8 of a core period or of a fabric period apart. The fast configuration's coverage, mutants and gate
+       simulation run before the bench is locked.
+     - Record *The bench at both grades' clocks*: ``resets``, ``errors`` and ``random`` at nine pairs, and the
+       fast configuration's bench, coverage, mutants and gate simulation.
+   * - M4
+     - A locked ``tb/pending`` row ``*`` might not admit rows of the form NAME:CHECK:ITEM, or the project's own
+       rows, so a grade left open could never pass ``lock``.
+     - none
+     - Refuted by trial: ``lock`` passed with rows of both configurations and an own row under a locked ``*``, and
+       failed on the same rows under a narrower locked list. The project's list stays in ``signoff/pending``.
+     - A trial in a scratch copy of the project beside a scratch locked folder with the bench and a
+       ``tb/pending`` of ``*`` (record *The bench at both grades' clocks*): ``lock`` passed in both configurations
+       with the rows ``dagupan_dir:slack:setup``, ``dagupan_dir_fast:slack:*`` and ``scan_shift``, and failed with
+       a locked list of the first row alone (2 pending rows are not on the locked list).

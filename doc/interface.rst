@@ -198,7 +198,7 @@ requests meet are these.
      - dropped; from the third ``fabric_clk`` edge of the reset the slave is idle (``ahb_hreadyout`` high, OKAY)
    * - ``mc_rsp`` for an entry with no open operation
      - dropped, memory error logged
-   * - ``CONTROL`` write at the edge at which an error is counted, with halt on error (ECO revision)
+   * - ``CONTROL`` write at the edge at which an error is counted, with halt on error
      - the write goes first, and the error then acts on the written bits. Bit 0 ends clear if the written bit 2 is
        set, and takes the written value if not. A counter is ordered the same way, so a clearing write at the edge
        of an event keeps that event's count.
@@ -225,14 +225,14 @@ Reserved bits read 0.
    * - 0x000
      - ``ID``
      - R
-     - 0x44495230, ECO revision 0x44495231
+     - 0x44495231
      - block identity
    * - 0x004
      - ``CONTROL``
      - RW
      - 0x1
      - bit 0 enable (request ports ready), bit 1 hosts clean (a summary of none is trusted), bit 2 halt on error
-       (ECO revision only, reserved in release 1.3)
+       (reserved before release 1.4)
    * - 0x008
      - ``STATUS``
      - R
@@ -302,10 +302,13 @@ Reserved bits read 0.
 Counters wrap at 2\ :sup:`32`. A write to a counter or log clears it whatever the data. Every register is reset by
 ``core_rst_n``.
 
+``ID`` names the function revision. Release 1.3 and earlier read 0x44495230, and release 1.4, which added halt on
+error, reads 0x44495231. The 1.1 GHz speed grade has release 1.4's function and keeps its ``ID``.
+
 Halt on error
 -------------
 
-The ECO revision of release 1.4 adds halt on error, bit 2 of ``CONTROL``. While it is set, every event that
+Bit 2 of ``CONTROL`` turns on halt on error (added in release 1.4). While it is set, every event that
 ``PARITY_COUNT`` or ``MEMORY_COUNT`` counts also clears bit 0, at the ``core_clk`` edge at which the counter takes
 the event. These are a lookup that sees a parity error, and a memory response with the error bit or with no open
 operation. The request ports then stop taking requests as described under *Handshakes*. Lookups that they have taken
@@ -329,6 +332,24 @@ AHB-Lite timing
 ---------------
 
 A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Its
-data phase holds ``ahb_hreadyout`` low until the register file has answered across the clocks, which takes about
-four ``fabric_clk`` cycles. ``ahb_hresp`` is OKAY (0) or ERROR (1), with the two-cycle ERROR response of the
-protocol. ``ahb_hreadyout`` is high when no transfer is in its data phase.
+data phase holds ``ahb_hreadyout`` low until the register file has answered across the clocks. ``ahb_hresp`` is OKAY
+(0) or ERROR (1), with the two-cycle ERROR response of the protocol. ``ahb_hreadyout`` is high when no transfer is
+in its data phase.
+
+The two clocks have no fixed phase, so the core edge at which an access is served is given from the edge times of
+both clocks. Let F be the first ``fabric_clk`` edge of the data phase, one edge after the address phase is taken.
+The slave takes ``ahb_hwdata`` and raises its request to the core domain at F. Let C be the first ``core_clk`` edge
+after F. The register file serves the access at edge C + 2, the third core edge after F:
+
+* a write takes effect at C + 2, in the sense of *Handshakes* and *Halt on error*, so a ``CONTROL`` write that sets
+  bit 0 on a halted slice lets the request ports take requests from edge C + 4, and an error counted at C + 2 meets
+  the write as *Order and collisions* gives;
+* a read returns the value that the register holds just before C + 2, so an event counted at C + 2 is not in it;
+* ``ahb_hreadyout`` rises at the third ``fabric_clk`` edge after C + 2, and the data phase ends at the fourth.
+
+A ``core_clk`` edge that falls inside the setup and hold window of the first synchronizer flop around F may or may
+not take the request, so when a core edge is that close to F, the access is served at one of two neighbouring
+edges. The same holds for a ``fabric_clk`` edge close to C + 2 on the way back. Testbenches take the window as 10%
+of the ``core_clk`` period on each side of F. For example, with ``core_clk`` at 1.0 ns and F at 12.3 ns after a core
+edge at 12.0 ns, C is the edge at 13.0 ns and a ``CONTROL`` write takes effect at the edge at 15.0 ns. With F at
+12.95 ns, the write takes effect at 15.0 or at 16.0 ns.

@@ -533,6 +533,9 @@ Records:
 * *Placed timing at 0.909 ns, by path class* (``speed_timing.rst``): speed-1 and speed-2, the path classes at
   the speed grade's period, the threshold mix and the fixes by class.
 * *Release bars on rel-14's build* (``bars14_signoff.txt``): bars-14, the first ``make signoff-release``.
+* *The bench at both grades' clocks* (``bench_clocks.rst``): the halt run at any clock ratio, the cut loops of the
+  resets run, a false failure of the random run, the planted faults and hand mutants of the halt logic, and both
+  configurations' bench, coverage, mutants, faults and gate simulation.
 
 ``place.png`` shows the placement of route-2 (``make picture``): macros in grey, bank logic in blue, the pending table in red, the spine lanes in
 pink, the crossbar and snoop generator in orange, ingress and egress in green, the register file and AHB-Lite
