@@ -109,8 +109,8 @@ With the fix, ``random`` passed at six pairs with seeds 1 to 40 (240 of 240), am
 Results
 -------
 
-Each sweep ran on the final bench of this change (uncommitted working tree on 8d4f41f, later committed with this
-record). The nine pairs are 1.0/2.5, 0.909/2.5, 0.909 alone, 1.0/2.75, 1.0/3.0, 0.8/2.0, and three ratios that are
+Each sweep ran on the final bench of this change, in the working tree on 8d4f41f that became commit 0651ae6 (two
+comments of the halt run were reworded after the runs). The nine pairs are 1.0/2.5, 0.909/2.5, 0.909 alone, 1.0/2.75, 1.0/3.0, 0.8/2.0, and three ratios that are
 not simple: 0.909/2.717, 1.0/2.613 and 0.87/2.951.
 
 .. list-table::

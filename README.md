@@ -28,7 +28,7 @@ SRAM macros have only a typical view, so power, IR drop and every path through a
 
 | target | limit | result | status |
 |---|---|---|---|
-| sustained lookups per cycle, workload run | at least 2.0 | 2.071 | met |
+| sustained lookups per cycle, workload run | at least 2.0 | 2.071; main's bench 2.071 at 1.0 ns and 2.088 at the 1.1 GHz grade's clocks (0.909/2.5 ns) | met |
 | hit latency, every bank | at most 8 cycles | 6 on each of banks 0 to 7, in the RTL bench and in sign-off's gate-level runs of the synthesized and the final netlist (four starts each) | met |
 | hit latency spread between banks and edges | 0 | 0 | met |
 | passing bus latency | exactly 1 cycle | 1 | met |
@@ -51,8 +51,8 @@ SRAM macros have only a typical view, so power, IR drop and every path through a
 | static IR drop | within 3% per rail | 1.53% on VDD, 1.80% on VSS (estimate) | met |
 | power, workload run at TT | reported | 132.0 mW (estimate), in both releases | reported |
 | scan | about 16 core chains and one fabric chain | 16 chains of 799 flops and one of 95, scan shift simulation passes; the 70 spare flops are off the chains. Release 1.4: the halt flop is spliced into chain 8 (800 flops, not inverting), and its scan shift simulation passes | met |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | met |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | met |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches; the same on main's bench in both configurations | met |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20; the same on main's bench in both configurations | met |
 | hold buffers before detailed routing | below 2,000 | 2,231 (1,151 at the stitch, 1,080 at global route); the hold margins by path class cost about 630 | missed |
 | detailed routing time, 8 threads | under 1 hour, and the spare cells to add at most 5% to clean-12's 2 h 1 min | 1 h 47 min (6,447 s) on an otherwise idle machine, 0 violations, 862,318 um of wire, 36.8 GB (rel-13: 1 h 54 min) | missed the hour; met against clean-12 |
 | cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,879 synthesized, 85,652 placed and routed | plan corrected |
@@ -130,6 +130,16 @@ Closed:
   then runs ``signoff run --release`` on the same build. In run bars-14 it gave SIGNOFF PASS for both
   configurations on rel-14's build (``runs/bars14_signoff.txt``);
 * the bench's own fabric period (``+fabric_period_ns``), which a configuration with a shorter core period needs;
+* the bench at any ratio of the two clocks, ready to be locked for both grades (``runs/bench_clocks.rst``, commit
+  0651ae6). The interface document gives the edge at which a register access is served, and the halt run computes
+  it, runs each of its four cases at its exact offset and checks every resuming write's edge at the ports. Both
+  cut loops of the resets run step by time, and the random run's directory tracker no longer fails on the
+  eviction of a miss's own fill (seeds 11 and 31 of 40 failed before). Every test passed at nine clock pairs with
+  seeds 1 to 10 (990 runs), and each of the three planted faults failed all 90 halt runs;
+* the 1.1 GHz configuration (``signoff/dagupan_dir_fast.toml``) on the bench: bench 15 of 15, coverage 99.8% and
+  98.9%, mutants 30 of 30 and 20 of 20, faults 3 of 3, and gate simulation 22 of 22 on main's synthesized netlist
+  and on release 1.4's final netlist. The 1.0 GHz configuration gives the same bench, coverage, mutant and fault
+  figures;
 * CI on a clean checkout of c86a32b with an empty HOME, 15 min 3 s (see Building and testing).
 
 Open:
@@ -159,6 +169,9 @@ Open:
   reached;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
   is optimistic. The integration notes give the margins the parent must add (``make model-check``);
+* the bench's remaining weaknesses (``runs/bench_clocks.rst``, *Left as they are*): the edge of a ``CONTROL`` write
+  is checked in the halt run alone, sign-off's mutant draw has no mutant in the halt logic (eight by hand were
+  caught, not in CI), and the tracker checks a victim write after a miss's own fill by its summary alone;
 * the route scripts for a metal-only change in ``eco/`` (*Routing a metal-only change*). They were last run in
   release 1.4's ECO stage and not since in their present form, with the change in a session of its own. The 60 nm
   reach of their parked-net check covers the spacing rules of M2 to M7 as read from the LEF, so a rule with a
