@@ -372,7 +372,8 @@ The AHB-Lite slave runs on ``fabric_clk``. Each transfer crosses to the core-dom
 request and acknowledge handshake through two-flop synchronizers, with address and data held stable while the
 request is high, and the read data held stable while the acknowledge is high. The slave captures an address phase
 even in the two cycles after ``fabric_rst_n`` rises, and inserts wait states until its synchronized reset has
-released. The registers are listed in *Dagupan-DIR interface*. The passing bus is 576 flip-flops on ``core_clk``
+released. The registers are listed in *Dagupan-DIR interface*, whose section *AHB-Lite timing* gives the core edge
+at which an access is served, the third after the fabric edge that raises the request. The passing bus is 576 flip-flops on ``core_clk``
 with no enable and no reset, so ``pass_out`` is ``pass_in`` one cycle later.
 
 Protocol models

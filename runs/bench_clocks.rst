@@ -64,7 +64,9 @@ take the request. The bench now:
     core edge; tries 1 1 1 1; fabric phase steps 0
 
 The four cases stay as they were: an error one edge before a resuming write, at its edge, one edge after it, and
-an error at the edge of a write that clears halt on error.
+an error at the edge of a write that clears halt on error. In the final sweep below every case ran at its first
+try, and the phase step was taken in eight runs: 1.0/3.0 ns with seeds 3 and 9, and 0.909/2.717 ns (a ratio of
+2.989) with six seeds.
 
 Cut loops of the resets run
 ---------------------------

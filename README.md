@@ -140,7 +140,7 @@ Closed:
   98.9%, mutants 30 of 30 and 20 of 20, faults 3 of 3, and gate simulation 22 of 22 on main's synthesized netlist
   and on release 1.4's final netlist. The 1.0 GHz configuration gives the same bench, coverage, mutant and fault
   figures;
-* CI on a clean checkout of c86a32b with an empty HOME, 15 min 3 s (see Building and testing).
+* CI on a clean checkout of 0eb7d09 with an empty HOME, 13 min 45 s (see Building and testing).
 
 Open:
 
@@ -186,7 +186,7 @@ The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants,faults`` with the planted faults
 of ``tests/cases``, the bench of the 1.1 GHz configuration, the four-state reset simulation, the flow through
 placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan check. On a clean
-checkout of c86a32b with an empty HOME it passed in 15 min 3 s (8 steps).
+checkout of 0eb7d09 with an empty HOME it passed in 13 min 45 s (7 steps).
 
 The 1.1 GHz speed grade's limits are locked (``signoff/dagupan_dir_fast.limits.toml``), and its configuration runs
 the bench in CI.
