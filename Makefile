@@ -60,7 +60,7 @@ VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).l
 VIEW_PINS    := $(foreach edge,$(PIN_EDGES),$(VIEWS_DIR)/pin_order/$(edge).txt)
 VIEW_BASE    := $(VIEWS_DIR)/base_layers.txt $(VIEWS_DIR)/spare_cells.txt
 VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .gds) $(VIEW_MODELS) $(VIEW_PINS) $(VIEW_BASE) \
-         $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+         $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc $(VIEWS_DIR)/$(TOP)_fast_$(mode).sdc) \
          $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEWS_LOG = $(FLOW_BUILD)/logs/views_$(1).log
 VIEWS_FAIL = || { rm -f $@; tail -n 20 $(call VIEWS_LOG,$(1)); exit 1; }
@@ -78,10 +78,18 @@ $(VIEWS_DIR)/$(TOP).lef: $(FLOW_BUILD)/final.odb flow/settings.tcl flow/views.tc
 	  $(call VIEWS_FAIL,abstract)
 	@tail -n 1 $(call VIEWS_LOG,abstract)
 
+# SDC by mode for each grade: the 1.0 GHz design, and the 1.1 GHz speed grade (_fast)
+$(VIEWS_DIR)/$(TOP)_fast_%.sdc: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef constraints/%.sdc flow/settings.tcl \
+    flow/views.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	FLOW_VIEW=$* VIEWS_SDC=$@ CORE_PERIOD_PS=909 MAX_DELAY_PS=909 $(FLOW_OPENROAD) flow/views.tcl \
+	  > $(call VIEWS_LOG,fast_$*) 2>&1 $(call VIEWS_FAIL,fast_$*)
+
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef constraints/%.sdc flow/settings.tcl \
     flow/views.tcl
 	@mkdir -p $(FLOW_BUILD)/logs
-	FLOW_VIEW=$* VIEWS_DIR=$(VIEWS_DIR) $(FLOW_OPENROAD) flow/views.tcl > $(call VIEWS_LOG,$*) 2>&1 $(call VIEWS_FAIL,$*)
+	FLOW_VIEW=$* VIEWS_SDC=$@ CORE_PERIOD_PS=1000 MAX_DELAY_PS=1000 $(FLOW_OPENROAD) flow/views.tcl \
+	  > $(call VIEWS_LOG,$*) 2>&1 $(call VIEWS_FAIL,$*)
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_SDC) flow/settings.tcl flow/views.tcl
 	@mkdir -p $(FLOW_BUILD)/logs

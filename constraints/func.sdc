@@ -1,7 +1,17 @@
 # Dagupan-DIR functional mode (ps, fF)
 
+# grade
+# The core period and the bound on crossings and resets differ between the 1.0 GHz design and the 1.1 GHz speed
+# grade. Sign-off sets both for each mode of each configuration, and the flow sets the grade that it closes.
+foreach setting {CORE_PERIOD_PS MAX_DELAY_PS} {
+  if {![info exists ::env($setting)]} {
+    error "func.sdc: $setting is not set"
+  }
+}
+set core_period $::env(CORE_PERIOD_PS)
+set max_delay $::env(MAX_DELAY_PS)
+
 # core clock
-set core_period 1000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -77,23 +87,24 @@ set_output_delay {*}$fabric_arrival -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_arrival -min 0 $ahb_outputs
 
 # scan ports, chains 0 to 15 on the core clock and chain 16 on the fabric clock
+# The tester's budgets are 40% of the 1.0 GHz core period and of the fabric period, and the speed grade keeps them.
 set core_scan_inputs [get_ports {scan_en scan_mode scan_in[15:0]}]
 set core_scan_outputs [get_ports {scan_out[15:0]}]
-set_input_delay {*}$core_arrival -max [expr {0.4 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_arrival -max 400 $core_scan_inputs
 set_input_delay {*}$core_arrival -min $input_min $core_scan_inputs
-set_output_delay {*}$core_arrival -max [expr {0.4 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_arrival -max 400 $core_scan_outputs
 set_output_delay {*}$core_arrival -min 0 $core_scan_outputs
-set_input_delay {*}$fabric_arrival -max [expr {0.4 * $fabric_period}] [get_ports {scan_in[16]}]
+set_input_delay {*}$fabric_arrival -max 1000 [get_ports {scan_in[16]}]
 set_input_delay {*}$fabric_arrival -min $input_min [get_ports {scan_in[16]}]
-set_output_delay {*}$fabric_arrival -max [expr {0.4 * $fabric_period}] [get_ports {scan_out[16]}]
+set_output_delay {*}$fabric_arrival -max 1000 [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[16]}]
 
 # Crossings between the clocks
 # The two clocks are asynchronous. Every path between them ends in a two-flop synchronizer or carries data that
 # the register handshake holds stable, so we bound its delay to one core period instead of timing it to an edge.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # same bound from the fabric side
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Asynchronous clocks have no hold relation. What crosses is either synchronized or held still by the handshake.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # same from the fabric side
@@ -106,6 +117,6 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # Both reset pins are asynchronous and reach only the first stages of their reset synchronizers, so we bound the
 # wire to them like a crossing.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay $max_delay -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # The synchronizer takes a reset pin at any time, so it has no hold check.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

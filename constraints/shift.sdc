@@ -1,5 +1,12 @@
 # Dagupan-DIR scan shift mode (ps, fF)
 
+# grade
+# Sign-off and the flow set the bound on crossings and resets, which the speed grade holds in every mode.
+if {![info exists ::env(MAX_DELAY_PS)]} {
+  error "shift.sdc: MAX_DELAY_PS is not set"
+}
+set max_delay $::env(MAX_DELAY_PS)
+
 # core clock
 set shift_period 10000
 create_clock -name core_clk -period $shift_period [get_ports core_clk]
@@ -63,9 +70,9 @@ set_output_delay {*}$fabric_arrival -min 0 $fabric_outputs
 # Crossings between the clocks
 # The tester's two clocks are not related either, and no chain crosses between them. The functional crossings
 # stay bounded as in functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # same bound from the fabric side
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Asynchronous clocks have no hold relation. What crosses is either synchronized or held still by the handshake.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # same from the fabric side
@@ -78,6 +85,6 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # The reset pins stay asynchronous. With scan_mode high they drive the logic directly instead of through their
 # synchronizers, and the tester holds them still while it shifts, so we bound them like a crossing.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay $max_delay -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # A reset pin that the tester holds still has no hold check to meet.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

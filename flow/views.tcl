@@ -179,7 +179,7 @@ if {$view in {func shift}} {
   read_db $odb
   read_spef $spef
   read_constraints constraints/$view.sdc
-  set constraints $views_dir/${design_name}_$view.sdc
+  set constraints $::env(VIEWS_SDC)
   write_sdc -no_timestamp $constraints
   check_written $constraints
   exit

@@ -14,10 +14,12 @@ gds = "build/flow/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000", MAX_DELAY_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { MAX_DELAY_PS = "1000" }
 
 # SRAM macros, with our own models in place of the kit's
 [[macro]]

@@ -15,14 +15,15 @@ odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
 # modes, functional first
-# These are the 1.0 GHz SDC files. The grade's own SDC and flow come with its release.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "909", MAX_DELAY_PS = "909" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { MAX_DELAY_PS = "909" }
 
 # SRAM macros, with our own models in place of the kit's
 [[macro]]
