@@ -160,8 +160,11 @@ detailed_placement
 optimize_mirroring
 
 # setup repair
+# The repair goes first, then SLVT on the paths that it leaves failing, then the repair again for what is left.
 unset_dont_use $slvt_pattern
 estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+slvt_on_failing_paths 12 placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose

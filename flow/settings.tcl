@@ -209,3 +209,67 @@ proc check_supplies {{with_grid 0}} {
   }
   puts "supplies: every supply pin connected"
 }
+
+# SLVT on failing paths
+# repair_timing works on one path and one move at a time. In run speed-1 at 0.909 ns the placement stage's repair
+# stopped at -50.4 ps with 5,411 endpoints still failing and 3.3% of the cells SLVT, because those paths wanted a
+# few ps from each of many cells and no single move gave enough. Giving every standard cell on a failing path its
+# SLVT twin at the same size, round after round, closed the same placement at 8.0%. Flops and clock gates keep
+# their flavour, since a faster clock-to-output costs hold on every path that they launch, and the spares stay as
+# placed. Each round stops at slvt_swap_share of the cells, which leaves the later stages' repairs room under the cap.
+set slvt_swap_share 0.18
+proc slvt_on_failing_paths {rounds parasitics {slack_max 0}} {
+  set block [ord::get_db_block]
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match $::slvt_pattern [$master getName]]} {
+      incr slvt
+    }
+  }
+  set limit [expr {int($::slvt_swap_share * $cells)}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set swapped 0
+    set seen [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $slack_max] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[sta::Pin_is_top_level_port $pin]} {
+          continue
+        }
+        set inst [$pin instance]
+        set name [get_full_name $inst]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        if {[regexp {^(DFF|SDF|ICG|DLL)} $master] || [string match $::spare_prefix* [lindex [split $name /] end]]} {
+          continue
+        }
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
+          continue
+        }
+        set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+        if {$twin eq "" || $slvt >= $limit} {
+          continue
+        }
+        replace_cell $inst $twin
+        incr swapped
+        incr slvt
+      }
+    }
+    estimate_parasitics -$parasitics
+    puts [format "slvt: round %d, %d cells given their SLVT twin, worst slack %.1f ps, %d of %d cells SLVT (%.1f%%)" \
+      $round $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]] $slvt $cells [expr {100.0 * $slvt / $cells}]]
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
