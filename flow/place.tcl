@@ -108,6 +108,12 @@ proc place_in_row {inst row x} {
   return [expr {$x + $width}]
 }
 
+# A passing-bus bit has no logic between its port and its register, so its hold at FF comes from the port buffer
+# alone. The input delay counts from the mean arrival, so a register clocked at the mean misses by its hold time and
+# the hold uncertainty and margins, and in run speed-2 about 690 of the 2,560 hold buffer chains served these
+# 576 paths. The port buffer beside the register is therefore a delay cell, which gives 34 to 41 ps at FF and
+# costs setup nothing that matters here (296 ps of slack at placement in speed-1). It is kept as it is.
+set pass_input_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set pass_cells {}
 set pass_width [llength [get_ports pass_in*]]
 set columns [expr {($pass_width + $pass_rows - 1) / $pass_rows}]
@@ -120,6 +126,8 @@ for {set bit 0} {$bit < $pass_width} {incr bit} {
   set x [expr {$x - ($x - $row_lx) % $site}]
 
   set input_buffer [next_cell [[$block findBTerm "pass_in\[$bit\]"] getNet] NULL]
+  $input_buffer swapMaster $pass_input_master
+  $input_buffer setDoNotTouch 1
   set flop [next_cell [output_net $input_buffer] $input_buffer]
   set inverter [next_cell [output_net $flop] $flop]
   set output_buffer [next_cell [output_net $inverter] $inverter]
