@@ -147,8 +147,9 @@ $(FLOW_BUILD)/4_5_stitch.v $(SCAN_CHAINS): $(FLOW_BUILD)/4_5_stitch.odb ;
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	bash tests/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
-# full sign-off from the routed design: the signoff command and the project's own scripts. With no dagupan_dir rows
-# in runs/signoff.csv, or with RECORD=1, it is a record run, otherwise the release bars; the last line says which.
+# full sign-off from the routed design: the signoff command under both grades' configurations, and the project's
+# own scripts. Each configuration gets a record run, a plain run or the release bars, as scripts/signoff.sh says,
+# and the last lines say which.
 signoff: $(FINAL_GDS) signoff/bumps.toml
 	bash scripts/signoff.sh
 

@@ -30,34 +30,3 @@ dagupan_dir,setup_slack_ns,0.006843
 dagupan_dir,synth_cells,75879
 dagupan_dir,timed_endpoints,56878
 dagupan_dir,wire_length_um,862318
-dagupan_dir_eco,bench_hit_latency_bank0_cycles,6
-dagupan_dir_eco,bench_hit_latency_bank1_cycles,6
-dagupan_dir_eco,bench_hit_latency_bank2_cycles,6
-dagupan_dir_eco,bench_hit_latency_bank3_cycles,6
-dagupan_dir_eco,bench_hit_latency_bank4_cycles,6
-dagupan_dir_eco,bench_hit_latency_bank5_cycles,6
-dagupan_dir_eco,bench_hit_latency_bank6_cycles,6
-dagupan_dir_eco,bench_hit_latency_bank7_cycles,6
-dagupan_dir_eco,bench_hit_latency_cycles,6
-dagupan_dir_eco,bench_hit_latency_spread_cycles,0
-dagupan_dir_eco,bench_lookups_per_cycle,2.071
-dagupan_dir_eco,bench_miss_latency_cycles,33
-dagupan_dir_eco,bench_pass_latency_cycles,1
-dagupan_dir_eco,bench_pending_entries,8
-dagupan_dir_eco,bench_retries,272
-dagupan_dir_eco,bench_strided_lookups_per_cycle,3.744
-dagupan_dir_eco,bench_window_end_ns,10376
-dagupan_dir_eco,bench_window_start_ns,4376
-dagupan_dir_eco,cell_area_um2,12142.7
-dagupan_dir_eco,core_area_um2,53189.3
-dagupan_dir_eco,die_area_um2,55440.4
-dagupan_dir_eco,excepted_endpoints,6636
-dagupan_dir_eco,exceptions,14
-dagupan_dir_eco,hold_slack_ns,0.001564
-dagupan_dir_eco,max_delays_ns,1
-dagupan_dir_eco,period_ns,1
-dagupan_dir_eco,power_mw,131.997
-dagupan_dir_eco,setup_slack_ns,0.006839
-dagupan_dir_eco,synth_cells,75723
-dagupan_dir_eco,timed_endpoints,56882
-dagupan_dir_eco,wire_length_um,863020

@@ -1,9 +1,6 @@
 # Dagupan-DIR sign-off configuration, 1.1 GHz speed grade
-include = ["signoff/dagupan_dir_fast.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/dagupan_dir_fast.limits.toml", "signoff/dagupan_dir_common.toml"]
 design = "build/design_fast.json"
-
-# a flat design of about 90,000 cells, whose tools need more than the default time-outs
-patience = 3
 
 # The routed database can be another build's, with -D flow=FOLDER.
 [vars]
@@ -25,81 +22,6 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { MAX_DELAY_PS = "909" }
 
-# SRAM macros, with our own models in place of the kit's
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/dir_tb_pkg.sv", "tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-# resets
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "with scan_mode high the reset pins bypass their synchronizers and drive the logic directly, and the tester holds them still while it shifts"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["func"]
-reason = "each reset pin is asserted asynchronously and passes a two-flop reset synchronizer in its own domain"
-
-# register handshake between the clocks
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_slave.bridge_request"]
-gated_by = ["u_core_reset_sync.second_stage"]
-reason = "request of the register bridge into the core domain, whose synchronizer the core reset clears"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regfile.bridge_acknowledge", "u_core_reset_sync.second_stage"]
-reason = "acknowledge of the register bridge, and the core reset status that makes the AHB-Lite slave answer ERROR"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_slave.bridge_write", "u_ahb_slave.bridge_address", "u_ahb_slave.bridge_write_data"]
-reason = "held by the fabric side while the request is high, and taken only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regfile.bridge_read_data", "u_regfile.bridge_error"]
-reason = "held by the core side while the acknowledge is high, and taken only after the synchronized acknowledge"
-
-# scan, stitched after placement
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after placement, so the synthesized netlist has the scan ports but no chains"
-
-# structure
-[[allow]]
-what = "constant_output"
-names = ["mc_req_data[45]", "mc_req_data[46]"]
-reason = "the entry field of a memory request has room for 32 entries and the table has 8, so its two top bits are always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] tells an active transfer"
-
 # Runs are named after their plusargs, so the workload's name carries the fabric period.
 [power]
 workload = "test=workload,fabric_period_ns=2.5"
-
-# planted faults, each caught by the bench
-[[fault]]
-patch = "tests/cases/fault_halt_bit_before_write.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/fault_halt_parity_only.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/fault_request_third_stage.patch"
-fails = "bench"
