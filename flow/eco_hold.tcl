@@ -129,7 +129,11 @@ for {set round 1} {$round <= 10} {incr round} {
     set endpoint [get_property $path_end endpoint]
     set capture [$endpoint instance]
     set cells {}
+    # A path from an input port starts at the port, which has no cell to swap.
     foreach point [get_property $path_end points] {
+      if {[sta::Pin_is_top_level_port [get_property $point pin]]} {
+        continue
+      }
       set cell [[get_property $point pin] instance]
       if {$cell ne $capture && [lsearch -exact $cells $cell] < 0} {
         lappend cells $cell

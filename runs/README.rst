@@ -536,6 +536,8 @@ Records:
 * *The bench at both grades' clocks* (``bench_clocks.rst``): the halt run at any clock ratio, the cut loops of the
   resets run, a false failure of the random run, the planted faults and hand mutants of the halt logic, and both
   configurations' bench, coverage, mutants, faults and gate simulation.
+* *Hold ECO on a port path* (``hold_eco_port_path.rst``): hold-port-before and hold-port-after, the hold ECO
+  stage's stop on speed-2's input-port paths and the fix that skips the port in its swap loop.
 
 ``place.png`` shows the placement of route-2 (``make picture``): macros in grey, bank logic in blue, the pending table in red, the spine lanes in
 pink, the crossbar and snoop generator in orange, ingress and egress in green, the register file and AHB-Lite
