@@ -145,38 +145,16 @@ foreach pin [get_pins -of_objects [all_registers -cells] -filter "name==CLK"] {
 puts [format "cts: worst register clock pin slew at the slow corner %.1f ps (%s), %d pins over 60 ps" \
   $worst_slew $worst_pin $over]
 
-# port registers against the mean arrival, slow corner
-set port_registers [concat \
-  [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
-  [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
-set port_register_names [lsort -unique [lmap cell $port_registers {get_full_name $cell}]]
-foreach clock {core_clk fabric_clk} {
-  set total 0.0
-  set clock_registers [all_registers -clock $clock -cells]
-  set clock_pins [get_pins -of_objects $clock_registers -filter "name==CLK"]
-  foreach clock_pin $clock_pins {
-    set total [expr {$total + [get_property $clock_pin arrival_max_rise]}]
-  }
-  set mean [expr {$total / [llength $clock_pins]}]
-  set worst 0.0
-  set worst_register ""
-  foreach cell $clock_registers {
-    if {[lsearch -sorted -exact $port_register_names [get_full_name $cell]] < 0} {
-      continue
-    }
-    set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
-    if {$clock_pin eq ""} {
-      continue
-    }
-    set offset [expr {abs([get_property $clock_pin arrival_max_rise] - $mean)}]
-    if {$offset > $worst} {
-      set worst $offset
-      set worst_register [get_full_name $cell]
-    }
-  }
-  puts [format "cts: %s mean arrival %.1f ps, worst port register %.1f ps from it (%s)" $clock $mean $worst \
-    $worst_register]
-}
+# port registers
+# Sign-off holds them within 45.45 ps of the mean at 0.909 ns. Read on speed-2's databases as sign-off reads them,
+# no port register moved by more than 14.4 ps between this stage and extraction, so the tree aims at 25 ps.
+source flow/port_skew.tcl
+report_port_registers core_clk "tree"
+report_port_registers fabric_clk "tree"
+balance_port_registers core_clk $port_tree_aim placement 3
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_port_registers core_clk "tree, balanced"
 
 # setup repair
 # Setup is repaired in the functional mode as the SDC states it. Hold waits for the chains, which are stitched in

@@ -38,6 +38,9 @@ proc timing_summary {when} {
     [sta::max_capacitance_violation_count] capacitance violations"
 }
 timing_summary "before"
+source flow/port_skew.tcl
+report_port_registers core_clk "extraction"
+report_port_registers fabric_clk "extraction"
 report_check_types -max_slew -violators
 
 # The fillers match the threshold implant of their neighbours, so they are placed again after the swaps.

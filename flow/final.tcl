@@ -34,3 +34,6 @@ report_tns -max
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $report
 report_clock_skew >> $report
+source flow/port_skew.tcl
+report_port_registers core_clk "final"
+report_port_registers fabric_clk "final"

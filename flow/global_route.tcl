@@ -27,6 +27,9 @@ read_constraints_for_hold
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+source flow/port_skew.tcl
+report_port_registers core_clk "global route"
+report_port_registers fabric_clk "global route"
 
 # repair
 # Setup in the functional mode, hold with the test inputs free, as after the stitch. Hold repair here keeps to
@@ -49,6 +52,7 @@ proc repair_slew {} {
   unset_dont_touch $kept
 }
 global_route -start_incremental
+balance_port_registers core_clk $port_route_aim global_routing 2
 repair_slew
 set_spine_setup_margin
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
@@ -86,6 +90,8 @@ report_worst_slack -min
 report_tns -max
 report_check_types -max_slew -max_capacitance
 puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+report_port_registers core_clk "global route, end"
+report_port_registers fabric_clk "global route, end"
 global_connect
 check_supplies
 write_db $build_dir/5_1_grt.odb

@@ -150,13 +150,43 @@ proc region_start {flops} {
   }
   return $start
 }
+# chain ends
+# The first flop of a chain takes scan_in and the last drives scan_out, so both are port registers, which sign-off
+# holds near the mean clock arrival. In falling order of arrival they would be the latest and the earliest of their
+# region (speed-2: 62 ps early at global route). So the two flops nearest the mean arrival of the chain's clock
+# begin and end the chain, and the hold repair takes care of the two links beside them.
+proc mean_arrival {flops} {
+  set total 0.0
+  foreach inst $flops {
+    set total [expr {$total + [dict get $::arrival $inst]}]
+  }
+  return [expr {$total / [llength $flops]}]
+}
+proc ends_at_mean {order mean} {
+  set ranked {}
+  foreach inst $order {
+    lappend ranked [list [expr {abs([dict get $::arrival $inst] - $mean)}] $inst]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set first [lindex $ranked 0 1]
+  set last [lindex $ranked 1 1]
+  set middle {}
+  foreach inst $order {
+    if {$inst ne $first && $inst ne $last} {
+      lappend middle $inst
+    }
+  }
+  return [concat [list $first] $middle [list $last]]
+}
+set core_mean [mean_arrival $core_flops]
+set fabric_mean [mean_arrival $fabric_flops]
 set chain_flops {}
 foreach column [split_by $core_flops 0 4] {
   foreach region [split_by $column 1 4] {
-    lappend chain_flops [arrival_order $region [region_start $region]]
+    lappend chain_flops [ends_at_mean [arrival_order $region [region_start $region]] $core_mean]
   }
 }
-lappend chain_flops [arrival_order $fabric_flops [region_start $fabric_flops]]
+lappend chain_flops [ends_at_mean [arrival_order $fabric_flops [region_start $fabric_flops]] $fabric_mean]
 set chain_clocks [concat [lrepeat 16 core_clk] fabric_clk]
 
 # stitching
@@ -267,6 +297,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+
+source flow/port_skew.tcl
+report_port_registers core_clk "stitch"
+report_port_registers fabric_clk "stitch"
 
 global_connect
 check_supplies
