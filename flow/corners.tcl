@@ -172,6 +172,31 @@ proc set_hold_margins {} {
     $::register_hold_margin ps on $registers registers with a D pin under it"
 }
 
+# setup: the passing-bus registers
+# In run speed-2 the passing-bus inputs lost 71 ps of setup from global route to extraction, with no margin for it
+# (+36.3 ps to -34.8 ps). A hold delay cell at the pin drove the long wire, and the register's clock came 73 ps
+# before the mean. The repairs before detailed routing keep that loss as a setup margin on these registers, in
+# setup and in hold repair alike, so that hold repair puts no slow cell on their paths.
+set pass_setup_margin 71
+proc set_pass_setup_margin {} {
+  set uncertainty [expr {[sdc_uncertainty setup core_clk] + $::pass_setup_margin}]
+  set count 0
+  foreach cell [all_registers -clock core_clk -cells] {
+    if {![string match u_pass_reg/* [get_full_name $cell]]} {
+      continue
+    }
+    set pin [clock_pin_of $cell]
+    if {$pin eq "" || [lsearch -exact $::drift_margin_pins $pin] >= 0} {
+      continue
+    }
+    set_clock_uncertainty -setup $uncertainty $pin
+    set_clock_uncertainty -hold [sdc_uncertainty hold core_clk] $pin
+    lappend ::drift_margin_pins $pin
+    incr count
+  }
+  puts "drift margins: setup margin of $::pass_setup_margin ps on $count passing-bus registers"
+}
+
 # back to the SDC's uncertainty, for the reports at the end of a stage
 proc clear_drift_margins {} {
   foreach pin $::drift_margin_pins {

@@ -55,9 +55,11 @@ global_route -start_incremental
 balance_port_registers core_clk $port_route_aim global_routing 2
 repair_slew
 set_spine_setup_margin
+set_pass_setup_margin
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 clear_drift_margins
 unset_case_analysis [get_ports {scan_en scan_mode}]
+set_pass_setup_margin
 set_hold_margins
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 10
 clear_drift_margins
@@ -73,9 +75,11 @@ report_worst_slack -min
 global_route -start_incremental
 repair_slew
 set_spine_setup_margin
+set_pass_setup_margin
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 clear_drift_margins
 unset_case_analysis [get_ports {scan_en scan_mode}]
+set_pass_setup_margin
 set_hold_margins
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 10
 clear_drift_margins

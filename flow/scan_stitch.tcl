@@ -279,7 +279,9 @@ estimate_parasitics -placement
 report_worst_slack -min
 unset_case_analysis [get_ports {scan_en scan_mode}]
 use_hold_delay_cells
+set_pass_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 10
+clear_drift_margins
 set_dont_use $hold_delay_cells
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
@@ -289,6 +291,7 @@ detailed_placement
 estimate_parasitics -placement
 unset_dont_use $slvt_pattern
 set_spine_setup_margin
+set_pass_setup_margin
 repair_timing -setup -repair_tns 100 -setup_margin 20
 clear_drift_margins
 detailed_placement

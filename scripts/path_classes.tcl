@@ -3,7 +3,7 @@
 # startpoint and endpoint units; the register groups (bit index and flop suffix left out) give the finer split.
 #
 #   CLASS_ODB=build/flow/3_place.odb CLASS_SDC=constraints/func.sdc CLASS_OUT=classes.txt \
-#     openroad -no_init -no_splash -threads 4 -exit scripts/path_classes.tcl
+#     CORE_PERIOD_PS=909 MAX_DELAY_PS=909 openroad -no_init -no_splash -threads 4 -exit scripts/path_classes.tcl
 #
 # CLASS_PARASITICS=global_routing or a SPEF file reads a later stage, with propagated clocks.
 #
@@ -33,6 +33,14 @@ if {$parasitics eq "placement"} {
     read_spef $parasitics
   }
   read_constraints $::env(CLASS_SDC)
+}
+
+# CLASS_MARGINS=1 puts in the setup margins that the flow's repairs before detailed routing keep: the spine's drift
+# margin and the passing-bus registers' margin.
+if {[info exists ::env(CLASS_MARGINS)] && $::env(CLASS_MARGINS)} {
+  source flow/corners.tcl
+  set_spine_setup_margin
+  set_pass_setup_margin
 }
 
 set slvt_rounds [expr {[info exists ::env(CLASS_SLVT_ROUNDS)] ? $::env(CLASS_SLVT_ROUNDS) : 0}]
