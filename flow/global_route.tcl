@@ -16,6 +16,24 @@ set_routing_layers -signal ${signal_min_layer}-${signal_max_layer} -clock ${cloc
 set_global_routing_layer_adjustment ${signal_min_layer}-${signal_max_layer} 0.25
 set_global_routing_layer_adjustment M2 0.5
 
+# setup margin inside the pending table
+# The spine's 50 ps margin covers the paths that leave the spine through the crossbar's select and OR nets (run
+# drift-13). The table's own state paths end in u_spine/u_table, and in run speed-2 the worst of them lost 9.3 ps
+# from global route to extraction, so the table's registers get 10 ps in place of the spine's 50 ps here, where
+# the decision to route is taken. In grade-1 the 50 ps left twelve of them at -33.4 ps, and no other class under 0.
+set table_setup_margin 10
+proc set_table_setup_margin {} {
+  set uncertainty [expr {[sdc_uncertainty setup core_clk] + $::table_setup_margin}]
+  set count 0
+  foreach pin $::drift_margin_pins {
+    if {[string match u_spine/u_table/* [get_full_name $pin]]} {
+      set_clock_uncertainty -setup $uncertainty $pin
+      incr count
+    }
+  }
+  puts "drift margins: setup margin of $::table_setup_margin ps on $count registers of the pending table"
+}
+
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -55,6 +73,7 @@ global_route -start_incremental
 balance_port_registers core_clk $port_route_aim global_routing 2
 repair_slew
 set_spine_setup_margin
+set_table_setup_margin
 set_pass_setup_margin
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 clear_drift_margins
@@ -75,6 +94,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_slew
 set_spine_setup_margin
+set_table_setup_margin
 set_pass_setup_margin
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 clear_drift_margins
@@ -96,6 +116,13 @@ report_check_types -max_slew -max_capacitance
 puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 report_port_registers core_clk "global route, end"
 report_port_registers fabric_clk "global route, end"
+
+# Detailed routing starts only with setup at or above 0 here with the margins in.
+set_spine_setup_margin
+set_table_setup_margin
+set_pass_setup_margin
+puts [format "grt: setup with the drift margins in %.2f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+clear_drift_margins
 global_connect
 check_supplies
 write_db $build_dir/5_1_grt.odb
