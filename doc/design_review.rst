@@ -483,3 +483,93 @@ step and the grade's release were read through. M4 was refuted by a trial.
        ``tb/pending`` of ``*`` (record *The bench at both grades' clocks*): ``lock`` passed in both configurations
        with the rows ``dagupan_dir:slack:setup``, ``dagupan_dir_fast:slack:*`` and ``scan_shift``, and failed with
        a locked list of the first row alone (2 pending rows are not on the locked list).
+   * - M5
+     - At 0.909 ns sign-off holds each port register within 45.45 ps of the mean clock arrival. Speed-2's passing-bus
+       registers read 73 ps early (setup -34.8 ps) and 45 ps late (hold -6.8 ps) on single paths once routed, and
+       useful skew on internal registers would move the mean that every port budget counts from.
+     - high
+     - The flow finds the port registers as sign-off does and reads them at SS and FF against each corner's mean.
+       The tree stage balances them to 25 ps and the global-route stage to 35 ps, by moving a tree buffer that
+       legalization left far from its loads or by a delay buffer at an early register's clock pin, and each scan
+       chain begins and ends at the flops nearest the mean. No useful skew is applied, so the mean is the tree's.
+       Every attempt is judged under both configurations.
+     - Record *Closing the 1.1 GHz speed grade*: the port-register report of each attempt at the tree, stitch,
+       global-route and extraction stages, and the ``clocks`` check of both configurations on each routed attempt.
+   * - M6
+     - Routing with the placed spine paths short of their drift margin leaves them short once routed, and the
+       passing-bus inputs lost 71 ps from global route to extraction with no margin for them. A try costs about
+       three hours of stitch, global and detailed route.
+     - medium
+     - Detailed routing starts only with setup at or above 0 at global route with the margins in, no overflow, and
+       every port register within 40 ps. The passing-bus registers keep a 71 ps setup margin through the stitch
+       and global-route repairs, setup and hold alike, to be measured again on the first routed attempt. Their
+       input buffer is a delay cell beside the register, so hold repair puts nothing on the long wire.
+     - Record *Closing the 1.1 GHz speed grade*: each attempt's path classes at placement, global route and
+       extraction, beside speed-2's.
+
+Speed grade release
+-------------------
+
+These cases came up when the release of the 1.1 GHz grade was read against both locked limits files and the
+project's configurations, sign-off script, SDC and run records, with the bench locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Port-register skew was read only at the tree stage on placement parasitics, and a tree at 35 ps could end
+       past 45.45 ps once routed, after a detailed route of about 6,500 s. The old tree report also counted every
+       register through ``scan_en`` (53.6 ps in speed-2).
+     - high
+     - Every port register is held within 40 ps of the mean at SS and FF and read at the tree, at the end of the
+       stitch, on global-route parasitics before detailed routing, at the flow's extraction and at the final
+       stage. The tree aims at 40 ps less the largest move of a port register from the tree to extraction in the
+       last routed attempt: 14.4 ps in speed-2, read again as sign-off reads them, so 25 ps.
+     - Record *Closing the 1.1 GHz speed grade*, the port-register figures of each attempt at each stage.
+   * - N2
+     - ``make signoff`` ran one configuration, and only ``make bench-fast`` wrote the grade's design file, so the
+       grade's configuration stopped on a missing file in an empty build. A record run that commits only
+       ``runs/signoff.csv`` leaves old views in ``views/``, and ``rebuilt`` then fails under ``--release``.
+     - high
+     - ``scripts/signoff.sh`` writes the design file and runs both configurations, each in its own folder, and
+       chooses for each a record run, the release bars or a plain run (grade listed open) from that
+       configuration's own rows. The record run's views and figures are committed together before the release
+       run.
+     - The script's choice over 13 cases with a stub sign-off command (commit 288a5c8). The record run and the
+       release run of 2.0: not yet run.
+   * - N3
+     - One SDC served both grades. The func scan budgets were 40% of the core period (363.6 ps at 0.909 ns
+       against the grade's 400 ps), chain 16 sat on the fabric clock at 1,000 ps only by the 1.0 GHz period's
+       share, and the reset bounds were ``set_max_delay 1000`` against the grade's bar of 0.909 ns.
+     - medium
+     - The SDC takes the core period and the bound of every ``set_max_delay`` from each configuration's mode
+       variables. Chains 0 to 15, ``scan_en`` and ``scan_mode`` keep 400 ps and chain 16 keeps 1,000 ps in both
+       grades.
+     - ``signoff run --early`` on the first attempt's placed database under both configurations: ``sdc`` 23 of 23
+       in each, with the longest ``set_max_delay`` read as 1 ns and 0.909 ns.
+   * - N4
+     - The plan quoted 6,524 s for a routed run, which is speed-2's detailed route alone. From RTL to extraction
+       takes about 12,600 s and two sign-offs about 2,900 s more. DRC draws 119 of the die's 594 windows by signal
+       wiring, so a loop until the windows cover the die never ends.
+     - medium
+     - One routed attempt a session, judged under both configurations. The release run's DRC is repeated with four
+       further seeds on the record run's build, and the share of windows that the draws cover is recorded.
+     - Record *Closing the 1.1 GHz speed grade*, each attempt's stage times. The four DRC seeds: at the record
+       run of 2.0, not yet run.
+   * - N5
+     - Under ``--release`` a listed item fails, and both configurations share the bench and the RTL, so an RTL
+       change that fails gate simulation or drops the mutant score would block the 1.0 GHz release too, with the
+       bench locked.
+     - medium
+     - An RTL change is kept only if bench, gate simulation, coverage, mutants and faults pass in both
+       configurations, with a fault planted in the changed logic that the locked bench catches. Otherwise it is
+       reverted.
+     - No RTL change has been made for the grade so far. The eight hand mutants of the halt logic run as faults
+       in both configurations (11 of 11 caught in each).
+

@@ -180,8 +180,11 @@ limit of 50 ps).
      - ``scan_in``, ``scan_out``
      - south, west end
      - ``core_clk``, ``fabric_clk`` for bit 16
-     - 40% of the period, 0
-     - 40% of the period, 0
+     - 400 ps, 0 (bit 16: 1.0 ns, 0)
+     - 400 ps, 0 (bit 16: 1.0 ns, 0)
+
+These are the functional mode's budgets, and both speed grades keep them, since the neighbours' delays do not
+scale with the block's clock. In the shift mode every port gets 40% of the 10 ns shift period.
 
 Each neighbour must therefore meet the mirror of its budget. Data into the block must be stable at the pin no
 later than the input delay after the block's mean register clock, and must not change before that clock (min 0).

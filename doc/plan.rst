@@ -6,8 +6,9 @@ channels and one slice for each pair of them. The slice takes coherent requests 
 four request ports, looks each one up in an eight-bank directory held in 16 SRAM macros, answers it on the
 response port of the same number, sends back-invalidate snoops to the hosts that hold the line, and keeps the
 in-memory directory bits of lines that leave the on-die directory. A 576-bit read-data bus of the memory
-controller also passes through the slice with one register stage. The slice is implemented flat in ASAP7 and
-signed off at 1.0 GHz (SS, 0.63 V, 100 C).
+controller also passes through the slice with one register stage. The slice is implemented flat in ASAP7 at SS,
+0.63 V and 100 C. One layout serves two speed grades, 1.0 GHz and 1.1 GHz, with the same cycle counts, outline and
+pins. It is closed at 1.1 GHz and must meet the sign-off limits of both grades.
 
 The ports, registers and the outcome of every collision are given in the interface specification
 (*Dagupan-DIR interface*). This document gives the function, the pipeline, the clocking and the floorplan.
@@ -23,7 +24,7 @@ Clocks and resets
      - serves
      - reset
    * - ``core_clk``
-     - 1.0 ns
+     - 1.0 ns, or 0.909 ns in the 1.1 GHz grade
      - everything but the AHB-Lite slave
      - ``core_rst_n``
    * - ``fabric_clk``
@@ -35,6 +36,18 @@ Both resets are asserted low and asynchronously at their pins. Each passes a two
 own domain, and the logic behind it uses the synchronized reset synchronously, because the kit's scan flops have
 no asynchronous reset. Setup uncertainty is 30 ps on ``core_clk`` and 75 ps on ``fabric_clk``, and hold
 uncertainty is 8 ps on both. In shift mode both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
+
+The grade is set in the constraints, not in the RTL. The functional SDC takes the core period from
+``CORE_PERIOD_PS``, and both modes take the bound on crossings and on the reset pins from ``MAX_DELAY_PS``. That
+bound is one core period (1,000 ps at 1.0 GHz and 909 ps at 1.1 GHz) in every mode, shift included. Sign-off sets
+them for each mode in each grade's configuration, and the flow sets 909 ps for both, since the layout is closed
+at 1.1 GHz. The SDC stops with an error if either is missing, and a change of either rebuilds every stage of
+the flow.
+
+The port budgets are absolute and equal in both grades, because the neighbours' delays do not scale with our clock.
+They are listed in *Dagupan-DIR integration notes*, section *Port budgets*. In the functional mode the core scan
+ports (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and ``scan_mode``) get 400 ps, 40% of the 1.0 GHz period,
+and the ports of chain 16 (``scan_in[16]`` and ``scan_out[16]``) get 1,000 ps on ``fabric_clk``.
 
 Minimum reset length. ``core_rst_n`` must stay low for at least 32 ``core_clk`` cycles and ``fabric_rst_n`` for
 at least 16 ``fabric_clk`` cycles (40 ns), with both clocks running. The core figure covers the three cycles of
@@ -417,7 +430,8 @@ Test
 Scan is full. Every flop but the first stages of the synchronizers is on a chain. There are 16 core chains and one
 fabric chain, chains never mix clocks, and they are stitched once the clock trees are built. The clock gates
 (``ICGx1_ASAP7_75t_R``) take ``scan_en`` as test enable. In scan mode the synchronized resets follow the reset pins.
-Crossings between the two clocks are bounded by ``set_max_delay`` of 1.0 ns.
+Crossings between the two clocks keep the functional mode's ``set_max_delay`` bound in shift (see Clocks and
+resets).
 
 Synthesis maps every flop to ``DFFHQN``, and the flow swaps each one for the scan flop ``SDFH`` of the same drive
 before placement. The kit's scan flops have only an inverted output, so each stage of a chain inverts, and the tester
@@ -432,8 +446,15 @@ included), so a shift path whose capturing flop is clocked later than its launch
 hold buffer. Clean-1 stitched by placement before the tree and needed 9,580 such buffers. Now the flops under one
 leaf net form a cluster, and the clusters follow one another in falling order of clock arrival at the slow corner.
 The next cluster is the nearest one among those within 10 ps of the latest arrival still left, and inside a cluster
-each flop is followed by its nearest neighbour. So no SI is clocked more than 10 ps after the flop that feeds it.
-The chain list, in shift order, is written with the stitched database.
+each flop is followed by its nearest neighbour. So no SI is clocked more than 10 ps after the flop that feeds it,
+apart from the two links at the ends of the chain.
+
+The first flop of a chain takes ``scan_in`` and the last drives ``scan_out``, so both are port registers and must
+be clocked near the mean arrival (see Clock trees). In the order above they would be the latest and the earliest
+flop of their region, and in run speed-2 the last flops were up to 62 ps early at global route. Each chain
+therefore begins and ends at the two flops of its region nearest the mean arrival of its clock, and the flops
+between keep the order above. The hold repair takes care of the two links beside the ends. The chain list, in
+shift order, is written with the stitched database.
 
 .. list-table::
    :header-rows: 1
@@ -492,6 +513,25 @@ the east edge at the middle band, the passing bus on the north and south edges o
 clocks, resets, AHB-Lite and scan ports at the south-west corner. Signals are routed on M2 to M7 and the clock trees
 on M4 to M7. M8 and M9 carry only the supply straps.
 
+The passing bus is placed before global placement, in a block of 24 rows across the middle band under bank
+columns 2 and 3. Each bit's input buffer, flop, inverter and output buffer stand side by side in one row, so the bus
+drops from its pins onto its own row and keeps off the spine. A bit has no logic between its port and its flop, so
+its hold at FF comes from the input buffer alone, and every one of the 576 bits needs a hold delay. In run speed-2
+about 690 of the 2,560 hold buffer chains placed before detailed routing served these paths. The input buffer
+beside the flop is therefore the delay cell ``HB4xp67`` (34 to 41 ps at FF), and it is dont-touch, so later repairs
+keep it as it is. The long wire from the north pin stays driven from outside the block. The delay costs no setup
+that matters here, since the passing-bus inputs had +296.3 ps of setup at placement in run speed-1.
+
+Setup is repaired at placement with SLVT cells allowed, up to the cap of 25% of the cells, and the stage stops
+with an error above it. The resizer's repair works on one path and one move at a time. In run speed-1 at 0.909 ns
+it stopped at -49.0 ps with 5,411 endpoints failing and only 3.3% of the cells SLVT, because those paths wanted a
+few ps from each of many cells. After the first repair, every standard cell on a path that still fails therefore
+gets its SLVT twin at the same size, for up to twelve rounds, and the repair then runs again on what is left. Flops
+and clock gates keep their flavour, because a faster clock-to-output costs hold on every path that they launch, and
+spare cells stay as they are. No cell is swapped once 18% of the cells are SLVT, which leaves the later stages'
+repairs room under the cap. In run test-place, on the same netlist as speed-1, the rounds took the worst slack from
+-49.0 ps to -20.1 ps, and the second repair to +0.03 ps, with 8.4% of the cells SLVT.
+
 Clock trees
 -----------
 
@@ -515,11 +555,27 @@ loaded, so its flop missed the slew limit (114 ps at TT in run clean-6). After t
 shares a net with two or more tree buffers is moved to the leaf net below the nearest of them, where its latency
 is that of a leaf. Clock gates stay where the builder put them, since their subtrees were balanced from there.
 
-The port budgets count from the mean arrival at the registers, and the registers on port paths must arrive within
-50 ps of that mean. These are the ingress, egress and link registers in the west strip and the spine, most of them
-ungated, and their spread follows from the balance between the gated and ungated branches. The stage reports the
-worst of them after the tree, 28.7 ps at SS on placement parasitics. A register that ended outside 40 ps would need
-a useful-skew buffer on its leaf net.
+The port budgets count from the mean clock arrival at the registers, and sign-off holds every register on a port
+path within 5% of the period of that mean at every corner. That is 50 ps at 1.0 ns and 45.45 ps at 0.909 ns, and
+the flow holds them to 40 ps. The port registers are the capturing register of every timed check from an input
+port and every register in the fan-in of a timed output. The crossings and the reset pins are bounded without
+clock latency, so their registers do not count. Most port registers are the ingress, egress and link registers in
+the west strip and the spine, the 576 passing-bus registers and the ends of the scan chains. Each one's offset is
+read at SS and at FF against the mean of that corner, as the SDC reads the mean. The tree, stitch, global-route,
+swap ECO and final stages report the worst offset of each clock and how many registers are over 40 ps.
+
+The tree stage balances the ``core_clk`` port registers to 25 ps, on placement parasitics. That is the 40 ps bar
+less the largest move of a port register between the tree and extraction in run speed-2 (14.4 ps). The global-route
+stage balances them again to 35 ps before its repairs. Between global route and extraction speed-2's port registers
+moved by -7.3 to +6.0 ps, so a register at 35 ps stays within sign-off's 45.45 ps. A late register usually sits
+below a tree buffer that legalization put far from its loads. In the tree of run test-place, the first placement
+at 0.909 ns, four registers of ``u_ingress3`` were 56 ps late because ``clkbuf_5_7_0`` stood 82 um from the middle of
+the eleven leaf buffers that it drives, and speed-2's tree had the same four registers 50 to 59 ps late. For a late register we take the tree buffer above it that stands farthest from the middle of its
+loads, if that is more than 40 um, and move it to that middle. An early register gets a delay buffer at its clock
+pin (``BUFx2`` in SLVT or RVT, or ``HB1xp67`` for the longest delays). A buffer move is undone unless the register
+comes closer to the mean and its clock pin keeps under 50 ps of slew at SS. On test-place's tree this took the
+worst port register from +56.3 ps to +24.0 ps. No useful skew is applied anywhere in the
+flow, so the mean that the budgets count from is the one that the tree builder gives.
 
 The SRAM clock pins are taken off the net before the tree is built, because the tree builder would otherwise give the
 macros a shallow tree of their own, clocked well ahead of everything else. Each macro then gets a branch of its
@@ -570,8 +626,9 @@ Routing and ECO
 Global routing uses M2 to M7 for signals and M4 to M7 for the clock trees; M8 and M9 carry only the supply straps.
 Every layer's capacity is reduced by a quarter, and M2's by half, since M2 also carries the cell rails and most pin
 access. The SDC is read again on the global-route parasitics, since the port delays count from the mean clock
-arrival. Setup, slew and hold are then repaired in two rounds, the second on the nets that the first rerouted, and
-the design is routed in detail and filled with decap and filler cells of all three threshold flavours.
+arrival. The port registers are balanced again (see Clock trees), and setup, slew and hold are then repaired in two
+rounds, the second on the nets that the first rerouted, and the design is routed in detail and filled with decap and
+filler cells of all three threshold flavours.
 
 Slew is repaired to 20% under the 320 ps limit before the setup repair of each round, because routed slews read up
 to 20% above the global-route estimate (run clean-10: ``input599/A``, 351 ps estimated, 421 ps routed), and the
@@ -584,8 +641,11 @@ worst slew 255.9 ps).
 Three path classes drift between the global-route estimate and the extraction of the routed design by more than
 the flow's margins (runs clean-11 and clean-12, recorded in the run notes on timing drift). Paths that leave the
 spine lose 36 ps of setup on average, since the crossbar's select and OR nets route heavier than estimated. Scan
-links between units lose up to 17 ps of hold, and D pins up to 9.3 ps. These classes are repaired to their own
-margins before detailed routing, given as clock uncertainty on the capturing register's clock pin:
+links between units lose up to 17 ps of hold, and D pins up to 9.3 ps. At 0.909 ns a fourth class showed up. In
+run speed-2 the passing-bus inputs lost 71 ps of setup (+36.3 ps at global route, -34.8 ps at extraction), because
+a hold delay cell at the pin drove the long wire to the register, whose clock came 73 ps before the mean. These
+classes are repaired to their own margins before detailed routing, given as clock uncertainty on the capturing
+register's clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -596,6 +656,12 @@ margins before detailed routing, given as clock uncertainty on the capturing reg
    * - setup into every core-clock register and macro that a register of the spine reaches
      - 55 ps (5 ps and 50 ps more)
      - setup repair of the stitch stage and of both global-route rounds
+   * - setup into the registers of the pending table that a register of the spine reaches
+     - 15 ps (5 ps and 10 ps more)
+     - both global-route rounds, in place of the spine's margin; the stitch stage keeps the spine's
+   * - setup into the 576 passing-bus registers
+     - 71 ps
+     - setup and hold repairs of the stitch stage and of both global-route rounds
    * - hold at a register that captures a scan link between units
      - 17 ps
      - both global-route hold repairs
@@ -606,9 +672,16 @@ margins before detailed routing, given as clock uncertainty on the capturing reg
      - 4 ps
      - every hold repair
 
+The pending table's own state paths were not among the classes that drift-13 measured, and in run speed-2 the
+worst of them lost 9.3 ps from global route to extraction, so at global route, where the decision to route is
+taken, the table's registers get 10 ps in place of the spine's 50 ps (record *Closing the 1.1 GHz speed grade*).
+The global-route stage ends by reading setup with every margin in, and detailed routing starts only if that reading
+is at or above 0, no layer overflows, and every port register is within 40 ps of the mean.
+
 A pin's uncertainty replaces the clock's, so the SDC's 30 ps (setup) and 8 ps (hold) are added to it. Hold repair
-runs with the setup margins cleared, because it keeps 20 ps of setup slack on the paths that it delays, and the
-stage's reports at the end read the SDC's own uncertainty.
+runs with the spine's margin cleared, because it keeps 20 ps of setup slack on the paths that it delays. The
+passing-bus margin stays in during hold repair, so that the repair puts no slow cell on those paths. The stage's
+reports at the end read the SDC's own uncertainty.
 
 The last repairs are an ECO stage on the routed and filled database, judged on extracted parasitics rather than
 on estimates. It changes only the threshold flavour of cells, since an LVT, RVT or SLVT cell has the same layout
@@ -623,15 +696,17 @@ above the implant, so no wire and no logic cell moves. It runs in two sessions:
    driver of every pin over its slew limit the SLVT flavour of its cell, for up to three rounds. It stops with an
    error if any cell was added, removed or resized to another drive, and places the fillers again.
 
-The hold ECO stage after it (``5_5_eco_hold``, ``flow/eco_hold.tcl`` and its helpers) extracts the swapped
-database in a session of its own and reads hold with the test inputs free, so that shift paths count. With no hold
-miss it writes the database unchanged. Otherwise it repairs hold by threshold swaps as well, in the other direction:
-each cell on a path under 1 ps, the launching flop first and never the capturing flop (whose hold time and clock pin
-would change), takes the next slower flavour (SLVT to LVT, LVT to RVT). A swap stands only if the endpoint gains,
-the worst hold does not fall, func setup stays at or above the smaller of its value before and 5 ps, and every
-path through the cell keeps 5 ps in func and shift. The target of 1 ps rests on the stage reading the same
-extraction that sign-off reads: no wire moves, and in clean-7 the flow's extracted hold (-2.81 ps) and sign-off's
-(-2.808 ps) agreed. In eco-11, ten launching flops swapped took clean-7's -2.81 ps to +1.17 ps with setup unchanged.
+The hold ECO stage after it (``5_5_eco_hold``, ``flow/eco_hold.tcl`` and its helpers) extracts the swapped database
+in a session of its own and reads hold with the test inputs free, so that shift paths count. With no hold miss it
+writes the database unchanged. Otherwise it repairs hold by threshold swaps as well, in the other direction: each
+cell on a path under 1 ps, the launching flop first and never the capturing flop (whose hold time and clock pin
+would change), takes the next slower flavour (SLVT to LVT, LVT to RVT). A path from an input port starts at the
+port, which has no cell, so the port is passed over and the cells behind it are swapped as on any other path (record
+*Hold ECO on a port path*). A swap stands only if the endpoint gains, the worst hold does not fall, func setup stays
+at or above the smaller of its value before and 5 ps, and every path through the cell keeps 5 ps in func and shift.
+The target of 1 ps rests on the stage reading the same extraction that sign-off reads: no wire moves, and in clean-7
+the flow's extracted hold (-2.81 ps) and sign-off's (-2.808 ps) agreed. In eco-11, ten launching flops swapped took
+clean-7's -2.81 ps to +1.17 ps with setup unchanged.
 
 Adding cells on the routed database is harder. A detailed route of the whole routed design, even for a single
 new buffer, walks every net (29.6 GB at 20% of its first pass), and with 137 hold buffers it stopped after 49 min

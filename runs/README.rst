@@ -492,6 +492,38 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 0
      - 0
      - 
+   * - test-place
+     - 2efc7d0 with the grade's SDC and the placement's SLVT rounds (later b747268, 2f2b657), ``make place
+       NUM_CORES=8``, then the tree stage as it was
+     - placement at 0.909 ns closed at 8.4% SLVT; ``flow/port_skew.tcl`` tried on its tree
+       (``speed_closure.rst``)
+     - +0.03
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - grade-1
+     - 51efc3b, ``make build/flow/5_1_grt.odb NUM_CORES=8``
+     - global route: no overflow, port registers within 31.8 ps, 1,966 hold buffers, setup -33.4 ps with the
+       drift margins in (the pending table only), so not routed (``speed_closure.rst``)
+     - +5.6
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 
+     - 
+   * - grade-2
+     - b4a3dcc, grade-1's stitched database, ``make build/flow/5_1_grt.odb``, then ``make build/flow/final.odb``,
+       both ``NUM_CORES=8``
+     - global route: setup +3.86 ps with the drift margins in, no overflow, port registers within 31.8 ps; routed
+       (``speed_closure.rst``)
+     - +5.6
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the
@@ -499,6 +531,9 @@ ECO stage alone, run again on route-2's filled database in the working build; cl
 was fast-forwarded to 35f2b15 during its global route, before any stage whose inputs differ between the two
 (``eco.rst``). At global route, route-2 read
 -7.54 ps (TNS -14 ps) and +7.81 ps of hold.
+
+For grade-1 and grade-2 the slacks are the global-route stage's own at its end, on global-route parasitics with
+propagated clocks, and hold counts the 18 ps input-port margin.
 
 Shift mode met setup in every placed run (141.88 ps in place-7). Overflow is the total of a global route on the
 placed cells with a layer adjustment of 0.25 (``make congestion``): place-7 routed 854,904 µm of wire with no
@@ -538,6 +573,9 @@ Records:
   configurations' bench, coverage, mutants, faults and gate simulation.
 * *Hold ECO on a port path* (``hold_eco_port_path.rst``): hold-port-before and hold-port-after, the hold ECO
   stage's stop on speed-2's input-port paths and the fix that skips the port in its swap loop.
+* *Closing the 1.1 GHz speed grade* (``speed_closure.rst``): test-place, grade-1 and grade-2, the flow's mends
+  for the speed grade, speed-2's port registers read again, and each attempt's classes, port registers and hold
+  buffers by stage.
 
 ``place.png`` shows the placement of route-2 (``make picture``): macros in grey, bank logic in blue, the pending table in red, the spine lanes in
 pink, the crossbar and snoop generator in orange, ingress and egress in green, the register file and AHB-Lite

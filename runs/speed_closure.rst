@@ -1,0 +1,262 @@
+Closing the 1.1 GHz speed grade
+===============================
+
+The speed grade runs the same RTL, outline and pins at a 0.909 ns core clock. One layout is closed at that period
+and signed off against both grades' limits. Speed-2 (*Placed timing at 0.909 ns, by path class*) routed the block
+once at 0.909 ns and left four faults in the flow. This record follows the attempts that mend them, in the form of
+that record: placed classes at SS with the drift margins in, then the port registers, hold buffers and setup at
+each stage, and what decided whether to route.
+
+Every table reads timing at SS in the functional mode with scan flops, clock gates, 5% derates, the SDC's
+uncertainty and, where it says so, the flow's drift margins (``CLASS_MARGINS=1`` in ``scripts/path_classes.tcl``:
+50 ps on the registers that the spine reaches, 71 ps on the passing-bus registers). Paths through a macro rest on
+the typical-only SRAM model, so they are estimates.
+
+Port registers are the registers on port paths as sign-off finds them: the capturing register of every timed check
+from an input and every register in the fan-in of a timed output. Their offset is the clock arrival, midway between
+early and late, less the mean of all registers of the clock, at SS and at FF (``report_port_registers`` in
+``flow/port_skew.tcl``). Sign-off's bar is 45.45 ps at 0.909 ns and 50 ps at 1.0 ns, and the flow's is 40 ps.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+   * - test-place
+     - commit 2efc7d0 with the grade's SDC and the SLVT rounds of the placement stage (later commits b747268 and
+       2f2b657), ``make place NUM_CORES=8``, then the tree stage as it was, and ``flow/port_skew.tcl`` tried on its
+       tree database in a session of its own
+   * - grade-1
+     - the first attempt: commit 51efc3b, ``make build/flow/5_1_grt.odb NUM_CORES=8`` from synthesis
+   * - grade-2
+     - grade-1's stitched database, with the pending table's own margin in the global-route stage (below),
+       ``make build/flow/5_1_grt.odb NUM_CORES=8``
+
+What changed in the flow
+------------------------
+
+Speed-2 left four faults, and the study one open margin. Each was mended in its own commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in speed-2
+     - cause found
+     - fix
+     - commit
+   * - placement repair gave up at -50.4 ps with 3.3% SLVT
+     - ``repair_timing`` works one path and one move at a time, and the failing paths each wanted a few ps from
+       many cells
+     - SLVT rounds on the paths still failing, then the repair again
+     - 2f2b657
+   * - 2,858 hold buffers before detailed routing
+     - about 690 of the 2,560 chains served the passing bus, whose bits have no logic between port and register
+     - the passing bus's input buffer beside the register is a delay cell (``HB4xp67``)
+     - d2fd0f2
+   * - port registers 53.6 ps from the mean at the tree, 73 ps once routed
+     - the old tree report counted every register through ``scan_en``. Read as sign-off reads them, the worst were
+       four ``u_ingress3`` registers behind a misplaced tree buffer, and the scan chains' last flops (62 ps early at
+       global route), which the stitch took as the earliest of each region
+     - port registers balanced at the tree (25 ps) and at global route (35 ps), chain ends at the mean, reports at
+       every stage
+     - 45ed888
+   * - hold ECO stopped on a port path
+     - the port's pin has no database instance
+     - the swap loop skips port pins (record *Hold ECO on a port path*)
+     - d524811
+   * - passing-bus inputs lost 71 ps from global route to extraction
+     - a hold delay cell at the pin drove the long wire, and the register's clock was early
+     - 71 ps setup margin on the passing-bus registers in the stitch and global-route repairs
+     - 51efc3b
+
+The SDC now takes the core period and every ``set_max_delay`` bound from each configuration's mode variables
+(b747268). ``signoff run --early`` on grade-1's placed database passed ``sdc`` in both configurations, with the
+longest ``set_max_delay`` read as 1 ns and 0.909 ns.
+
+Speed-2's port registers, read again
+------------------------------------
+
+Speed-2's tree, global-route and filled databases (the last with the flow's extraction, ``5_4_eco_before.spef``)
+were read with the port-register definition above, in sessions of their own. Registers that are port registers in
+both readings moved between stages by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - registers
+     - SS mean, ps
+     - SS range, ps
+     - FF range, ps
+   * - tree to global route
+     - 1,328
+     - -2.4
+     - -10.8 to +2.1
+     - -11.8 to +2.9
+   * - global route to extraction
+     - 1,359
+     - -1.1
+     - -7.3 to +6.0
+     - -8.1 to +5.2
+   * - tree to extraction
+     - 1,328
+     - -3.6
+     - -14.3 to +2.6
+     - -14.4 to +3.7
+
+So the tree's reading holds to within 14.4 ps once routed, and the worst register of the tree (+57.0 ps) read
++58.6 ps at extraction. The passing-bus registers stayed between -20.0 and +1.5 ps at extraction. The large offsets
+were all there at the tree (the four ``u_ingress3`` registers) or came with the stitch (the chain ends, 31
+registers that are port registers only after it, worst -58.4 ps at extraction). The tree's aim of 25 ps is the
+40 ps bar less 14.4 ps, and the global-route aim of 35 ps leaves room for the -7.3 ps that followed.
+
+Test-place
+----------
+
+The SLVT rounds were first tried on speed-1's netlist, with the passing bus as it was::
+
+    final |  9 | 3363 | 78 | 7 | 111 | +0.1% | -49.009 | ... | 5411 | u_spine/g_lane\[0\]...
+    slvt: round 1, 3562 cells given their SLVT twin, worst slack -39.0 ps, 6324 of 83016 cells SLVT (7.6%)
+    slvt: round 4, 80 cells given their SLVT twin, worst slack -20.1 ps, 6751 of 83016 cells SLVT (8.1%)
+    slvt: round 10, 0 cells given their SLVT twin, worst slack -20.1 ps, 6939 of 83016 cells SLVT (8.4%)
+    final |  0 |   50 |  4 | 0 |   2 | +0.0% |   0.027 | ... |    0 | u_spine/g_lane\[3\]...
+
+The rounds leave flops and clock gates alone, so they stop at -20.1 ps where only those are left on the worst
+path, and the second repair closes it. The tree stage as it was then put four ``u_ingress3`` registers 56.3 ps late
+at FF. Their leaf buffer's parent, ``clkbuf_5_7_0``, stood at (46.0, 17.0) um while its eleven leaf buffers sat
+around (61.5, 83.8) um, 82 um away. ``balance_port_registers`` moved it there, and the worst port register came to
++24.0 ps (-5.5 ps for the four), with 15.6 ps of slew at the moved register.
+
+Grade-1
+-------
+
+Placement. The first repair stopped at -37.6 ps with 3,167 endpoints failing, the SLVT rounds took it to -16.5 ps
+at 9.0% SLVT, and the second repair to -10.9 ps with 154 endpoints under 0 (``u_bank0/update_snoop_possible``). The
+placed report reads -4.49 ps (TNS -47.2 ps) in func and +27.6 ps in shift, hold +33.5 ps. With the drift margins in,
+the classes read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - speed-1, no margins, ps
+     - grade-1 placed, margins in, ps
+     - failing endpoints
+     - grade-1 global route, margins in, ps
+     - grade-1 global route, no margins, ps
+   * - table state to table state
+     - -50.4
+     - -53.1
+     - 107
+     - -33.4
+     - +16.6
+   * - bank update to the table
+     - -50.4
+     - -51.0
+     - 14
+     - +10.3
+     - +10.3
+   * - bank update to the lanes
+     - -50.2
+     - -46.1
+     - 19
+     - +8.5
+     - +8.5
+   * - lanes to the response buffers
+     - -43.8
+     - -32.4
+     - 41
+     - +55.4
+     - +55.4
+   * - table to banks (the offer through the crossbar)
+     - -34.3
+     - -31.4
+     - 85
+     - +70.1
+     - +70.1
+   * - request ports to ingress
+     - +103.6
+     - +109.5
+     - 0
+     - +4.0
+     - +4.0
+   * - passing-bus inputs
+     - +296.3
+     - +139.4
+     - 0
+     - +62.1
+     - +133.1
+
+The placed classes count the 50 ps spine margin on every register that the spine reaches, the bank classes
+included, since a pin's margin acts on every path into it. 9.0% of the cells were SLVT after placement and 14.4%
+at global route.
+
+Tree stage (1,185 s). Setup read -104.5 ps on the propagated tree before repair and +4.80 ps after, with the
+worst register clock pin slew 39.1 ps at SS. The port registers read +36.6 ps at the tree
+(``u_ingress3/head_data[17]``), and moving ``clkbuf_5_1__f`` took that register to +14.8 ps and the worst to +33.1 ps.
+No tree buffer above the remaining ones stood more than 40 um from its loads, so the aim of 25 ps was not reached.
+
+Stitch stage (2,555 s). Each chain now begins and ends near the mean (late arrival 425 to 435 ps at SS), and 29
+links are clocked more than 10 ps after their source, the chain ends among them. Hold repair inserted 932 buffers
+(speed-2: 1,585) and ended at +0.10 ps. The setup repair that follows, from -141.1 ps with the margins in, ended at
+-15.4 ps with them and +14.49 ps without, and left hold at -53.4 ps. The port registers, now 1,354 with the chain
+ends, read +33.1 ps.
+
+Global-route stage (1,569 s). No overflow on any layer, 1,029,157 um of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - speed-2
+     - grade-1
+   * - setup and hold after global route, before repair
+     - not recorded
+     - -46.28 and -49.71 ps
+   * - port registers at global route (worst, of 1,354 at SS and FF)
+     - +62.9 ps, read again as sign-off reads it; the chain ends up to 62.3 ps early
+     - +31.8 ps (``u_ingress2/head_data[1]``), 0 over 40 ps
+   * - setup with the margins in, end of each setup repair
+     - not recorded
+     - -35.7 ps, then -32.9 ps, 12 endpoints in the pending table
+   * - hold buffers, global route and with the stitch's
+     - 1,273, 2,858
+     - 1,034, 1,966
+   * - setup and hold at the end (SDC's uncertainty)
+     - +5.35 and -15.54 ps
+     - +5.64 and +3.77 ps
+   * - slew violations at the end, global-route parasitics
+     - not recorded
+     - 34
+   * - time
+     - 1,498 s
+     - 1,569 s
+
+Two of the three conditions for detailed routing held: no overflow, and every port register within 40 ps. Setup
+with the margins in did not, so grade-1 was not routed. Only the pending table's own state paths fell short, by
+33.4 ps against the spine's 50 ps margin, and without the margins they read +16.6 ps. That margin came from run
+drift-13, where the paths that leave the spine through the crossbar's select and OR nets lost 36 ps on average (p5
+-60 ps). The table's state paths were not in that measurement, and in speed-2 their worst endpoint lost 9.3 ps from
+global route to extraction. So the global-route stage now gives the registers of the pending table a margin of
+10 ps in place of 50 ps, and prints its setup with all margins in at its end. Grade-2 reruns only that stage.
+
+Grade-2
+-------
+
+Grade-2 ran the global-route stage again on grade-1's stitched database, with the pending table's registers at a
+10 ps margin (commit b4a3dcc). Its setup repairs ended at +3.08 ps and +4.82 ps with the margins in (one endpoint
+under the margin, ``u_spine/u_table/spare[4]``), and hold repair again inserted 1,032 and 2 buffers. At the end::
+
+    worst slack max 5.64
+    worst slack min 3.77
+    grt: 34 slew and 0 capacitance violations
+    port registers global route, end: core_clk mean 412.1 ps SS, 264.8 ps FF, worst +31.8 ps
+      (u_ingress2/head_data[1]$_DFFE_PN_/CLK), 0 of 1354 over 40 ps
+    grt: setup with the drift margins in 3.86 ps
+
+No layer overflowed (1,029,157 um of wire), so all three conditions held, and grade-2 went on to detailed routing
+with ``make build/flow/final.odb NUM_CORES=8``. The stage took 1,051 s. The hold buffers before detailed routing
+are 1,966 (932 at the stitch and 1,034 here), under the target of 2,000 for the first time (rel-13: 2,231).
