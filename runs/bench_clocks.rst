@@ -247,7 +247,9 @@ Left as they are
   which comes after the edge.
 * The bench takes the synchronizer's window as 10% of a core period on each side of the launch. A resuming write
   launched inside it is accepted at either edge, and no trial is launched there.
-* The hand mutants above are not part of CI, and sign-off's draw has none in the halt logic.
+* Sign-off's draw has no mutant in the halt logic. The hand mutants above were not part of CI when this record
+  was written. They now are, as faults of both configurations pinned to the run that caught each one (record
+  *Closing the 1.1 GHz speed grade*).
 * The directory tracker now checks a victim write that follows a miss's own fill by its summary alone, and not by
   when it came against the response.
 * Gate simulation on a final netlist used release 1.4's database, whose layout is at 1.0 GHz. Gate simulation has

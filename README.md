@@ -7,7 +7,9 @@ credit-based link to the memory controller, and has AHB-Lite registers. A 576-bi
 crosses it with one register stage. The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 Release 1.4 (commit 18a479b) is the release that is signed off. Main carries release 1.4's function in its RTL and
-release 1.3's flow. Its own layout is not signed off, and will not be until the release of the 1.1 GHz speed grade.
+the flow of the next release, 2.0, which closes one layout at the 1.1 GHz speed grade (0.909 ns) in the same
+outline and pins, to be signed off against both grades' limits. Main's own layout is not signed off yet: its first
+attempt that passed the global-route gate (run grade-2) is being routed.
 
 ![Routed design, run rel-13](runs/final.png)
 
@@ -41,7 +43,7 @@ SRAM macros have only a typical view, so power, IR drop and every path through a
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst data slew 318.9 ps against 320 at SS | met |
 | worst data slew | at least 10% under the 320 ps limit | 318.9 ps at SS after the swap ECO; 12 pins over the limit before it (worst 333.4 ps) | missed |
 | clock slew | at most 60 ps at TT | 53.7 ps (at a spare flop), no clock pin over | met |
-| clock skew at port registers | 5% of the period (aim 40 ps) | 35.0 ps at SS (39.4 at FF) | met |
+| clock skew at port registers | 5% of the period (aim 40 ps) | 35.0 ps at SS (39.4 at FF); grade-2 at 0.909 ns: 31.8 ps at global route, against 45.45 | met |
 | clock insertion, ``core_clk`` mean at SS | planned well below 478 ps | 375.2 ps | met |
 | SRAM clock lead | about 60 ps (window 50 to 70) ahead of the driving flops | 53.0 to 64.0 ps, all 16 in the window, at the tree stage; 54.4 to 78.2 ps, 11 of 16 in the window, on the routed design (estimate) | met before routing, missed once routed |
 | spare cells | about 1% of the cells, in clusters of about ten | 840 cells in 70 clusters of 12 (0.98% of 85,652), listed in ``views/spare_cells.txt``; release 1.4 uses 21 of them | met |
@@ -53,7 +55,7 @@ SRAM macros have only a typical view, so power, IR drop and every path through a
 | scan | about 16 core chains and one fabric chain | 16 chains of 799 flops and one of 95, scan shift simulation passes; the 70 spare flops are off the chains. Release 1.4: the halt flop is spliced into chain 8 (800 flops, not inverting), and its scan shift simulation passes | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches; the same on main's bench in both configurations | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20; the same on main's bench in both configurations | met |
-| hold buffers before detailed routing | below 2,000 | 2,231 (1,151 at the stitch, 1,080 at global route); the hold margins by path class cost about 630 | missed |
+| hold buffers before detailed routing | below 2,000 | 2,231 (1,151 at the stitch, 1,080 at global route); grade-2 at 0.909 ns (main, b4a3dcc): 1,966 (932 and 1,034), not yet signed off | missed in the release, met in grade-2 |
 | detailed routing time, 8 threads | under 1 hour, and the spare cells to add at most 5% to clean-12's 2 h 1 min | 1 h 47 min (6,447 s) on an otherwise idle machine, 0 violations, 862,318 um of wire, 36.8 GB (rel-13: 1 h 54 min) | missed the hour; met against clean-12 |
 | cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,879 synthesized, 85,652 placed and routed | plan corrected |
 | ECO stage that can add a cell | new cells routed with LVS and DRC clean | hold buffers routed alone with LVS clean and hold met, but 353 spacing violations against the parked nets (clean-8); off by default | missed |
@@ -91,8 +93,8 @@ Commit 18a479b keeps the ECO as it was, with its patches, scripts, make targets,
 in ``eco/``. Checking out 18a479b and running ``make signoff`` rebuilds release 1.3 and signs it off, then makes
 release 1.4's ECO on that database and signs off release 1.4 with the ECO's configuration. Main has since taken
 release 1.4's function into its RTL and bench and dropped the ECO, so neither release is rebuilt from main.
-``runs/signoff.csv`` keeps the figures of the release runs. Its ``dagupan_dir`` rows are release 1.3's, and its
-``dagupan_dir_eco`` rows are release 1.4's.
+On main, ``runs/signoff.csv`` keeps release 1.3's ``dagupan_dir`` rows until 2.0's record run replaces them.
+Release 1.4's ``dagupan_dir_eco`` rows are kept at 18a479b.
 
 A checkout holds branch main and no tags, so each release is named by its commit alone. To rebuild a release, check
 out its commit and run ``make signoff``: every stage is rebuilt from that commit's files, and sign-off judges the
@@ -140,7 +142,18 @@ Closed:
   98.9%, mutants 30 of 30 and 20 of 20, faults 3 of 3, and gate simulation 22 of 22 on main's synthesized netlist
   and on release 1.4's final netlist. The 1.0 GHz configuration gives the same bench, coverage, mutant and fault
   figures;
-* CI on a clean checkout of 0eb7d09 with an empty HOME, 13 min 45 s (see Building and testing).
+* the speed grade's flow mends, each in its own commit (record *Closing the 1.1 GHz speed grade*): the SDC takes
+  the core period and every ``set_max_delay`` bound from each configuration's modes (``sdc`` passed in both on
+  grade-1's placement); placement gives SLVT to the paths its repair leaves failing (speed-1's -49.0 ps closed at
+  8.4%); the passing bus's input buffer is a delay cell, and hold took 1,966 buffers before detailed routing in
+  grade-2 against speed-2's 2,858; port registers are found as sign-off finds them and balanced at the tree and at
+  global route, and the scan chains end at the mean (grade-2: 31.8 ps at global route, against 62.9 ps in speed-2
+  read the same way); the passing-bus registers and the pending table get their own setup margins; the hold ECO
+  passes over a port (record *Hold ECO on a port path*);
+* one shared sign-off file for both grades, with the eight hand mutants of the halt logic as faults pinned to the
+  runs that caught them (11 of 11 caught in each configuration), and ``make signoff`` for both configurations;
+* CI on a clean checkout of 51efc3b with an empty HOME, 27 min 44 s while a flow run used the machine (see
+  Building and testing).
 
 Open:
 
@@ -148,8 +161,8 @@ Open:
   global route, above their class's 8 ps margin, and lost 13.3 ps once routed. The hold ECO's four swaps mended it
   (+1.56 ps). A D-class margin from the worst drift of three runs (about 14 ps) is the next step
   (``runs/drift.rst``);
-* hold buffers before detailed routing: 2,231 against the target of 2,000. The hold margins are given as clock
-  uncertainty at the capturing register, so they also act on its other pin;
+* hold buffers before detailed routing in the release: 2,231 against the target of 2,000. Grade-2 placed 1,966 at
+  0.909 ns, since the passing bus's port buffer is now a delay cell; that layout is not signed off yet
 * the worst data slew: 12 hold delay cells (HB4xp67) read 326 to 333 ps once routed and were given the SLVT flavour
   by the swap ECO; sign-off's worst is 318.9 ps, against the aim of 10% under the limit;
 * detailed routing takes 1 h 47 min in rel-14 (1 h 54 min in rel-13), against the target of one hour
@@ -158,20 +171,19 @@ Open:
   leads are in the 50 to 70 ps window (54.4 to 78.2 ps; clean-11 had 8). No setup or hold path misses at a macro
   pin;
 * an ECO stage that can add a cell with DRC clean (``runs/eco.rst``); it is off by default;
-* the speed grade at 1.1 GHz, studied at placement and routed once (``runs/speed_timing.rst``). In run speed-1 the
-  flow as it is stops at -50.4 ps at 0.909 ns, with 3.3% of the cells SLVT. Giving SLVT to every cell on a failing
-  path closes that placement at 8.0%, and with every cycle count kept we expect about 0.89 ns to close once routed.
-  The placement stage's repair must first learn to use that budget. Run speed-2 took that placement through the
-  flow's stages up to the hold ECO. Setup was +6.53 ps after the swap ECO (-34.69 ps before it, on the passing bus's
-  inputs) and hold -2.18 ps before the hold ECO, as at 1.0 ns, but hold took 2,858 buffers before detailed routing,
-  the port registers spread beyond 5% of the period (53.6 ps from the mean at the tree stage), and the hold ECO
-  stage stopped on a port path (``eco_hold.tcl``, ``invalid command name "NULL"``), which no 1.0 ns run ever
-  reached;
+* release 2.0, the 1.1 GHz speed grade (record *Closing the 1.1 GHz speed grade*). Grade-1 stopped at the
+  global-route gate on the pending table's margin; grade-2 passed it (+3.86 ps with every margin in, no overflow,
+  port registers within 31.8 ps) and is in detailed routing. Still to come: its extraction, both configurations'
+  sign-off, the hand-off views of 2.0 and their integration notes, the record run and the straight release run,
+  and four further DRC seeds. 34 pins were over the slew limit on global-route parasitics at the end of the stage;
+* CI now takes 27 min 44 s, over the aim of 20, most of it in the placement step (1,218 s), which at 0.909 ns runs
+  two setup repairs and the SLVT rounds;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
   is optimistic. The integration notes give the margins the parent must add (``make model-check``);
 * the bench's remaining weaknesses (``runs/bench_clocks.rst``, *Left as they are*): the edge of a ``CONTROL`` write
-  is checked in the halt run alone, sign-off's mutant draw has no mutant in the halt logic (eight by hand were
-  caught, not in CI), and the tracker checks a victim write after a miss's own fill by its summary alone;
+  is checked in the halt run alone, and the tracker checks a victim write after a miss's own fill by its summary
+  alone. Sign-off's mutant draw has no mutant in the halt logic, and the eight hand mutants now run in CI as
+  faults;
 * the route scripts for a metal-only change in ``eco/`` (*Routing a metal-only change*). They were last run in
   release 1.4's ECO stage and not since in their present form, with the change in a session of its own. The 60 nm
   reach of their parked-net check covers the spacing rules of M2 to M7 as read from the LEF, so a rule with a
@@ -184,12 +196,14 @@ in the same run. Main's own layout is not signed off.
 
 The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It lints the RTL, runs
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants,faults`` with the planted faults
-of ``tests/cases``, the bench of the 1.1 GHz configuration, the four-state reset simulation, the flow through
-placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan check. On a clean
-checkout of 0eb7d09 with an empty HOME it passed in 13 min 45 s (7 steps).
+and hand mutants of ``tests/cases``, the bench of the 1.1 GHz configuration, the four-state reset simulation, the
+flow through placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan
+check. On a clean checkout of 51efc3b with an empty HOME it passed in 27 min 44 s (7 steps: bench 263 s, placement
+1,218 s), with a flow run on the same machine.
 
 The 1.1 GHz speed grade's limits are locked (``signoff/dagupan_dir_fast.limits.toml``), and its configuration runs
-the bench in CI.
+the bench in CI. What both configurations share is in ``signoff/dagupan_dir_common.toml``. The flow closes the
+layout at 0.909 ns (``CORE_PERIOD_PS`` and ``MAX_DELAY_PS`` in ``flow/Makefile.inc``).
 
 | target | what it does |
 |---|---|
@@ -206,11 +220,11 @@ the bench in CI.
 | ``make route``, ``make gds`` | global and detailed routing, fill, the threshold-swap ECO stage for setup and slew, the hold ECO stage, the final database and netlist, and the GDS |
 | ``make scan-shift``, ``make check-final`` | scan shift simulation of the final netlist, and the targets that the signoff command does not measure |
 | ``make bumps`` | bump feed points for the IR check |
-| ``make views`` | the hand-off views in ``build/views``: GDS, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF by corner, SDC of each mode, the pin order of the four edges that face a neighbour, the base-layer digest and the spare-cell list |
+| ``make views`` | the hand-off views in ``build/views``: GDS, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF by corner, SDC of each mode for both grades, the pin order of the four edges that face a neighbour, the base-layer digest and the spare-cell list |
 | ``make update-views`` | copies the abstract, the three Liberty models, the pin order, the base-layer digest and the spare-cell list into ``views/``, where they are committed and checked by sign-off's ``rebuilt`` |
 | ``make model-check`` | the SS timing model against the flat block at one port of each interface |
-| ``make signoff`` | everything to GDS and the views, then the whole sign-off run of ``signoff/dagupan_dir.toml`` and the project's own scripts (scan shift, four-state reset, final checks). With no ``dagupan_dir`` rows in ``runs/signoff.csv``, or with ``RECORD=1``, the run is a record run (``signoff run --record``), which writes its figures there and is not a release; otherwise it gets the release bars (``signoff run --release``). The last line says which ran, with its verdict |
-| ``make signoff-release`` | the release bars alone (``signoff run --release``) on the build as it is, with no stage built or rebuilt, and the project's own scripts; it stops unless ``runs/signoff.csv`` has the ``dagupan_dir`` rows and they are committed. A new layout is released in two steps: ``make signoff`` records its figures, the file is committed, then ``make signoff-release`` runs on the same build |
+| ``make signoff`` | everything to GDS and the views, then sign-off under both configurations (``signoff/dagupan_dir.toml`` at 1.0 GHz and ``signoff/dagupan_dir_fast.toml`` at 1.1 GHz), each in its own folder, and the project's own scripts (scan shift, four-state reset, final checks). Each configuration gets a record run when it has no rows in ``runs/signoff.csv`` or ``RECORD=1`` is set, a plain run when ``signoff/pending`` lists its grade open, and otherwise the release bars (``signoff run --release``). The last lines say which ran, with each verdict |
+| ``make signoff-release`` | the release bars alone (``signoff run --release``) on the build as it is, with no stage built or rebuilt, and the project's own scripts; it stops unless ``runs/signoff.csv`` has both configurations' rows and they are committed. A new layout is released in two steps: ``make signoff`` records its figures, the file is committed, then ``make signoff-release`` runs on the same build |
 
 Tools: the ``signoff`` command (the project's sign-off, which it needs and does not contain), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its SystemVerilog front end, Verilator, Icarus Verilog,
@@ -224,10 +238,10 @@ KLayout with its Python module (``$PYTHON_EXE``), and rumur from Debian's packag
 | ``tb/`` | the top-level bench and its SRAM and clock-gate models |
 | ``tests/`` | the four-state reset and scan shift simulations, the lint configuration, and the planted faults in ``tests/cases`` |
 | ``model/`` | Murphi models and the reference model used by the bench |
-| ``constraints/`` | one SDC for each mode |
+| ``constraints/`` | one SDC for each mode, with the grade's core period and bound from the configuration |
 | ``flow/`` | synthesis settings and our own OpenROAD stages |
 | ``scripts/`` | CI steps, floorplan and final checks, bump feed points, pin order, model check, sign-off script, layout picture, the speed grade's design description |
-| ``signoff/`` | sign-off configurations at 1.0 GHz and at 1.1 GHz, the specification's limits for each, open items |
+| ``signoff/`` | sign-off configurations at 1.0 GHz and at 1.1 GHz and the file they share, the specification's limits for each, open items |
 | ``views/`` | release 1.3's hand-off abstract, timing models, pin order, base-layer digest and spare-cell list, written by ``make update-views`` |
 | ``eco/`` | the route of the nets that a metal-only change touched, outside the default flow |
 | ``doc/`` | specification, interface, review table, integration notes |
