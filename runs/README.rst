@@ -516,8 +516,9 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
    * - grade-2
      - b4a3dcc, grade-1's stitched database, ``make build/flow/5_1_grt.odb``, then ``make build/flow/final.odb``,
        both ``NUM_CORES=8``
-     - global route: setup +3.86 ps with the drift margins in, no overflow, port registers within 31.8 ps; routed
-       (``speed_closure.rst``)
+     - global route: setup +3.86 ps with the drift margins in, no overflow, port registers within 31.8 ps;
+       detailed route in 9,173 s to 0 violations; setup -4.08 ps and hold +0.82 ps at the flow's extraction,
+       +5.75 ps after the setup swaps, 31 slew violations left (``speed_closure.rst``)
      - +5.6
      - 0
      - +3.8 (FF)

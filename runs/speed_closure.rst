@@ -260,3 +260,48 @@ under the margin, ``u_spine/u_table/spare[4]``), and hold repair again inserted 
 No layer overflowed (1,029,157 um of wire), so all three conditions held, and grade-2 went on to detailed routing
 with ``make build/flow/final.odb NUM_CORES=8``. The stage took 1,051 s. The hold buffers before detailed routing
 are 1,966 (932 at the stitch and 1,034 here), under the target of 2,000 for the first time (rel-13: 2,231).
+
+Detailed routing took 9,173 s at 8 threads to 0 violations (869,631 um of wire, 37.3 GB peak), against 6,524 s in
+speed-2. For about five minutes of its third pass a CI run shared the machine and was stopped when memory ran
+short, so part of the difference is ours. The flow's extraction of the filled database, before the ECO stages,
+read::
+
+    before: setup -4.08 ps (TNS -4.1), hold 0.82 ps, 31 slew and 0 capacitance violations
+    port registers extraction: core_clk mean 369.2 ps SS, 238.5 ps FF, worst +33.3 ps
+      (u_ingress2/head_data[1]$_DFFE_PN_/CLK), 0 of 1354 over 40 ps
+    SLVT share before: 12326 of 88105 standard cells
+    after setup swaps: setup 5.75 ps (TNS 0.0), hold 0.82 ps, 31 slew and 0 capacitance violations
+    after slew swaps: setup 5.75 ps (TNS 0.0), hold 0.82 ps, 31 slew and 0 capacitance violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, flow's extraction before the ECO stages
+     - target
+     - speed-2
+     - grade-2
+   * - setup at SS
+     - within 10 ps of zero
+     - -34.69 ps
+     - -4.08 ps
+   * - hold, test inputs free
+     - at or above 0
+     - -2.18 ps
+     - +0.82 ps
+   * - worst port register from the mean, SS and FF
+     - 40 ps (sign-off 45.45 ps)
+     - +58.6 ps
+     - +33.3 ps (+31.8 ps at global route)
+   * - slew violations after the slew swaps
+     - 0
+     - 0
+     - 31
+   * - SLVT share
+     - at most 25%
+     - 13.1%
+     - 14.0%
+
+The port registers moved by 1.5 ps from global route to extraction, and the setup target and the hold target before
+the hold ECO were both met, for the first time at 0.909 ns. The slew swaps left 31 pins over the limit. Those pins,
+the passing-bus drift once routed, the hold ECO and final stages and both configurations' sign-off were not read
+before this record was written: the hold ECO stage was still running.

@@ -8,8 +8,9 @@ crosses it with one register stage. The block is implemented flat in ASAP7 at 1.
 
 Release 1.4 (commit 18a479b) is the release that is signed off. Main carries release 1.4's function in its RTL and
 the flow of the next release, 2.0, which closes one layout at the 1.1 GHz speed grade (0.909 ns) in the same
-outline and pins, to be signed off against both grades' limits. Main's own layout is not signed off yet: its first
-attempt that passed the global-route gate (run grade-2) is being routed.
+outline and pins, to be signed off against both grades' limits. Main's own layout is not signed off yet: its
+first attempt through the global-route gate (run grade-2) routed to 0 violations and read -4.08 ps of setup and
++0.82 ps of hold at the flow's extraction, before the ECO stages, at 0.909 ns. Its sign-off has not run.
 
 ![Routed design, run rel-13](runs/final.png)
 
@@ -173,9 +174,11 @@ Open:
 * an ECO stage that can add a cell with DRC clean (``runs/eco.rst``); it is off by default;
 * release 2.0, the 1.1 GHz speed grade (record *Closing the 1.1 GHz speed grade*). Grade-1 stopped at the
   global-route gate on the pending table's margin; grade-2 passed it (+3.86 ps with every margin in, no overflow,
-  port registers within 31.8 ps) and is in detailed routing. Still to come: its extraction, both configurations'
+  port registers within 31.8 ps), routed in 9,173 s to 0 violations, and read -4.08 ps of setup, +0.82 ps of hold
+  and port registers within 33.3 ps at the flow's extraction (+5.75 ps after the setup swaps). 31 pins stay over
+  the slew limit after the slew swaps. Still to come: the hold ECO and final stages' figures, both configurations'
   sign-off, the hand-off views of 2.0 and their integration notes, the record run and the straight release run,
-  and four further DRC seeds. 34 pins were over the slew limit on global-route parasitics at the end of the stage;
+  and four further DRC seeds;
 * CI now takes 27 min 44 s, over the aim of 20, most of it in the placement step (1,218 s), which at 0.909 ns runs
   two setup repairs and the SLVT rounds;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
