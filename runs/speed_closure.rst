@@ -302,6 +302,16 @@ read::
      - 14.0%
 
 The port registers moved by 1.5 ps from global route to extraction, and the setup target and the hold target before
-the hold ECO were both met, for the first time at 0.909 ns. The slew swaps left 31 pins over the limit. Those pins,
-the passing-bus drift once routed, the hold ECO and final stages and both configurations' sign-off were not read
-before this record was written: the hold ECO stage was still running.
+the hold ECO were both met, for the first time at 0.909 ns. The hold ECO stage found no miss and left the database
+unchanged, and the final stage's extraction read::
+
+    before: hold 0.82 ps (test inputs free), setup 5.75 ps (func)
+    no hold miss: database unchanged
+    worst slack max 5.75
+    worst slack min 0.82
+    port registers final: core_clk mean 369.2 ps SS, 238.5 ps FF, worst +33.3 ps
+      (u_ingress2/head_data[1]$_DFFE_PN_/CLK), 0 of 1354 over 40 ps
+
+The slew swaps left 31 pins over the limit, which sign-off's ``electrical`` check will fail unless they are mended.
+Those pins, the passing bus's drift once routed, and both configurations' sign-off of grade-2 were not read before
+this record was written.

@@ -176,8 +176,8 @@ Open:
   global-route gate on the pending table's margin; grade-2 passed it (+3.86 ps with every margin in, no overflow,
   port registers within 31.8 ps), routed in 9,173 s to 0 violations, and read -4.08 ps of setup, +0.82 ps of hold
   and port registers within 33.3 ps at the flow's extraction (+5.75 ps after the setup swaps). 31 pins stay over
-  the slew limit after the slew swaps. Still to come: the hold ECO and final stages' figures, both configurations'
-  sign-off, the hand-off views of 2.0 and their integration notes, the record run and the straight release run,
+  the slew limit after the slew swaps. The hold ECO found no miss, and the final stage read +5.75 ps of setup and
+  +0.82 ps of hold. Still to come: the 31 slew pins, both configurations' sign-off, the hand-off views of 2.0 and their integration notes, the record run and the straight release run,
   and four further DRC seeds;
 * CI now takes 27 min 44 s, over the aim of 20, most of it in the placement step (1,218 s), which at 0.909 ns runs
   two setup repairs and the SLVT rounds;
