@@ -712,6 +712,7 @@ module dagupan_dir
   dir_ahb_slave u_ahb_slave (
     .clk                (fabric_clk),
     .rst_n              (fabric_reset_n),
+    .reset_pin_n        (fabric_rst_n),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),

@@ -1,10 +1,14 @@
 // AHB-Lite slave of the register file. Each transfer is held in its data
 // phase while it crosses to the core clock by a four-phase request and
 // acknowledge handshake. A transfer that finds the core domain in reset, or
-// that is not a word transfer, ends with the two-cycle ERROR response.
+// that is not a word transfer, ends with the two-cycle ERROR response, and a
+// read ended so returns 0.
 module dir_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  // the fabric reset pin itself, which reaches ahb_hreadyout through gates
+  // alone and no register
+  input  logic        reset_pin_n,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   // SEQ and NONSEQ are served alike, so htrans[0] is not read
@@ -107,9 +111,10 @@ module dir_ahb_slave (
     endcase
   end
 
-  // The address phase is also taken in the two cycles after the reset pin
-  // rises, while the synchronized reset is still low. A transfer taken then
-  // stays in LAUNCH, and any older one is dropped, since its master was reset.
+  // The address phase is also taken while the synchronized reset is low, so
+  // that a transfer in the first cycles after the pin rises waits and is
+  // served. A transfer taken then stays in LAUNCH for one more edge, and any
+  // older one is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       if (take | (state == LAUNCH & took)) begin
@@ -126,7 +131,9 @@ module dir_ahb_slave (
     end
   end
 
-  assign ahb_hreadyout = (state == READY);
+  // In reset, a transfer taken at the last edge gets wait states only while
+  // the pin is high. Any other ends at once and has no effect.
+  assign ahb_hreadyout = (state == READY) | ((state == LAUNCH) & ~rst_n & ~(reset_pin_n & took));
 
   // bridge fields, held while the request is high
   always_ff @(posedge clk) begin
@@ -137,9 +144,11 @@ module dir_ahb_slave (
     end
   end
 
-  // read data
+  // read data, cleared for an ERROR response
   always_ff @(posedge clk) begin
-    if (state == ACCESS & acknowledge_seen) begin
+    if ((state_next == ERROR_FIRST) & (state != ERROR_FIRST)) begin
+      ahb_hrdata <= '0;
+    end else if (state == ACCESS & acknowledge_seen) begin
       ahb_hrdata <= bridge_read_data;
     end
   end

@@ -79,6 +79,15 @@ fails = "bench"
 patch = "tests/cases/fault_request_third_stage.patch"
 fails = "bench"
 
+# the AHB-Lite slave as it was before its ERROR data and fabric reset mends
+[[fault]]
+patch = "tests/cases/fault_error_read_data.patch"
+fails = "bench:run/test=errors*"
+
+[[fault]]
+patch = "tests/cases/fault_reset_wait_states.patch"
+fails = "bench:run/test=resets*"
+
 # hand mutants of halt on error
 # The 1.1 GHz grade's run names end in its fabric period, so a run is matched by its prefix.
 [[fault]]
