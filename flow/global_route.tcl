@@ -114,15 +114,32 @@ report_worst_slack -min
 report_tns -max
 report_check_types -max_slew -max_capacitance
 puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-report_port_registers core_clk "global route, end"
-report_port_registers fabric_clk "global route, end"
+set port_registers_over [expr {[report_port_registers core_clk "global route, end"] + \
+                                [report_port_registers fabric_clk "global route, end"]}]
 
-# Detailed routing starts only with setup at or above 0 here with the margins in.
+# Gate of detailed routing (plan, Routing and ECO): setup at or above 0 here with the drift margins in, no layer
+# overflow, and every port register within the limit of the mean. An overflow already stops the global_route calls
+# above, which run without -allow_congestion. On a miss the database is kept as 5_1_grt_failed.odb for study, and the
+# stage fails without writing 5_1_grt.odb, so that detailed routing cannot start from it.
 set_spine_setup_margin
 set_table_setup_margin
 set_pass_setup_margin
-puts [format "grt: setup with the drift margins in %.2f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+set gate_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "grt: setup with the drift margins in %.2f ps" $gate_setup]
 clear_drift_margins
 global_connect
 check_supplies
+set gate_misses {}
+if {$gate_setup < 0.0} {
+  lappend gate_misses [format "setup %.2f ps with the drift margins in" $gate_setup]
+}
+if {$port_registers_over > 0} {
+  lappend gate_misses "$port_registers_over port registers over $::port_skew_limit ps from the mean"
+}
+if {[llength $gate_misses] > 0} {
+  write_db $build_dir/5_1_grt_failed.odb
+  puts "grt: gate failed, no detailed routing: [join $gate_misses {; }]"
+  exit 1
+}
+puts "grt: gate passed"
 write_db $build_dir/5_1_grt.odb

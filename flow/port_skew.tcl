@@ -66,6 +66,7 @@ proc worst_offset {entry} {
   return $worst
 }
 
+# prints the worst port register and returns how many are over the limit
 proc report_port_registers {clock label} {
   lassign [port_register_offsets $clock [port_register_pins]] offsets slow_mean fast_mean
   set worst 0.0
@@ -83,7 +84,7 @@ proc report_port_registers {clock label} {
   }
   puts [format "port registers %s: %s mean %.1f ps SS, %.1f ps FF, worst %+.1f ps (%s), %d of %d over %.0f ps" \
     $label $clock $slow_mean $fast_mean $worst $worst_pin $over [dict size $offsets] $::port_skew_limit]
-  return $worst
+  return $over
 }
 
 proc driver_of {net} {
