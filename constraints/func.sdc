@@ -115,12 +115,8 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # reset pin is given a zero delay on its own clock. The bound below is what times it.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
-# Both reset pins are asynchronous and reach the first stages of their reset synchronizers, so we bound the wire to
-# them like a crossing. fabric_rst_n also gates ahb_hreadyout through two gates and no register, so that a transfer
-# taken in the reset ends at once while the pin is low. That path is timed to fabric_clk like the AHB-Lite outputs:
-# the output settles within the fabric period less its budget after the pin changes, which no bound on crossings
-# can give once the output's budget is taken from it.
-set_max_delay $max_delay -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] \
-  -to [all_registers -data_pins]
+# Both reset pins are asynchronous and reach only the first stages of their reset synchronizers, so we bound the
+# wire to them like a crossing.
+set_max_delay $max_delay -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # The synchronizer takes a reset pin at any time, so it has no hold check.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

@@ -84,11 +84,7 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # The reset pins stay asynchronous. With scan_mode high they drive the logic directly instead of through their
-# synchronizers, and the tester holds them still while it shifts, so we bound them like a crossing up to every
-# register and macro. fabric_rst_n also gates ahb_hreadyout through gates alone, and that path is timed to
-# fabric_clk like the port, as in functional mode.
-set_max_delay $max_delay -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] \
-  -to [concat [all_registers -data_pins] \
-         [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "direction == input"]]
+# synchronizers, and the tester holds them still while it shifts, so we bound them like a crossing.
+set_max_delay $max_delay -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # A reset pin that the tester holds still has no hold check to meet.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

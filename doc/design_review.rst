@@ -88,8 +88,9 @@ Limits, errors and mode changes
      - An AHB-Lite transfer in the first cycle after ``fabric_rst_n`` rises is sampled while the synchronized
        reset is still asserted, dropped, and answered OKAY.
      - high
-     - The slave captures the address phase during those cycles and inserts wait states until its synchronized
-       reset has released.
+     - The slave captures the address phase during those cycles and, once its reset synchronizer has taken the
+       pin high, inserts wait states until the synchronized reset has released. While the pin is low it keeps
+       ``ahb_hreadyout`` high (A2).
      - Bench ``resets``, case "fabric reset alone, cutting an AHB transfer in each of its cycles", with an access
        at the first edge after the reset.
    * - L4
@@ -237,7 +238,8 @@ Later changes
      - The crossbar sees both entries of each port buffer (the younger only for another bank), each bank has a
        two-entry snoop queue, and spares go first to retried banks, taken back from idle banks when nothing else
        is free. Queue depth, pipeline and hit latency are unchanged.
-     - Bench ``workload`` (2.121 lookups a cycle, seed 1) and every other run, which passed on seeds 1 to 3.
+     - Bench ``workload`` (its figure on the plan's workload is in A3) and every other run, which passed on seeds 1
+       to 3.
        Placed timing of the changed crossbar and table is in the run records.
    * - T2
      - Every entry is open and a miss waits on every bank. An entry frees and goes to a retried bank as its spare,
@@ -245,8 +247,7 @@ Later changes
        the spare is taken back for the next retried bank before the retry can use it. The entry moves round the
        banks, and the bank served is whichever retries in the right cycle.
      - medium
-     - A bank counts as retried from the retry of its lookup until that lookup allocates. The workload gives 2.071
-       lookups a cycle with the fix.
+     - A bank counts as retried from the retry of its lookup until that lookup allocates.
      - Bench ``spares``, which checks the round-robin order of four rounds of freed entries, and catches mutant 23
        (*Mutants on the bench*).
 
@@ -570,6 +571,57 @@ project's configurations, sign-off script, SDC and run records, with the bench l
      - An RTL change is kept only if bench, gate simulation, coverage, mutants and faults pass in both
        configurations, with a fault planted in the changed logic that the locked bench catches. Otherwise it is
        reverted.
-     - No RTL change has been made for the grade so far. The eight hand mutants of the halt logic run as faults
-       in both configurations (11 of 11 caught in each).
+     - No RTL change has been made for the grade's timing. The AHB-Lite slave's two mends (A1, A2) carry a fault
+       each, and the eight hand mutants of the halt logic run as faults in both configurations.
 
+AHB-Lite slave and workload
+---------------------------
+
+These cases came up when the locked bench was extended for release 2.0 and the global-route stage was read
+against the plan's gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A read that ends with ERROR for its size, or for a core reset, returned the previous read's data. The
+       read-data register loaded only with the acknowledge, and a read of an unknown address passes through the
+       core, whose read word is 0, so the old size test passed by reading right after such reads.
+     - medium
+     - The read-data register clears as the slave enters its ERROR response.
+     - Bench ``errors``, which reads ``ID`` before each read of another size and checks that every read ended by
+       ERROR returns 0: seeds 1 to 3 at both grades (run bench-35). Fault ``fault_error_read_data`` puts the old
+       register back and fails ``errors`` in 4 of 4 runs.
+   * - A2
+     - An address phase in a long fabric reset moved the slave to its launch state, so it held ``ahb_hreadyout``
+       low for two cycles, and with it every master and slave on the bus.
+     - high
+     - In reset, a captured transfer waits only once the first flop of the fabric reset synchronizer has taken
+       the pin high, so a transfer taken at the first edge after the rise still waits. Otherwise
+       ``ahb_hreadyout`` stays high and the transfer has no effect. That flop settles for over a nanosecond before
+       ``ahb_hreadyout`` or the slave's state uses it, but sign-off's ``crossings`` check allows a synchronizer's
+       first stage to feed its second stage alone, so the check is listed as missed.
+     - Bench ``resets``, case "A write offered while the fabric reset is asserted is not taken", which checks the
+       slave idle from the third edge of each reset: seeds 1 to 3 at both grades (run bench-35). Fault
+       ``fault_reset_wait_states`` fails ``resets`` in 4 of 4 runs.
+   * - A3
+     - The workload run sent 40% of its cold requests to lines it had used before, so about 2.4% of requests
+       went to new lines instead of the plan's 4%, and 2.071 a cycle was read as met.
+     - medium
+     - The bench sends every cold request to a new line. The design is unchanged, and the target is listed as
+       missed at 1.0 GHz.
+     - Bench ``workload``, run bench-35, seed 1: 1.994 a cycle at 1.0 GHz (708 retries) and 2.048 at the 1.1 GHz
+       grade's clocks. Listed in the pending list.
+   * - A4
+     - The global-route stage printed its setup reading and port-register skew but wrote its database whatever
+       they were, so detailed routing could start after a negative reading, as in grade-1 (-33.4 ps).
+     - high
+     - The stage fails and writes no ``5_1_grt.odb`` when setup with the margins is below 0 or a port register is
+       past 40 ps. An overflow stops the global route itself.
+     - ``tests/grt_gate.sh``, on the release's stitched database: run gate-35.

@@ -127,11 +127,11 @@ Handshakes
 A valid/ready transfer completes at a rising edge where both are high. A valid output, once high, stays high with
 its data unchanged until the transfer completes. The slice never makes ``reqN_ready`` depend on ``reqN_valid`` in
 the same cycle, and ``rspN_valid`` and ``snp_valid`` never depend on ``rspN_ready`` or ``snp_ready`` in the same
-cycle. While the core domain is in reset or clearing its macros, ``reqN_ready``, ``rspN_valid``, ``snp_valid`` and
-``mc_req_valid`` are low. ``reqN_ready`` is also low while the enable bit of the control register is clear. It is
-registered from that bit, so it follows one cycle late. When the bit clears at an edge E, a port can still take a
-request at edge E + 1 and none from E + 2 on, and when software sets it at edge E, the ports take requests again
-from edge E + 2.
+cycle. ``reqN_ready``, ``rspN_valid``, ``snp_valid`` and ``mc_req_valid`` are low from the third ``core_clk`` edge
+after ``core_rst_n`` falls until the clearing walk ends. ``reqN_ready`` is also low while the enable bit of the
+control register is clear. It is registered from that bit, so it follows one cycle late. When the bit clears at an
+edge E, a port can still take a request at edge E + 1 and none from E + 2 on, and when software sets it at edge E,
+the ports take requests again from edge E + 2.
 
 The transaction layer must take responses on each response port without waiting for progress on any other port or
 on the snoop port, and must take snoops without waiting for responses. A response port held not ready may stall
@@ -188,20 +188,32 @@ requests meet are these.
      - snoops wait in their bank's two-entry snoop queue; a bank stops issuing while its queue cannot take another entry
    * - AHB-Lite access while the core domain is in reset
      - ERROR response, no effect
+   * - AHB-Lite transfer in flight when ``core_rst_n`` falls
+     - OKAY or ERROR, and the reset then clears every register
    * - AHB-Lite address phase less than 2 ``core_clk`` plus 2 ``fabric_clk`` cycles after ``core_rst_n`` rises
      - either ERROR with no effect, or served, since the core reset status is still crossing the clocks
-   * - AHB-Lite transfer in the first cycle after ``fabric_rst_n`` rises
-     - captured, served after wait states
-   * - AHB-Lite address phase while ``fabric_rst_n`` is low, earlier than the two ``fabric_clk`` cycles before it rises
-     - not taken, no effect
-   * - AHB-Lite transfer cut by ``fabric_rst_n``
-     - dropped; from the third ``fabric_clk`` edge of the reset the slave is idle (``ahb_hreadyout`` high, OKAY)
+   * - AHB-Lite transfer cut by ``fabric_rst_n``, or taken at the first or second ``fabric_clk`` edge after it falls
+     - dropped, though a write may already have taken effect. From the third ``fabric_clk`` edge of the reset the
+       slave is idle (``ahb_hreadyout`` high, OKAY).
+   * - AHB-Lite address phase while ``fabric_rst_n`` is low, from the third ``fabric_clk`` edge of the reset up to
+       the rise, the last two cycles before it included
+     - not taken, no effect. The data phase ends OKAY at once, because ``ahb_hreadyout`` stays high.
+   * - AHB-Lite transfer in the first cycle after ``fabric_rst_n`` rises (address phase at the first or second
+       ``fabric_clk`` edge after the rise)
+     - captured, served after wait states. If the pin rises inside the setup and hold window of the first flop of the
+       fabric reset synchronizer at the first edge, a transfer taken at that edge can instead end OKAY at once,
+       with no effect.
    * - ``mc_rsp`` for an entry with no open operation
      - dropped, memory error logged
    * - ``CONTROL`` write at the edge at which an error is counted, with halt on error
      - the write goes first, and the error then acts on the written bits. Bit 0 ends clear if the written bit 2 is
-       set, and takes the written value if not. A counter is ordered the same way, so a clearing write at the edge
-       of an event keeps that event's count.
+       set, and takes the written value if not.
+   * - clearing write to a counter or error log near the edge at which an event is counted
+     - the write goes first, so a counter cleared at its counting edge keeps the events of that edge. A log takes
+       its error one ``core_clk`` edge before its counter does. So a clearing write at that earlier edge keeps the
+       error, and one at the counting edge clears it while the count keeps it.
+
+A read whose data phase ends before it is served returns undefined data.
 
 A response carries the tag and host of its request, so the transaction layer matches it to its request. The snoops
 of one request carry that request's host and tag, and their count is the response's snoops-sent field. A snoop may
@@ -210,9 +222,9 @@ leave before or after its request's response.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Only word transfers (``ahb_hsize`` 2) are supported; another size,
-or an address that no register has, ends with an ERROR response and no effect, and a read ended so returns 0.
-Reserved bits read 0.
+Registers are 32 bits wide at word addresses. Only word transfers (``ahb_hsize`` 2) are supported. Another size,
+or an address that no register has, ends with an ERROR response and no effect. A read that ends with ERROR returns
+0. A write to a read-only register ends OKAY and has no effect. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +259,14 @@ Reserved bits read 0.
      - ``LOOKUPS``
      - R, write clears
      - 0
-     - lookups that finished their update, replays and fills included
+     - lookups that finished their update, replays and fills included, but not a lookup suppressed for want of an
+       entry
    * - 0x014
      - ``HITS``
      - R, write clears
      - 0
-     - lookups that hit
+     - queue lookups and replays that find their line, evicts included (not fills, held lookups or rejected
+       opcodes)
    * - 0x018
      - ``MISSES``
      - R, write clears
@@ -338,6 +352,10 @@ in its data phase.
 
 The two clocks have no fixed phase, so the core edge at which an access is served is given from the edge times of
 both clocks. Let F be the first ``fabric_clk`` edge of the data phase, one edge after the address phase is taken.
+If the acknowledge of the slave's previous request is still high, F is later. That request falls at the
+``fabric_clk`` edge at which its transfer's ``ahb_hreadyout`` rises, or at which its ERROR response begins. The
+core side drops the acknowledge at the third ``core_clk`` edge after that, and F is the third ``fabric_clk`` edge
+after that core edge, if that is later than the first edge of the data phase. Both crossings have the window below.
 The slave takes ``ahb_hwdata`` and raises its request to the core domain at F. Let C be the first ``core_clk`` edge
 after F. The register file serves the access at edge C + 2, the third core edge after F:
 
@@ -349,7 +367,9 @@ after F. The register file serves the access at edge C + 2, the third core edge 
 
 A ``core_clk`` edge that falls inside the setup and hold window of the first synchronizer flop around F may or may
 not take the request, so when a core edge is that close to F, the access is served at one of two neighbouring
-edges. The same holds for a ``fabric_clk`` edge close to C + 2 on the way back. Testbenches take the window as 10%
-of the ``core_clk`` period on each side of F. For example, with ``core_clk`` at 1.0 ns and F at 12.3 ns after a core
-edge at 12.0 ns, C is the edge at 13.0 ns and a ``CONTROL`` write takes effect at the edge at 15.0 ns. With F at
-12.95 ns, the write takes effect at 15.0 or at 16.0 ns.
+edges. The same holds for a ``fabric_clk`` edge close to C + 2 on the way back, and for the fall of the request
+and of the acknowledge before a later F. Testbenches take the window as 10% of the ``core_clk`` period on each side
+of F, with the same window around C + 2 and around the edges at which the request and the acknowledge fall. For
+example, with ``core_clk`` at 1.0 ns and F at 12.3 ns after a core edge at 12.0 ns, C is the edge at 13.0 ns and a
+``CONTROL`` write takes effect at the edge at 15.0 ns. With F at 12.95 ns, the write takes effect at 15.0 or at
+16.0 ns.

@@ -120,10 +120,11 @@ many 4-bit host pointers, pointer i in payload [4i+3:4i]. A count of 0 in a vali
 a coarse vector, in which bit i covers hosts 2i and 2i+1. An owned way always has count 1 and its owner in
 pointer 0.
 
-The pseudo-LRU is a three-bit tree. Bit 0 points at the half (ways 0 and 1, or 2 and 3) to replace next, bit 1
-at the way within ways 0 and 1, and bit 2 at the way within ways 2 and 3. Each hit or fill points the bits on its
-way's path away from that way. The victim of a fill is the first invalid way with good parity, else the way that
-the tree names if its parity is good, else the lowest good way.
+The pseudo-LRU is a three-bit tree. Bit 0 points at the half (ways 0 and 1, or 2 and 3) to replace next, bit 1 at
+the way within ways 0 and 1, and bit 2 at the way within ways 2 and 3. A bit at 0 names the first listed: ways 0 and
+1 for bit 0, way 0 for bit 1, way 2 for bit 2. Each hit or fill points the bits on its way's path away from that
+way. The victim of a fill is the first invalid way with good parity, else the way that the tree names if its parity
+is good, else the lowest good way.
 
 The macros have no write mask, so each write rewrites the whole set, and they have no reset. Their read data is
 unknown in any cycle after one in which chip enable was low, so read data is used only in the cycle after the read.
@@ -144,7 +145,8 @@ state of the way and the snoops that are sent. Snoop targets never include the r
      - snoops
    * - read-shared
      - shared, pointers
-     - requester added (pointers until three, then the coarse vector of the three and the requester)
+     - requester added, unless it is already a pointer (pointers until three, then the coarse vector of the three
+       and the requester)
      - none
    * - read-shared
      - shared, coarse
@@ -185,14 +187,15 @@ state of the way and the snoops that are sent. Snoop targets never include the r
 
 A request with an unknown opcode is answered as rejected in its own lookup, changes nothing, needs no pending-table
 entry and is never held behind its line. A read that misses waits for the line's directory bits from memory and is
-then filled. The fill installs the line
-over the victim way. Its state follows the table for a read of an invalid way when the summary is none. When the
-summary is shared or owned, the fill installs the all-ones coarse vector (shared) or the requester as owner
-(read-own), and sends a downgrade (read-shared of an owned summary) or an invalidate (read-own of a shared or owned
-summary) to all others. A read-shared of a shared summary sends nothing. The summary is taken as owned when the
-memory response has its error bit, when a way of the set has bad tag parity, or while the *hosts clean* bit is
-clear. That bit is cleared by every core reset and set by software once every host cache is known to hold no line
-of this slice, because after a reset the directory has forgotten owners whose summary still reads none. An evict
+then filled. The fill installs the line over the victim way. Its state follows the table for a read of an invalid
+way when the summary is none. When the summary is shared or owned, the fill installs the all-ones coarse vector
+(shared) or the requester as owner (read-own), and sends a downgrade (read-shared of an owned summary) or an
+invalidate (read-own of a shared or owned summary) to all others. A read-shared of a shared summary sends nothing.
+The summary is taken as owned when the memory response has its error bit, when a way of the set has bad tag parity,
+or while the *hosts clean* bit is clear. That bit is cleared by every core reset and set by software once every host
+cache is known to hold no line of this slice, because after a reset the directory has forgotten owners whose summary
+still reads none. A fill uses the value that the bit holds just before the ``core_clk`` edge one before the fill
+enters its bank's side register (edge M + 1 for a memory response taken at edge M, with no other traffic). An evict
 that misses changes nothing and needs no memory access.
 
 A fill whose victim way is valid writes the victim's summary to memory (shared or owned, from its state). A way
@@ -328,7 +331,8 @@ and lines never move between banks, so no same-line request can slip past an all
      - e becomes the line's read
    * - fill of entry e
      - (always)
-     - line installed and answered; e becomes the victim's write, or is freed when the victim way was invalid
+     - line installed and answered, and e becomes the victim's write, keeping its age, or is freed when the victim
+       way was invalid
 
 A held entry becomes a replay when no open operation and no older held or replay entry is on its line, so the held
 requests of one line replay one at a time in arrival order, and a new request behind them waits its turn. Each
@@ -349,15 +353,17 @@ A miss holds its entry for the read's round trip R, the fill (about four cycles)
 trip, so the table absorbs about ``PT_ENTRIES / (2R + 4)`` misses a cycle. The bench's memory model answers every
 request after R = 20 cycles, so the 8 entries absorb about 0.18 misses a cycle.
 
-The sustained workload of the bench sends a request on every port in every cycle that the port is ready, to a
-bank picked at random. Each bank has a pool of 40 sets with 3 lines each, read once before the measurement, and
-4% of requests go to new lines of those sets. Each line has three usual hosts, and 5% of requests come from any
-host. A host that holds the line evicts it 8% of the time and asks for ownership 10% of the time, a host that
-doesn't asks for ownership 10% of the time and evicts 2% of the time, and 1% of requests carry an unknown opcode.
-The memory round trip is 20 cycles. The workload must reach 2.0 lookups a cycle over a window of 6,000 cycles.
-The run prints its responses, memory reads, victim writes, snoops and retries. At 8 entries (seed 1) it gives
-2.121 lookups a cycle with 1,482 memory reads among 14,538 responses (a miss rate of about 10%, warm-up
-included) and 227 retries.
+The sustained workload of the bench sends a request on every port in every cycle that the port is ready, to a bank
+picked at random, and never to a line that has a request in flight. Each bank has a pool of 40 sets with 3 lines
+each, read once before the measurement, and 4% of requests go to lines of those sets that were never requested
+before. Each line has three usual hosts, and 5% of requests come from any host. A host that holds the line evicts it
+8% of the time and asks for ownership 10% of the time, a host that doesn't asks for ownership 10% of the time and
+evicts 2% of the time, and 1% of requests carry an unknown opcode. The memory round trip is 20 cycles. The workload
+must reach 2.0 responses a cycle, summed over the four response ports, over a window of 6,000 cycles. The run prints
+its responses, memory reads, victim writes, snoops and retries. At 8 entries and 1.0 GHz, run bench-35 (seed 1)
+gives 1.994 responses a cycle, short of the 2.0, with 1,702 memory reads among 13,743 responses and 708 retries. At
+the 1.1 GHz grade's clocks the same run gives 2.048, with 1,677 memory reads among 14,109 responses and 638 retries.
+The target is missed at 1.0 GHz.
 
 Memory link
 -----------
@@ -383,11 +389,13 @@ Registers and the passing bus
 
 The AHB-Lite slave runs on ``fabric_clk``. Each transfer crosses to the core-domain register file by a four-phase
 request and acknowledge handshake through two-flop synchronizers, with address and data held stable while the
-request is high, and the read data held stable while the acknowledge is high. The slave captures an address phase
-even in the two cycles after ``fabric_rst_n`` rises, and inserts wait states until its synchronized reset has
-released. The registers are listed in *Dagupan-DIR interface*, whose section *AHB-Lite timing* gives the core edge
-at which an access is served, the third after the fabric edge that raises the request. The passing bus is 576 flip-flops on ``core_clk``
-with no enable and no reset, so ``pass_out`` is ``pass_in`` one cycle later.
+request is high, and the read data held stable while the acknowledge is high. The slave captures address phases even
+while its synchronized reset is low, and reads the first flop of the fabric reset synchronizer to tell whether the
+pin has risen. A transfer taken while the pin is low ends at once with no effect. One taken once the pin has risen
+gets wait states until the synchronized reset has released, and is then served.
+The registers are listed in *Dagupan-DIR interface*, whose section *AHB-Lite timing* gives the core edge at which an
+access is served, the third after the fabric edge that raises the request. The passing bus is 576 flip-flops on
+``core_clk`` with no enable and no reset, so ``pass_out`` is ``pass_in`` one cycle later.
 
 Protocol models
 ---------------

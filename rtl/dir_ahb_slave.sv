@@ -6,9 +6,8 @@
 module dir_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
-  // the fabric reset pin itself, which reaches ahb_hreadyout through gates
-  // alone and no register
-  input  logic        reset_pin_n,
+  // the fabric reset pin as its synchronizer's first stage took it
+  input  logic        reset_pin_seen,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   // SEQ and NONSEQ are served alike, so htrans[0] is not read
@@ -44,7 +43,6 @@ module dir_ahb_slave (
   state_t      state;
   state_t      state_next;
   logic        take;
-  logic        took;
   logic [9:0]  address;
   logic        write;
   logic        unsupported;
@@ -72,7 +70,6 @@ module dir_ahb_slave (
   assign take = ahb_hsel & ahb_hready & ahb_htrans[1];
 
   always_ff @(posedge clk) begin
-    took <= take;
     if (take) begin
       address     <= ahb_haddr[11:2];
       write       <= ahb_hwrite;
@@ -111,13 +108,14 @@ module dir_ahb_slave (
     endcase
   end
 
-  // The address phase is also taken while the synchronized reset is low, so
-  // that a transfer in the first cycles after the pin rises waits and is
-  // served. A transfer taken then stays in LAUNCH for one more edge, and any
-  // older one is dropped.
+  // The address phase is also taken while the synchronized reset is low. A
+  // transfer taken while the pin was low ends at once with no effect, and one
+  // taken once the pin is seen high waits in LAUNCH until the reset releases.
+  // The first synchronizer stage settles for over a nanosecond before either
+  // ahb_hreadyout or this register uses it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (take | (state == LAUNCH & took)) begin
+      if (take | (state == LAUNCH & reset_pin_seen)) begin
         state <= LAUNCH;
       end else begin
         state <= READY;
@@ -131,9 +129,7 @@ module dir_ahb_slave (
     end
   end
 
-  // In reset, a transfer taken at the last edge gets wait states only while
-  // the pin is high. Any other ends at once and has no effect.
-  assign ahb_hreadyout = (state == READY) | ((state == LAUNCH) & ~rst_n & ~(reset_pin_n & took));
+  assign ahb_hreadyout = (state == READY) | ((state == LAUNCH) & ~rst_n & ~reset_pin_seen);
 
   // bridge fields, held while the request is high
   always_ff @(posedge clk) begin
