@@ -93,11 +93,19 @@ proc set_spine_setup_margin {} {
   }
   set uncertainty [expr {[sdc_uncertainty setup core_clk] + $::spine_setup_margin}]
 
-  # The endpoints are read out first, since a new uncertainty frees the paths that the timer found.
+  # The endpoints are read out first, since a new uncertainty frees the paths that the timer found. Output ports
+  # are left out: a scan chain that ends on a spine register reaches scan_out, and get_cells fails on a port.
+  set outputs [dict create]
+  foreach port [all_outputs] {
+    dict set outputs [get_full_name $port] 1
+  }
   set endpoints {}
   foreach path [find_timing_paths -from $spine_registers -path_delay max -group_path_count 1000000 \
                   -endpoint_path_count 1 -slack_max [expr {5 + $::spine_setup_margin}]] {
-    lappend endpoints [get_property $path endpoint]
+    set endpoint [get_property $path endpoint]
+    if {![dict exists $outputs [get_full_name $endpoint]]} {
+      lappend endpoints $endpoint
+    }
   }
   set count 0
   foreach endpoint $endpoints {
