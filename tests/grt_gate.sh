@@ -3,6 +3,8 @@
 #
 #   bash tests/grt_gate.sh setup|ports [STITCH_ODB] [OUT]
 #
+# The stitched database's scan chain list (reports/scan_chains.txt beside it, or in build/flow) is read too.
+#
 # setup raises the pending table's setup margin at the gate's reading to 300 ps, so the reading falls below 0.
 # ports lowers the port-register limit at the gate's reading to 5 ps. The repairs before the gate run unchanged.
 # The test passes only if the stage fails, prints its gate miss and leaves no 5_1_grt.odb.
@@ -17,15 +19,20 @@ case $case in
   ports) hook='set ::port_skew_limit 5.0' ;;
   *) echo "grt_gate: give setup or ports" >&2; exit 2 ;;
 esac
-if [ ! -f "$stitch" ]; then
-  echo "grt_gate: $stitch is missing" >&2
-  exit 1
-fi
+chains=$(dirname "$stitch")/reports/scan_chains.txt
+[ -f "$chains" ] || chains=build/flow/reports/scan_chains.txt
+for file in "$stitch" "$chains"; do
+  if [ ! -f "$file" ]; then
+    echo "grt_gate: $file is missing" >&2
+    exit 1
+  fi
+done
 
 # a copy of the stage with the hook just ahead of the gate's readings
 rm -rf "$out"
 mkdir -p "$out/reports"
 ln -s "$(realpath "$stitch")" "$out/4_5_stitch.odb"
+cp "$chains" "$out/reports/scan_chains.txt"
 script=$out/global_route.tcl
 marker='^set port_registers_over '
 if ! grep -q "$marker" flow/global_route.tcl; then
