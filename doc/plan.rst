@@ -40,8 +40,8 @@ uncertainty is 8 ps on both. In shift mode both clocks run at 10 ns with ``scan_
 The grade is set in the constraints, not in the RTL. The functional SDC takes the core period from
 ``CORE_PERIOD_PS``, and both modes take the bound on crossings and on the reset pins from ``MAX_DELAY_PS``. That
 bound is one core period (1,000 ps at 1.0 GHz and 909 ps at 1.1 GHz) in every mode, shift included. Sign-off sets
-them for each mode in each grade's configuration, and the flow sets 909 ps for both, since the layout is closed
-at 1.1 GHz. The SDC stops with an error if either is missing, and a change of either rebuilds every stage of
+them for each mode in each grade's configuration, and the flow sets 1,000 ps for both, since the layout is closed
+at 1.0 GHz. The SDC stops with an error if either is missing, and a change of either rebuilds every stage of
 the flow.
 
 The port budgets are absolute and equal in both grades, because the neighbours' delays do not scale with our clock.
