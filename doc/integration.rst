@@ -216,8 +216,10 @@ Resets
 Both resets are asserted low and may be asserted and released at any time, asynchronously. Each must stay low for
 its minimum length with both clocks running. The transaction layer and the memory controller's end of the link
 must be reset together with ``core_rst_n``, because the block drops its link credits and every open request at a
-core reset. After a core reset the request ports stay not ready for the 256 cycles of the clearing walk. Software
-should then set the *hosts clean* bit of ``CONTROL`` only when it knows that no host cache holds a line of this
+core reset. An AHB-Lite transfer offered from the third ``fabric_clk`` edge of a fabric reset until the pin rises
+ends OKAY at once and has no effect, and one offered from the first edge after the rise is served after wait states
+(*Dagupan-DIR interface*, section *Order and collisions*). After a core reset the request ports stay not ready for
+the 256 cycles of the clearing walk. Software should then set the *hosts clean* bit of ``CONTROL`` only when it knows that no host cache holds a line of this
 slice. Until then every line whose memory summary reads none is answered as owned, which is safe but sends extra
 snoops.
 

@@ -525,6 +525,47 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 0
      - 
      - 
+   * - bench-35
+     - 4e91714, ``tests/bench_sweep.sh`` (errors and resets, seeds 1 to 3, and the two new faults, seeds 1 and 2, at
+       1.0/2.5 and 0.909/2.5 ns), then ``signoff run --only lock,design,bench,coverage,mutants,faults`` in both
+       configurations
+     - bench only: errors and resets 12 of 12, each fault caught 4 of 4; workload 1.994 a cycle at 1.0 GHz and 2.048
+       at 0.909 ns; faults 13 of 13 in both configurations (``ahb_slave.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - grade-3
+     - 751d289 with 497ff61's margin fix, ``make build/flow/5_1_grt.odb NUM_CORES=8`` from synthesis
+     - global route: no overflow, port registers within 27.6 ps, 1,595 hold buffers, setup -30.27 ps with the
+       drift margins in, so the gate stopped the flow (``speed_closure.rst``)
+     - -20.3
+     - 
+     - -9.9 (FF)
+     - 0
+     - 
+     - 
+   * - gate-35
+     - 751d289, ``NUM_CORES=3 bash tests/grt_gate.sh setup`` on grade-3's stitched database
+     - the global-route stage with the table's margin at 300 ps at the gate's reading: -320.27 ps, stage failed,
+       no ``5_1_grt.odb`` (``speed_closure.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel20-a
+     - 2b20885, ``make build/flow/final.odb NUM_CORES=8`` from synthesis at 1.0 GHz
+     - started; the figures it reached are in the README
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the
@@ -533,7 +574,7 @@ was fast-forwarded to 35f2b15 during its global route, before any stage whose in
 (``eco.rst``). At global route, route-2 read
 -7.54 ps (TNS -14 ps) and +7.81 ps of hold.
 
-For grade-1 and grade-2 the slacks are the global-route stage's own at its end, on global-route parasitics with
+For grade-1 to grade-3 the slacks are the global-route stage's own at its end, on global-route parasitics with
 propagated clocks, and hold counts the 18 ps input-port margin.
 
 Shift mode met setup in every placed run (141.88 ps in place-7). Overflow is the total of a global route on the
@@ -574,7 +615,9 @@ Records:
   configurations' bench, coverage, mutants, faults and gate simulation.
 * *Hold ECO on a port path* (``hold_eco_port_path.rst``): hold-port-before and hold-port-after, the hold ECO
   stage's stop on speed-2's input-port paths and the fix that skips the port in its swap loop.
-* *Closing the 1.1 GHz speed grade* (``speed_closure.rst``): test-place, grade-1 and grade-2, the flow's mends
+* *AHB-Lite slave in reset, and the workload* (``ahb_slave.rst``): bench-35, the slave's two mends and the three
+  ways of reading the fabric reset pin that were tried, and the workload on the plan's stream.
+* *Closing the 1.1 GHz speed grade* (``speed_closure.rst``): test-place, grade-1 to grade-3 and gate-35, the flow's mends
   for the speed grade, speed-2's port registers read again, and each attempt's classes, port registers and hold
   buffers by stage.
 

@@ -34,6 +34,9 @@ Runs
    * - grade-2
      - grade-1's stitched database, with the pending table's own margin in the global-route stage (below),
        ``make build/flow/5_1_grt.odb NUM_CORES=8``
+   * - grade-3
+     - the third attempt, on the RTL with the AHB-Lite slave's mends: commit 751d289 with the spine margin's fix
+       (497ff61), ``make build/flow/5_1_grt.odb NUM_CORES=8`` from synthesis
 
 What changed in the flow
 ------------------------
@@ -315,3 +318,87 @@ unchanged, and the final stage's extraction read::
 The slew swaps left 31 pins over the limit, which sign-off's ``electrical`` check will fail unless they are mended.
 Those pins, the passing bus's drift once routed, and both configurations' sign-off of grade-2 were not read before
 this record was written.
+
+The databases of grade-2 were lost with its machine before either configuration's sign-off ran, so grade-2 was
+never signed off.
+
+Grade-3
+-------
+
+Grade-3 is the first attempt on the RTL with the AHB-Lite slave's two mends (record *AHB-Lite slave in reset, and
+the workload*), which changed synthesis and so every later stage. It ran from synthesis at commit 751d289, with the
+global-route gate of 083679e in the flow. Its first stitch stopped in ``set_spine_setup_margin`` with ``Empty
+command name``, because scan chain 14 now ends on a spine register and the margin's endpoint list took in the
+``scan_out[14]`` port. Commit 497ff61 leaves output ports out of that list. The tree stage sources the same file
+but never calls the proc, so its database was kept and its input hash was brought up to date by hand; a clean
+build runs the stage again with the same result.
+
+Placement (741 s) ran all twelve SLVT rounds, since with ``scan_mode`` free its input reaches ``ahb_hreadyout``
+through the reset multiplexer under the 909 ps crossing bound (-622 ps, a path that neither mode times), and ended
+at 11.7% SLVT. With the drift margins in, the placed classes read 2 to 19 ps worse than grade-1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - grade-1 placed, margins in, ps
+     - grade-3 placed, margins in, ps
+     - failing endpoints
+     - grade-3 global route, end, no margins, ps
+   * - table state to table state
+     - -53.1
+     - -58.3
+     - 162
+     - -20.3
+   * - bank update to the table
+     - -51.0
+     - -53.5
+     - 12
+     - +16.5
+   * - bank update to the lanes
+     - -46.1
+     - -56.5
+     - 14
+     - +7.8
+   * - lanes to the response buffers
+     - -32.4
+     - -51.3
+     - 109
+     - +54.7
+
+Tree stage (1,065 s): port registers +34.1 ps after balancing (+36.9 ps before), and 15 of 16 SRAM leads in the 50
+to 70 ps window (43.2 to 62.8 ps, ``u_bank3/u_sharer_ram`` the one below). Stitch stage (1,740 s): hold repair inserted 913
+buffers, and the setup repair from -164.1 ps with the margins in ended at -48.9 ps with them and +0.74 ps without.
+Port registers +34.0 ps.
+
+Global-route stage (1,262 s). No overflow on any layer, 1,028,283 um of wire. Hold repair added 682 buffers, so
+1,595 stood before detailed routing with the stitch's, against grade-2's 1,966. At the end::
+
+    worst slack max -20.27
+    worst slack min -9.92
+    grt: 0 slew and 0 capacitance violations
+    port registers global route, end: core_clk mean 420.6 ps SS, 268.3 ps FF, worst +27.6 ps
+      (u_ingress2/next_data[38]$_DFFE_PN_/CLK), 0 of 1357 over 40 ps
+    grt: setup with the drift margins in -30.27 ps
+    grt: gate failed, no detailed routing: setup -30.27 ps with the drift margins in
+
+The gate stopped the flow, wrote ``5_1_grt_failed.odb`` and no ``5_1_grt.odb``, and ``make`` failed. Port
+registers and overflow met their conditions, and setup did not. The worst path, without margins, runs from
+``u_spine/u_table/state[8]`` through ``g_lane[2]`` and back into the table's spare registers
+(``spare[0]`` to ``spare[7]``, ``revoke_last[0]``): 35 cells, every one SLVT, 856 ps from the clock pin with no wire
+over 6 ps. Threshold swaps and sizing have nothing left to give on it, and in speed-2 the table's state paths lost
+a further 9.3 ps once routed. It is the table offer's round trip through a lane, one of the three RTL changes
+that *Placed timing at 0.909 ns, by path class* lists; hold was -9.92 ps on ``u_spine/u_table/rsp_valid_q``,
+which the repair left for want of setup.
+
+Run gate-35 ran ``tests/grt_gate.sh setup`` on grade-3's stitched database at 3 threads, with the table's margin
+raised to 300 ps at the gate's reading: ``grt: setup with the drift margins in -320.27 ps``, the stage failed with
+status 1 and left no ``5_1_grt.odb`` (``grt_gate: caught (setup)``). The ``ports`` case was not run.
+
+This is the third attempt at 909 ps. Grade-1 and grade-3 stopped at the gate on the pending table's state paths,
+and grade-2, which passed it on the RTL before the slave's mends, read -4.08 ps at the flow's extraction and +5.75
+ps after the setup swaps, with 31 pins over the slew limit, and was lost before sign-off. The best period reached
+on the present RTL is therefore about 0.930 ns at SS on global-route parasitics (grade-3, an estimate, not
+extracted). As the plan for release 2.0 provides, the flow now closes the layout at 1.0 GHz (commit 2b20885), and
+the speed grade stays open until the table's offer leaves out the lane's round trip.
+

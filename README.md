@@ -6,11 +6,13 @@ ports, sends back-invalidate snoops, keeps the in-memory directory bits of lines
 credit-based link to the memory controller, and has AHB-Lite registers. A 576-bit bus of the memory controller
 crosses it with one register stage. The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-Release 1.4 (commit 18a479b) is the release that is signed off. Main carries release 1.4's function in its RTL and
-the flow of the next release, 2.0, which closes one layout at the 1.1 GHz speed grade (0.909 ns) in the same
-outline and pins, to be signed off against both grades' limits. Main's own layout is not signed off yet: its
-first attempt through the global-route gate (run grade-2) routed to 0 violations and read -4.08 ps of setup and
-+0.82 ps of hold at the flow's extraction, before the ECO stages, at 0.909 ns. Its sign-off has not run.
+Release 1.4 (commit 18a479b) is the release that is signed off. Main carries release 1.4's function in its RTL,
+with two mends of the AHB-Lite slave that the locked bench of release 2.0 asks for, and the flow of release 2.0,
+which closes one layout in the same outline and pins and signs it off against both grades' limits. Three attempts
+at the 1.1 GHz speed grade (0.909 ns) missed. The last one, grade-3 on the present RTL, stopped at the
+global-route gate 20.3 ps short on the pending table's offer through a spine lane, so the flow now closes the layout
+at 1.0 GHz and the speed grade stays open. That layout (run rel20-a) had not reached detailed routing when this
+README was written, and main's own layout is not signed off.
 
 ![Routed design, run rel-13](runs/final.png)
 
@@ -31,7 +33,7 @@ SRAM macros have only a typical view, so power, IR drop and every path through a
 
 | target | limit | result | status |
 |---|---|---|---|
-| sustained lookups per cycle, workload run | at least 2.0 | 2.071; main's bench 2.071 at 1.0 ns and 2.088 at the 1.1 GHz grade's clocks (0.909/2.5 ns) | met |
+| sustained lookups per cycle, workload run | at least 2.0 | main's bench, run bench-35, with every cold request on a new line: 1.994 at 1.0 ns and 2.048 at the 1.1 GHz grade's clocks (0.909/2.5 ns); 1.983 at 0.909 ns in the mutant build's base run | missed at 1.0 GHz |
 | hit latency, every bank | at most 8 cycles | 6 on each of banks 0 to 7, in the RTL bench and in sign-off's gate-level runs of the synthesized and the final netlist (four starts each) | met |
 | hit latency spread between banks and edges | 0 | 0 | met |
 | passing bus latency | exactly 1 cycle | 1 | met |
@@ -44,7 +46,7 @@ SRAM macros have only a typical view, so power, IR drop and every path through a
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst data slew 318.9 ps against 320 at SS | met |
 | worst data slew | at least 10% under the 320 ps limit | 318.9 ps at SS after the swap ECO; 12 pins over the limit before it (worst 333.4 ps) | missed |
 | clock slew | at most 60 ps at TT | 53.7 ps (at a spare flop), no clock pin over | met |
-| clock skew at port registers | 5% of the period (aim 40 ps) | 35.0 ps at SS (39.4 at FF); grade-2 at 0.909 ns: 31.8 ps at global route, against 45.45 | met |
+| clock skew at port registers | 5% of the period (aim 40 ps) | 35.0 ps at SS (39.4 at FF); at 0.909 ns on global-route parasitics, grade-2 31.8 ps and grade-3 27.6 ps, against 45.45 | met |
 | clock insertion, ``core_clk`` mean at SS | planned well below 478 ps | 375.2 ps | met |
 | SRAM clock lead | about 60 ps (window 50 to 70) ahead of the driving flops | 53.0 to 64.0 ps, all 16 in the window, at the tree stage; 54.4 to 78.2 ps, 11 of 16 in the window, on the routed design (estimate) | met before routing, missed once routed |
 | spare cells | about 1% of the cells, in clusters of about ten | 840 cells in 70 clusters of 12 (0.98% of 85,652), listed in ``views/spare_cells.txt``; release 1.4 uses 21 of them | met |
@@ -54,9 +56,9 @@ SRAM macros have only a typical view, so power, IR drop and every path through a
 | static IR drop | within 3% per rail | 1.53% on VDD, 1.80% on VSS (estimate) | met |
 | power, workload run at TT | reported | 132.0 mW (estimate), in both releases | reported |
 | scan | about 16 core chains and one fabric chain | 16 chains of 799 flops and one of 95, scan shift simulation passes; the 70 spare flops are off the chains. Release 1.4: the halt flop is spliced into chain 8 (800 flops, not inverting), and its scan shift simulation passes | met |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches; the same on main's bench in both configurations | met |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20; the same on main's bench in both configurations | met |
-| hold buffers before detailed routing | below 2,000 | 2,231 (1,151 at the stitch, 1,080 at global route); grade-2 at 0.909 ns (main, b4a3dcc): 1,966 (932 and 1,034), not yet signed off | missed in the release, met in grade-2 |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches; main's bench (run bench-35): the same in the 1.1 GHz configuration, not measured at 1.0 GHz, where the workload run fails | met in the release; open on main at 1.0 GHz |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20; main's bench (run bench-35): 30 of 30 and 20 of 20 at 1.0 GHz, and at 1.1 GHz the mutant build's base run fails on the workload | met in the release; open on main at 1.1 GHz |
+| hold buffers before detailed routing | below 2,000 | 2,231 (1,151 at the stitch, 1,080 at global route); at 0.909 ns, grade-2 1,966 (932 and 1,034) and grade-3 1,595 (913 and 682), neither signed off | missed in the release, met in grade-2 and grade-3 |
 | detailed routing time, 8 threads | under 1 hour, and the spare cells to add at most 5% to clean-12's 2 h 1 min | 1 h 47 min (6,447 s) on an otherwise idle machine, 0 violations, 862,318 um of wire, 36.8 GB (rel-13: 1 h 54 min) | missed the hour; met against clean-12 |
 | cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,879 synthesized, 85,652 placed and routed | plan corrected |
 | ECO stage that can add a cell | new cells routed with LVS and DRC clean | hold buffers routed alone with LVS clean and hold met, but 353 spacing violations against the parked nets (clean-8); off by default | missed |
@@ -153,17 +155,30 @@ Closed:
   passes over a port (record *Hold ECO on a port path*);
 * one shared sign-off file for both grades, with the eight hand mutants of the halt logic as faults pinned to the
   runs that caught them (11 of 11 caught in each configuration), and ``make signoff`` for both configurations;
+* the AHB-Lite slave's two mends for the locked bench of release 2.0 (record *AHB-Lite slave in reset, and the
+  workload*): a read that ends with ERROR returns 0, and a transfer taken in a fabric reset while the pin is low
+  ends at once. ``errors`` and ``resets`` pass seeds 1 to 3 at both grades, each mend has a planted fault that the
+  bench catches, and faults are 13 of 13 in both configurations (run bench-35);
+* the global-route gate: the stage fails and writes no ``5_1_grt.odb`` when setup with the margins is below 0 or a
+  port register is past 40 ps, and ``tests/grt_gate.sh`` shows it stop (run gate-35);
 * CI on a clean checkout of 51efc3b with an empty HOME, 27 min 44 s while a flow run used the machine (see
   Building and testing).
 
 Open:
 
+* the workload on the plan's stream, with every cold request on a new line: 1.994 responses a cycle at 1.0 GHz
+  against 2.0 (run bench-35), 2.048 at the 1.1 GHz grade's clocks, and 1.983 there in the mutant build's base run.
+  The design is unchanged, and ``signoff/pending`` lists the workload run, its goal, the 1.0 GHz coverage run and the
+  1.1 GHz mutant run that it stops;
+* sign-off's ``crossings`` check: the first flop of the fabric reset synchronizer also feeds ``ahb_hreadyout`` and
+  the slave's state, which the locked bench's ``resets`` run needs (review row A2). It is listed in
+  ``signoff/pending``;
 * hold before the hold ECO stage: -2.97 ps at FF on three D pins inside ``u_bank3``, which sat at 10.2 to 11.6 ps at
   global route, above their class's 8 ps margin, and lost 13.3 ps once routed. The hold ECO's four swaps mended it
   (+1.56 ps). A D-class margin from the worst drift of three runs (about 14 ps) is the next step
   (``runs/drift.rst``);
-* hold buffers before detailed routing in the release: 2,231 against the target of 2,000. Grade-2 placed 1,966 at
-  0.909 ns, since the passing bus's port buffer is now a delay cell; that layout is not signed off yet
+* hold buffers before detailed routing in the release: 2,231 against the target of 2,000. Since the passing bus's
+  port buffer is a delay cell, grade-2 placed 1,966 and grade-3 1,595 at 0.909 ns; neither was signed off;
 * the worst data slew: 12 hold delay cells (HB4xp67) read 326 to 333 ps once routed and were given the SLVT flavour
   by the swap ECO; sign-off's worst is 318.9 ps, against the aim of 10% under the limit;
 * detailed routing takes 1 h 47 min in rel-14 (1 h 54 min in rel-13), against the target of one hour
@@ -172,13 +187,16 @@ Open:
   leads are in the 50 to 70 ps window (54.4 to 78.2 ps; clean-11 had 8). No setup or hold path misses at a macro
   pin;
 * an ECO stage that can add a cell with DRC clean (``runs/eco.rst``); it is off by default;
-* release 2.0, the 1.1 GHz speed grade (record *Closing the 1.1 GHz speed grade*). Grade-1 stopped at the
-  global-route gate on the pending table's margin; grade-2 passed it (+3.86 ps with every margin in, no overflow,
-  port registers within 31.8 ps), routed in 9,173 s to 0 violations, and read -4.08 ps of setup, +0.82 ps of hold
-  and port registers within 33.3 ps at the flow's extraction (+5.75 ps after the setup swaps). 31 pins stay over
-  the slew limit after the slew swaps. The hold ECO found no miss, and the final stage read +5.75 ps of setup and
-  +0.82 ps of hold. Still to come: the 31 slew pins, both configurations' sign-off, the hand-off views of 2.0 and their integration notes, the record run and the straight release run,
-  and four further DRC seeds;
+* release 2.0 (record *Closing the 1.1 GHz speed grade*). The 1.1 GHz grade is open: grade-1 and grade-3 stopped
+  at the global-route gate on the pending table's state paths (grade-3: -30.27 ps with the drift margins in, -20.27
+  ps without, on 35 SLVT cells from ``u_spine/u_table/state[8]`` through ``g_lane[2]`` into the table's spare
+  registers), and grade-2, on the RTL before the slave's mends, routed to 0 violations and read +5.75 ps after the
+  setup swaps with 31 pins over the slew limit, but was lost with its machine before sign-off. The best period on
+  the present RTL is about 0.930 ns at SS on global-route parasitics (an estimate). Closing it needs the RTL change
+  that *Placed timing at 0.909 ns, by path class* lists, the table's offer without the lane's round trip. The
+  layout of 2.0 is now closed at 1.0 GHz (commit 2b20885, run rel20-a); still to come are its detailed routing,
+  both configurations' sign-off, the hand-off views of 2.0 and their integration notes, the record run and the
+  straight release run, and four further DRC seeds;
 * CI now takes 27 min 44 s, over the aim of 20, most of it in the placement step (1,218 s), which at 0.909 ns runs
   two setup repairs and the SLVT rounds;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
@@ -206,7 +224,8 @@ check. On a clean checkout of 51efc3b with an empty HOME it passed in 27 min 44 
 
 The 1.1 GHz speed grade's limits are locked (``signoff/dagupan_dir_fast.limits.toml``), and its configuration runs
 the bench in CI. What both configurations share is in ``signoff/dagupan_dir_common.toml``. The flow closes the
-layout at 0.909 ns (``CORE_PERIOD_PS`` and ``MAX_DELAY_PS`` in ``flow/Makefile.inc``).
+layout at 1.0 GHz (``CORE_PERIOD_PS`` and ``MAX_DELAY_PS`` in ``flow/Makefile.inc``), and ``tests/grt_gate.sh``
+runs the global-route stage with one of its gate's conditions made to fail.
 
 | target | what it does |
 |---|---|
