@@ -161,7 +161,7 @@ Closed:
   bench catches, and faults are 13 of 13 in both configurations (run bench-35);
 * the global-route gate: the stage fails and writes no ``5_1_grt.odb`` when setup with the margins is below 0 or a
   port register is past 40 ps, and ``tests/grt_gate.sh`` shows it stop (run gate-35);
-* CI on a clean checkout of 51efc3b with an empty HOME, 27 min 44 s while a flow run used the machine (see
+* CI on a clean checkout of 2b20885 with an empty HOME, 14 min 29 s while a flow run used the machine (see
   Building and testing).
 
 Open:
@@ -197,8 +197,6 @@ Open:
   layout of 2.0 is now closed at 1.0 GHz (commit 2b20885, run rel20-a); still to come are its detailed routing,
   both configurations' sign-off, the hand-off views of 2.0 and their integration notes, the record run and the
   straight release run, and four further DRC seeds;
-* CI now takes 27 min 44 s, over the aim of 20, most of it in the placement step (1,218 s), which at 0.909 ns runs
-  two setup repairs and the SLVT rounds;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
   is optimistic. The integration notes give the margins the parent must add (``make model-check``);
 * the bench's remaining weaknesses (``runs/bench_clocks.rst``, *Left as they are*): the edge of a ``CONTROL`` write
@@ -219,8 +217,9 @@ The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants,faults`` with the planted faults
 and hand mutants of ``tests/cases``, the bench of the 1.1 GHz configuration, the four-state reset simulation, the
 flow through placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan
-check. On a clean checkout of 51efc3b with an empty HOME it passed in 27 min 44 s (7 steps: bench 263 s, placement
-1,218 s), with a flow run on the same machine.
+check. On a clean checkout of 2b20885 with an empty HOME it passed in 14 min 29 s (7 steps: bench 191 s, placement
+563 s), with a flow run on the same machine. Its bench step reads bench and coverage as open (the workload run at
+1.0 GHz and the coverage run it stops, both in ``signoff/pending``) and mutants and faults as passed.
 
 The 1.1 GHz speed grade's limits are locked (``signoff/dagupan_dir_fast.limits.toml``), and its configuration runs
 the bench in CI. What both configurations share is in ``signoff/dagupan_dir_common.toml``. The flow closes the
