@@ -557,6 +557,16 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 
      - 
+   * - pre-20
+     - 2b20885, ``signoff run --only design,gatesim,equiv,rtl,size`` on rel20-a's synthesized netlist, in a
+       configuration of its own outside the tree
+     - design 14 of 14, size 2 of 2, equiv 6 of 6, rtl 6 of 6, gatesim 22 of 22
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - rel20-a
      - 2b20885, ``make build/flow/final.odb NUM_CORES=8`` from synthesis at 1.0 GHz
      - started; the figures it reached are in the README

@@ -159,6 +159,8 @@ Closed:
   workload*): a read that ends with ERROR returns 0, and a transfer taken in a fabric reset while the pin is low
   ends at once. ``errors`` and ``resets`` pass seeds 1 to 3 at both grades, each mend has a planted fault that the
   bench catches, and faults are 13 of 13 in both configurations (run bench-35);
+* on the 1.0 GHz layout's synthesized netlist (run pre-20): sign-off's design, size, equiv, rtl and gatesim checks
+  pass (gate simulation 22 of 22);
 * the global-route gate: the stage fails and writes no ``5_1_grt.odb`` when setup with the margins is below 0 or a
   port register is past 40 ps, and ``tests/grt_gate.sh`` shows it stop (run gate-35);
 * CI on a clean checkout of 2b20885 with an empty HOME, 14 min 29 s while a flow run used the machine (see
