@@ -28,8 +28,8 @@ empty build folder and an empty HOME (15,885 s). It built release 1.3's database
 halt-on-error ECO and signed off the ECO revision with its own configuration: SIGNOFF PASS for both. The 1.3
 database came out equal to release 1.3's own (run rel-13): the same router counts and wire length, the views and
 netlist byte for byte, and the GDS equal apart from its dates. So the figures below are those of release 1.3's
-database, and a row gives release 1.4's figure where it differs. No figure in the table is of main's own layout. The
-SRAM macros have only a typical view, so power, IR drop and every path through a macro are estimates.
+database, and a row gives release 1.4's figure where it differs. Rows that name grade-2, grade-3 or bench-35 add main's
+figures, none of them signed off. The SRAM macros have only a typical view, so power, IR drop and every path through a macro are estimates.
 
 | target | limit | result | status |
 |---|---|---|---|
