@@ -625,5 +625,5 @@ against the plan's gate.
      - The stage fails and writes no ``5_1_grt.odb`` when setup with the margins is below 0 or a port register is
        past 40 ps. An overflow stops the global route itself.
      - Grade-3, which the gate stopped at -30.27 ps with the margins in, and run gate-35 (``tests/grt_gate.sh``
-       with the table's margin raised on grade-3's stitched database), both in record *Closing the 1.1 GHz speed
+       on grade-3's stitched database, with the table's margin raised or the port limit lowered), both in record *Closing the 1.1 GHz speed
        grade*.

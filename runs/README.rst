@@ -548,9 +548,9 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 
    * - gate-35
-     - 751d289, ``NUM_CORES=3 bash tests/grt_gate.sh setup`` on grade-3's stitched database
-     - the global-route stage with the table's margin at 300 ps at the gate's reading: -320.27 ps, stage failed,
-       no ``5_1_grt.odb`` (``speed_closure.rst``)
+     - 751d289, ``NUM_CORES=3 bash tests/grt_gate.sh setup`` and ``ports`` on grade-3's stitched database
+     - the global-route stage with the table's margin at 300 ps (setup, -320.27 ps) or the port limit at 5 ps
+       (ports, 1,015 registers over) at the gate's reading: both failed, no ``5_1_grt.odb`` (``speed_closure.rst``)
      - 
      - 
      - 

@@ -393,7 +393,12 @@ which the repair left for want of setup.
 
 Run gate-35 ran ``tests/grt_gate.sh setup`` on grade-3's stitched database at 3 threads, with the table's margin
 raised to 300 ps at the gate's reading: ``grt: setup with the drift margins in -320.27 ps``, the stage failed with
-status 1 and left no ``5_1_grt.odb`` (``grt_gate: caught (setup)``). The ``ports`` case was not run.
+status 1 and left no ``5_1_grt.odb`` (``grt_gate: caught (setup)``). The ``ports`` case, with the limit lowered to
+5 ps at the gate's reading, listed both misses and stopped the same way::
+
+    grt: gate failed, no detailed routing: setup -30.27 ps with the drift margins in; 1015 port registers over
+      5.0 ps from the mean
+    grt_gate: caught (ports), status 1, no 5_1_grt.odb
 
 This is the third attempt at 909 ps. Grade-1 and grade-3 stopped at the gate on the pending table's state paths,
 and grade-2, which passed it on the RTL before the slave's mends, read -4.08 ps at the flow's extraction and +5.75
