@@ -407,3 +407,32 @@ on the present RTL is therefore about 0.930 ns at SS on global-route parasitics 
 extracted). As the plan for release 2.0 provides, the flow now closes the layout at 1.0 GHz (commit 2b20885), and
 the speed grade stays open until the table's offer leaves out the lane's round trip.
 
+Rel20-a, the layout at 1.0 GHz
+------------------------------
+
+Run rel20-a builds release 2.0's layout from synthesis at 1.0 GHz with the same flow (commit 2b20885,
+``make build/flow/final.odb NUM_CORES=8``). Figures as far as it had got when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - placement
+     - 374 s
+     - 3.0% SLVT; the only failing endpoint is ``ahb_hreadyout`` through ``scan_mode`` (-529 ps under the
+       1,000 ps crossing bound), which neither mode times
+   * - tree
+     - 633 s
+     - port registers +30.2 ps; SRAM leads 52.6 to 64.0 ps, 16 of 16 in the window; setup +5.06 ps
+   * - stitch
+     - 1,731 s
+     - 937 hold buffers; setup +20.08 ps after its repair with the margins in; port registers +30.4 ps
+   * - global route
+     - 1,175 s
+     - no overflow, 1,026,139 um; 492 hold buffers; setup +5.73 ps with the drift margins in, hold +4.03 ps;
+       1 slew violation; port registers +29.3 ps; ``grt: gate passed``
+
+So 1,429 hold buffers stand before detailed routing, under the 2,000 aimed at, and detailed routing started.
+
