@@ -11,8 +11,9 @@ with two mends of the AHB-Lite slave that the locked bench of release 2.0 asks f
 which closes one layout in the same outline and pins and signs it off against both grades' limits. Three attempts
 at the 1.1 GHz speed grade (0.909 ns) missed. The last one, grade-3 on the present RTL, stopped at the
 global-route gate 20.3 ps short on the pending table's offer through a spine lane, so the flow now closes the layout
-at 1.0 GHz and the speed grade stays open. That layout (run rel20-a) had not reached detailed routing when this
-README was written, and main's own layout is not signed off.
+at 1.0 GHz and the speed grade stays open. That layout (run rel20-a) passed the global-route gate with +5.73 ps
+of setup with the drift margins in and was in detailed routing when this README was written. Main's own layout is
+not signed off.
 
 ![Routed design, run rel-13](runs/final.png)
 
@@ -58,7 +59,7 @@ figures, none of them signed off. The SRAM macros have only a typical view, so p
 | scan | about 16 core chains and one fabric chain | 16 chains of 799 flops and one of 95, scan shift simulation passes; the 70 spare flops are off the chains. Release 1.4: the halt flop is spliced into chain 8 (800 flops, not inverting), and its scan shift simulation passes | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches; main's bench (run bench-35): the same in the 1.1 GHz configuration, not measured at 1.0 GHz, where the workload run fails | met in the release; open on main at 1.0 GHz |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20; main's bench (run bench-35): 30 of 30 and 20 of 20 at 1.0 GHz, and at 1.1 GHz the mutant build's base run fails on the workload | met in the release; open on main at 1.1 GHz |
-| hold buffers before detailed routing | below 2,000 | 2,231 (1,151 at the stitch, 1,080 at global route); at 0.909 ns, grade-2 1,966 (932 and 1,034) and grade-3 1,595 (913 and 682), neither signed off | missed in the release, met in grade-2 and grade-3 |
+| hold buffers before detailed routing | below 2,000 | 2,231 (1,151 at the stitch, 1,080 at global route); at 0.909 ns, grade-2 1,966 (932 and 1,034) and grade-3 1,595 (913 and 682); rel20-a at 1.0 GHz 1,429 (937 and 492); none signed off | missed in the release, met on main |
 | detailed routing time, 8 threads | under 1 hour, and the spare cells to add at most 5% to clean-12's 2 h 1 min | 1 h 47 min (6,447 s) on an otherwise idle machine, 0 violations, 862,318 um of wire, 36.8 GB (rel-13: 1 h 54 min) | missed the hour; met against clean-12 |
 | cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,879 synthesized, 85,652 placed and routed | plan corrected |
 | ECO stage that can add a cell | new cells routed with LVS and DRC clean | hold buffers routed alone with LVS clean and hold met, but 353 spacing violations against the parked nets (clean-8); off by default | missed |
@@ -196,7 +197,8 @@ Open:
   setup swaps with 31 pins over the slew limit, but was lost with its machine before sign-off. The best period on
   the present RTL is about 0.930 ns at SS on global-route parasitics (an estimate). Closing it needs the RTL change
   that *Placed timing at 0.909 ns, by path class* lists, the table's offer without the lane's round trip. The
-  layout of 2.0 is now closed at 1.0 GHz (commit 2b20885, run rel20-a); still to come are its detailed routing,
+  layout of 2.0 is now closed at 1.0 GHz (commit 2b20885, run rel20-a, through the global-route gate); still to
+  come are its detailed routing,
   both configurations' sign-off, the hand-off views of 2.0 and their integration notes, the record run and the
   straight release run, and four further DRC seeds;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
