@@ -570,7 +570,8 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
    * - rel20-a
      - 2b20885, ``make build/flow/final.odb NUM_CORES=8`` from synthesis at 1.0 GHz
      - global route: gate passed with setup +5.73 ps with the drift margins in, no overflow, port registers within
-       29.3 ps, 1,429 hold buffers; detailed routing started (``speed_closure.rst``)
+       29.3 ps, 1,429 hold buffers; detailed routing stopped with the session in its first optimization pass
+       (``speed_closure.rst``)
      - +5.7
      - 
      - +4.0 (FF)

@@ -434,5 +434,8 @@ Run rel20-a builds release 2.0's layout from synthesis at 1.0 GHz with the same 
      - no overflow, 1,026,139 um; 492 hold buffers; setup +5.73 ps with the drift margins in, hold +4.03 ps;
        1 slew violation; port registers +29.3 ps; ``grt: gate passed``
 
-So 1,429 hold buffers stand before detailed routing, under the 2,000 aimed at, and detailed routing started.
+So 1,429 hold buffers stand before detailed routing, under the 2,000 aimed at, and detailed routing started. Its
+initial route ended with 25,536 violations after about 45 minutes, and 80 minutes in it was still in its first
+optimization pass at 35 GB. The session stopped there, so rel20-a's detailed route, its ECO stages and its
+sign-off are still to run.
 

@@ -12,7 +12,7 @@ which closes one layout in the same outline and pins and signs it off against bo
 at the 1.1 GHz speed grade (0.909 ns) missed. The last one, grade-3 on the present RTL, stopped at the
 global-route gate 20.3 ps short on the pending table's offer through a spine lane, so the flow now closes the layout
 at 1.0 GHz and the speed grade stays open. That layout (run rel20-a) passed the global-route gate with +5.73 ps
-of setup with the drift margins in and was in detailed routing when this README was written. Main's own layout is
+of setup with the drift margins in, and its detailed routing had not finished when the session stopped. Main's own layout is
 not signed off.
 
 ![Routed design, run rel-13](runs/final.png)
