@@ -627,3 +627,12 @@ against the plan's gate.
      - Grade-3, which the gate stopped at -30.27 ps with the margins in, and run gate-35 (``tests/grt_gate.sh``
        on grade-3's stitched database, with the table's margin raised or the port limit lowered), both in record *Closing the 1.1 GHz speed
        grade*.
+   * - A5
+     - With ``scan_mode`` high the fabric reset pin passes its synchronizer and, through the slave's wait term of
+       row A2, reaches ``ahb_hreadyout``. In shift that path fell under the reset pins' bound of one core period,
+       which an output with a 4 ns budget can't meet: -3.12 ns at SS on rel20-a's routed design.
+     - low
+     - The shift SDC holds ``fabric_rst_n`` high, as the tester must while it shifts (integration notes,
+       *Scan*). The core reset keeps its bound.
+     - Sign-off's ``slack`` on rel20-a: shift setup at SS, TT and FF failed before the change and passed after it
+       (run rel20-a, record *Closing the 1.1 GHz speed grade*).

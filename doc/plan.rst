@@ -438,15 +438,17 @@ Test
 Scan is full. Every flop but the first stages of the synchronizers is on a chain. There are 16 core chains and one
 fabric chain, chains never mix clocks, and they are stitched once the clock trees are built. The clock gates
 (``ICGx1_ASAP7_75t_R``) take ``scan_en`` as test enable. In scan mode the synchronized resets follow the reset pins.
-Crossings between the two clocks keep the functional mode's ``set_max_delay`` bound in shift (see Clocks and
-resets).
+Crossings between the two clocks and the reset pins keep the functional mode's ``set_max_delay`` bound in shift
+(see Clocks and resets), except that the shift SDC holds ``fabric_rst_n`` high, as the tester does while it
+shifts. Past its synchronizer that pin also reaches ``ahb_hreadyout`` through the slave's wait term, and a bound of
+one core period can't hold on a path into an output with a 4 ns budget.
 
 Synthesis maps every flop to ``DFFHQN``, and the flow swaps each one for the scan flop ``SDFH`` of the same drive
 before placement. The kit's scan flops have only an inverted output, so each stage of a chain inverts, and the tester
 sees ``scan_out[i]`` as ``scan_in[i]`` from L cycles before, inverted when the chain length L is odd. Until the
-chains are stitched, each SI reads its own flop's output. After the clock trees are built, the 12,784 core flops are
-cut into four columns of equal count and each column into four regions of equal count, so every core chain has 799
-flops. The 95 fabric flops form chain 16.
+chains are stitched, each SI reads its own flop's output. After the clock trees are built, the 12,785 core flops are
+cut into four columns of equal count and each column into four regions of equal count, so chains 0 to 14 have 799
+flops and chain 15 has 800. The 94 fabric flops form chain 16.
 
 Within a region the flops are ordered for hold, not only for wire length. A QN to SI connection of a few microns
 has only about 17 ps of hold slack when both flops share a leaf net (run clean-1, fast corner, 8 ps uncertainty
@@ -471,13 +473,17 @@ shift order, is written with the stitched database.
      - clock
      - length
      - ports
-   * - 0 to 15
+   * - 0 to 14
      - ``core_clk``
      - 799
-     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - 15
+     - ``core_clk``
+     - 800
+     - ``scan_in[15]``, ``scan_out[15]``
    * - 16
      - ``fabric_clk``
-     - 95
+     - 94
      - ``scan_in[16]``, ``scan_out[16]``
 
 Floorplan

@@ -568,14 +568,44 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 
    * - rel20-a
-     - 2b20885, ``make build/flow/final.odb NUM_CORES=8`` from synthesis at 1.0 GHz
-     - global route: gate passed with setup +5.73 ps with the drift margins in, no overflow, port registers within
-       29.3 ps, 1,429 hold buffers; detailed routing stopped with the session in its first optimization pass
+     - 2b20885, ``make build/flow/final.odb NUM_CORES=8`` from synthesis at 1.0 GHz, resumed at 2895b82 from its
+       global-route database (same flow files); views and ``RECORD=1 make signoff NUM_CORES=8`` at FIGURE_COMMIT
+     - final, 0 router violations; SIGNOFF OPEN at 1.0 GHz (26 passed), FAST_VERDICT_SHORT at 1.1 GHz
        (``speed_closure.rst``)
-     - +5.7
-     - 
-     - +4.0 (FF)
+     - +7.2
+     - 0.0
+     - +2.5 (FF)
      - 0
+     - 0
+     - 28,972
+   * - sdc-20
+     - 2895b82 with a 10 ns ``set_max_delay`` from ``fabric_rst_n`` to ``ahb_hreadyout`` in the shift SDC, sign-off
+       record run on rel20-a's build
+     - ``slack`` 36 of 36, ``sdc`` failed its 1 ns limit on ``set_max_delay``; dropped
+     - +7.2
+     - 
+     - +2.5 (FF)
+     - 
+     - 
+     - 
+   * - shift-fix
+     - 2895b82 with ``fabric_rst_n`` held high in the shift SDC, ``signoff run --only
+       slack,sdc,constrained,exceptions,crossings`` on rel20-a's build
+     - slack 36 of 36, sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3; crossings found the shift entry's
+       ``fabric_rst_n`` crossing nothing, and that entry now names ``core_rst_n`` alone
+     - +7.2
+     - 
+     - +2.5 (FF)
+     - 
+     - 
+     - 
+   * - fast-slack
+     - as sdc-20, ``signoff run signoff/dagupan_dir_fast.toml --only slack`` on rel20-a's build
+     - setup at SS -83.8 ps at 0.909 ns, 1,829 endpoints; nothing else failed
+     - -83.8
+     - -41,920
+     - +2.5 (FF)
+     - 
      - 
      - 
 
@@ -585,6 +615,8 @@ ECO stage alone, run again on route-2's filled database in the working build; cl
 was fast-forwarded to 35f2b15 during its global route, before any stage whose inputs differ between the two
 (``eco.rst``). At global route, route-2 read
 -7.54 ps (TNS -14 ps) and +7.81 ps of hold.
+
+For rel20-a the slacks, DRC and area are sign-off's at 1.0 GHz, as for route-2; fast-slack's TNS is in ps.
 
 For grade-1 to grade-3 the slacks are the global-route stage's own at its end, on global-route parasitics with
 propagated clocks, and hold counts the 18 ps input-port margin.

@@ -434,8 +434,87 @@ Run rel20-a builds release 2.0's layout from synthesis at 1.0 GHz with the same 
      - no overflow, 1,026,139 um; 492 hold buffers; setup +5.73 ps with the drift margins in, hold +4.03 ps;
        1 slew violation; port registers +29.3 ps; ``grt: gate passed``
 
-So 1,429 hold buffers stand before detailed routing, under the 2,000 aimed at, and detailed routing started. Its
-initial route ended with 25,536 violations after about 45 minutes, and 80 minutes in it was still in its first
-optimization pass at 35 GB. The session stopped there, so rel20-a's detailed route, its ECO stages and its
-sign-off are still to run.
+So 1,429 hold buffers stand before detailed routing, under the 2,000 aimed at, and detailed routing started. The
+first session stopped in its first optimization pass. The next session ran ``make build/flow/final.odb
+NUM_CORES=8`` again on the same build, which reran only detailed routing and the stages after it, since no input
+of an earlier stage had changed. Nothing else ran on the machine during detailed routing.
 
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - detailed route
+     - 7,046 s, 36.5 GB
+     - violations 25,536 after the initial route, then 4,047, 2,999, 77, 6, 3, 3 and 0 after the seventh
+       optimization pass; 864,711 um of wire, 947,650 vias
+   * - fill
+     - 11 s
+     -
+   * - swap ECO
+     - 260 s
+     - on the flow's extraction: setup +7.18 ps, hold -0.66 ps, no slew or capacitance violation, so no cell swapped;
+       6,180 SLVT cells of 84,961 (7.27%)
+   * - hold ECO
+     - 537 s
+     - three flops in ``u_bank3`` and ``u_bank1`` swapped from LVT to RVT; hold +2.50 ps with the test inputs free,
+       setup +7.18 ps
+   * - final
+     - 140 s
+     - port registers +26.5 ps on ``core_clk`` (0 of 1,355 over 40 ps) and -2.0 ps on ``fabric_clk`` (0 of 83)
+   * - GDS
+     - 12 s
+     -
+
+``make views`` wrote the abstract and the pin order of the four edges equal, byte for byte, to the committed ones,
+which are release 1.3's and equal to release 1.4's. The timing models, the base-layer digest (235,466 instances in
+240 masters, 840 spare cells) and the spare-cell list changed with the layout, and ``make update-views`` committed
+them.
+
+Sign-off of rel20-a
+~~~~~~~~~~~~~~~~~~~
+
+The first record run (``RECORD=1 make signoff NUM_CORES=8``) failed ``slack`` in shift at all three corners:
+-3.12 ns at SS from ``fabric_rst_n`` to ``ahb_hreadyout``, the only one of 843 output endpoints that missed. With
+``scan_mode`` high the fabric reset pin passes its synchronizer, and since the slave's mend (review row A2) its
+level reaches ``ahb_hreadyout`` through the wait term. The shift SDC bounds the reset pins at one core period, and
+``ahb_hreadyout`` has a 4 ns output delay in shift, so the path had to end 3 ns before the edge it starts from.
+Everything else passed or was listed.
+
+Two SDC changes were tried on the routed database, each in sign-off runs of their own folders:
+
+- A ``set_max_delay`` of the 10 ns shift period from ``fabric_rst_n`` to ``ahb_hreadyout``. A second record run of
+  the 1.0 GHz configuration, started beside the fast configuration's run of the first make, passed ``slack``, but
+  ``sdc`` failed its limit ``set_max_delay: 10 (at most 1)``, so the change was dropped. The two runs together
+  took 45 GB, and the fast configuration's was stopped for lack of memory.
+- ``set_case_analysis 1`` on ``fabric_rst_n`` in shift, since the tester holds the pin high while it shifts
+  (integration notes, *Scan*). ``slack`` passed 36 of 36 (run shift-fix), and ``crossings`` then found that the
+  shift-mode entry for the reset pins named ``fabric_rst_n``, which crosses nothing there any more. The entry now
+  names ``core_rst_n`` alone, and ``crossings`` is as before: 7 of 8, the listed fabric reset item failing.
+
+The 1.1 GHz configuration's ``slack`` alone on the same build, with the 10 ns bound in the shift SDC (run
+fast-slack), failed only setup in func at SS: -83.8 ps at 0.909 ns, 1,829 of 27,597 endpoints, -41.92 ns in all,
+worst from ``u_spine/u_table/bank[7]`` to the enable of a snoop queue's clock gate. It is listed in the pending
+list.
+
+With both changes in, ``RECORD=1 make signoff NUM_CORES=8`` ran again on the same build. No stage or committed
+view was made again; only the two shift SDC views were rewritten for the SDC change. It recorded both configurations' figures in ``runs/signoff.csv``:
+
+- 1.0 GHz: SIGNOFF OPEN, 26 passed; open: ``bench`` (the workload run, 1.994 a cycle), ``coverage`` (the run it
+  stops), ``crossings`` (the fabric reset synchronizer) and ``goals`` (no lookups figure); frozen, antenna, levels
+  and record not applicable. Setup +7.18 ps at SS, +179.9 at TT and +270.0 at FF in func, +125.1, +413.8 and +575.3
+  in shift; hold +14.66, +8.73 and +2.50 ps in both modes; clock slew 44.2 ps at TT; port registers within
+  20.5 ps at SS and 26.5 ps at FF of the ``core_clk`` mean (368.6 ps at SS); worst data slew 318.1 ps against 320;
+  IR drop 1.51% on VDD and 1.53% on VSS; 130.9 mW on the workload run at TT (both estimates); DRC clean beyond
+  82,394 stock markers on the default draw; 0 router violations; gate simulation 22 of 22, faults 13 of 13,
+  mutants 30 of 30 and 20 of 20.
+- 1.1 GHz: FAST_VERDICT_LONG
+- Own scripts: scan shift simulation through all 17 chains, four-state reset simulation and final checks passed
+  (SLVT 7.27%, outline, straps, 17 chains with the 70 spare flops off them).
+
+``make model-check`` on rel20-a's SS model: 25 of 32 figures differ from the flat block by more than 2% of the
+period, as in rel-13; the largest earliest clock-to-output difference is +64.1 ps (``scan_out[14]``), and
+``ahb_hreadyout``'s is +51.0 ps, over the 25 ps margin that the integration notes gave for ``fabric_clk`` outputs.
+
+DRC_SEEDS_LONG

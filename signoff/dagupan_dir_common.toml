@@ -16,9 +16,9 @@ model = ["tb/models/fakeram_256x64.v"]
 # resets
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
+from = ["core_rst_n"]
 modes = ["shift"]
-reason = "with scan_mode high the reset pins bypass their synchronizers and drive the logic directly, and the tester holds them still while it shifts"
+reason = "with scan_mode high the core reset pin bypasses its synchronizer and drives the logic directly, and the tester holds it still while it shifts. The shift SDC holds fabric_rst_n high by case analysis, so it crosses nothing there"
 
 [[crossing]]
 scheme = "reset"
