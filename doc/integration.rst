@@ -901,7 +901,11 @@ What changes for the parent against release 1.4:
   compared ``ahb_haddr[10]`` and ``ahb_hrdata[27]``. The margins of `Timing model against the block`_ (model
   without derate) cover these differences except output hold on ``fabric_clk``, which needs 55 ps in place of 25.
   The column for a model with the parent's 5% derate was not worked out again for rel20-a.
-REL20_TIMING_HERE
+* **Timing, clocks, power.** Sign-off at 1.0 GHz: worst setup +7.18 ps at SS in func (+125.1 ps in shift), worst
+  hold +2.50 ps at FF in both modes; ``core_clk`` mean insertion 368.6 ps at SS and 237.7 ps at FF (rel-13: 375.2
+  at SS), ``fabric_clk`` 65.5 and 40.6 ps; port registers within 20.5 ps of the mean at SS and 26.5 ps at FF; clock
+  slew 44.2 ps at TT. Power on the workload run at TT is 130.9 mW, and static IR drop 1.51% on ``VDD`` and 1.53%
+  on ``VSS`` (estimates), so the parent's share of the 3% limit is 1.49% on ``VDD`` and 1.47% on ``VSS``.
 
 Open items
 ----------

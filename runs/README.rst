@@ -569,9 +569,9 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
    * - rel20-a
      - 2b20885, ``make build/flow/final.odb NUM_CORES=8`` from synthesis at 1.0 GHz, resumed at 2895b82 from its
-       global-route database (same flow files); views and ``RECORD=1 make signoff NUM_CORES=8`` at FIGURE_COMMIT
-     - final, 0 router violations; SIGNOFF OPEN at 1.0 GHz (26 passed), FAST_VERDICT_SHORT at 1.1 GHz
-       (``speed_closure.rst``)
+       global-route database (same flow files); views and ``RECORD=1 make signoff NUM_CORES=8`` at 543389b
+     - final, 0 router violations; SIGNOFF OPEN at 1.0 GHz (26 passed), SIGNOFF OPEN at 1.1 GHz (24 passed)
+       (``speed_closure.rst``, ``rel20a_signoff.txt``)
      - +7.2
      - 0.0
      - +2.5 (FF)
@@ -607,6 +607,15 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - +2.5 (FF)
      - 
      - 
+     - 
+   * - drc-20
+     - 543389b, ``signoff run signoff/dagupan_dir.toml --only drc --seed N -j 4`` for N = 2, 3, 4 on rel20-a's GDS
+     - each seed 119 other windows of 594: drc passed in all three (80,984, 81,276 and 78,160 stock-rule markers)
+     - 
+     - 
+     - 
+     - 
+     - 0
      - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,

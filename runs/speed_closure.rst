@@ -509,7 +509,14 @@ view was made again; only the two shift SDC views were rewritten for the SDC cha
   IR drop 1.51% on VDD and 1.53% on VSS; 130.9 mW on the workload run at TT (both estimates); DRC clean beyond
   82,394 stock markers on the default draw; 0 router violations; gate simulation 22 of 22, faults 13 of 13,
   mutants 30 of 30 and 20 of 20.
-- 1.1 GHz: FAST_VERDICT_LONG
+- 1.1 GHz: its first run in that make failed ``gatesim``, ``power`` and ``ir`` besides the listed setup miss.
+  The workload run at the grade's clocks gives 1.981 a cycle on the synthesized netlist and 1.983 on the final
+  one, under 2.0, and ``power`` and ``ir`` take their activity from that run, so they have no figure. The RTL
+  gives 2.048 there, and at 1.0 GHz the gate-level workload runs pass while the RTL run gives 1.994, so the
+  target has no margin at either grade. With the three listed, a second record run of the configuration alone
+  ended SIGNOFF OPEN, 24 passed; open: slack (setup at SS -83.8 ps), gatesim, power, ir, mutants (the mutant
+  build's base run at 1.983) and crossings. Hold, clocks, port skew, sdc, constrained, drc, lvs and the rest
+  passed as at 1.0 GHz. Its recorded figures equal the first run's.
 - Own scripts: scan shift simulation through all 17 chains, four-state reset simulation and final checks passed
   (SLVT 7.27%, outline, straps, 17 chains with the 70 spare flops off them).
 
@@ -517,4 +524,6 @@ view was made again; only the two shift SDC views were rewritten for the SDC cha
 period, as in rel-13; the largest earliest clock-to-output difference is +64.1 ps (``scan_out[14]``), and
 ``ahb_hreadyout``'s is +51.0 ps, over the 25 ps margin that the integration notes gave for ``fabric_clk`` outputs.
 
-DRC_SEEDS_LONG
+Run drc-20: ``signoff run signoff/dagupan_dir.toml --only drc --seed N -j 4`` on rel20-a's GDS for seeds 2, 3
+and 4, each drawing 119 other windows of the 594: all passed, with 80,984, 81,276 and 78,160 markers in the rules
+that stock blocks break too, against 82,394 on the default draw.

@@ -7,15 +7,15 @@ credit-based link to the memory controller, and has AHB-Lite registers. A 576-bi
 crosses it with one register stage. The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 Release 1.4 (commit 18a479b) is the release that is signed off. Main carries release 1.4's function in its RTL,
-with two mends of the AHB-Lite slave that the locked bench of release 2.0 asks for, and the flow of release 2.0,
-which closes one layout in the same outline and pins and signs it off against both grades' limits. Three attempts
-at the 1.1 GHz speed grade (0.909 ns) missed. The last one, grade-3 on the present RTL, stopped at the
-global-route gate 20.3 ps short on the pending table's offer through a spine lane, so the flow now closes the layout
-at 1.0 GHz and the speed grade stays open. That layout (run rel20-a) passed the global-route gate with +5.73 ps
-of setup with the drift margins in, and its detailed routing had not finished when the session stopped. Main's own layout is
-not signed off.
+with two mends of the AHB-Lite slave that the locked bench of release 2.0 asks for, and the flow of release 2.0.
+Three attempts at the 1.1 GHz speed grade (0.909 ns) missed; the last one, grade-3, stopped at the global-route gate
+20.3 ps short on the pending table's offer through a spine lane. So the flow closes the layout at 1.0 GHz, and the
+speed grade stays open. That layout, run rel20-a, is routed with 0 violations and has its views. Its sign-off at
+1.0 GHz ends SIGNOFF OPEN (26 passed) on four listed items: the workload run at 1.994 responses a cycle against 2.0,
+the goal and the coverage run that it stops, and the ``crossings`` item of the fabric reset synchronizer. The
+1.1 GHz configuration on the same layout misses setup by 83.8 ps. Main's layout is therefore not signed off.
 
-![Routed design, run rel-13](runs/final.png)
+![Routed design, run rel20-a](runs/final.png)
 
 Cells of the routed design by unit: macros in grey, banks in blue, the pending table in red, the spine lanes in pink,
 crossbar and snoop generator in orange, ports in green, registers in purple, the passing bus in brown, and the 70
@@ -23,47 +23,46 @@ spare-cell clusters in black (drawn larger than they are).
 
 ## Targets and results
 
-Figures are from run rel-14, the release run of 1.4 at commit 18a479b, unless a row names another run. Rel-14 is
-``make signoff NUM_CORES=8`` at 18a479b in a clean clone placed beside the specification's locked limits, with an
-empty build folder and an empty HOME (15,885 s). It built release 1.3's database, signed it off, then applied the
-halt-on-error ECO and signed off the ECO revision with its own configuration: SIGNOFF PASS for both. The 1.3
-database came out equal to release 1.3's own (run rel-13): the same router counts and wire length, the views and
-netlist byte for byte, and the GDS equal apart from its dates. So the figures below are those of release 1.3's
-database, and a row gives release 1.4's figure where it differs. Rows that name grade-2, grade-3 or bench-35 add main's
-figures, none of them signed off. The SRAM macros have only a typical view, so power, IR drop and every path through a macro are estimates.
+Figures are from run rel20-a, main's layout at 1.0 GHz, unless a row names another run. Rel20-a is
+``make build/flow/final.odb NUM_CORES=8`` from synthesis at commit 2b20885 (the flow files are the same at
+543389b), then ``make views``, ``make update-views`` and ``RECORD=1 make signoff NUM_CORES=8`` at 543389b,
+in the working clone (record *Closing the 1.1 GHz speed grade*, section *Rel20-a, the layout at 1.0 GHz*). It is
+not signed off: SIGNOFF OPEN at 1.0 GHz and at 1.1 GHz. Rows that name rel-14 give release 1.4's signed-off figures
+(``runs/rel14_signoff.txt``). The SRAM macros have only a typical view, so power, IR drop and every path through a
+macro are estimates.
 
 | target | limit | result | status |
 |---|---|---|---|
-| sustained lookups per cycle, workload run | at least 2.0 | main's bench, run bench-35, with every cold request on a new line: 1.994 at 1.0 ns and 2.048 at the 1.1 GHz grade's clocks (0.909/2.5 ns); 1.983 at 0.909 ns in the mutant build's base run | missed at 1.0 GHz |
-| hit latency, every bank | at most 8 cycles | 6 on each of banks 0 to 7, in the RTL bench and in sign-off's gate-level runs of the synthesized and the final netlist (four starts each) | met |
+| sustained lookups per cycle, workload run | at least 2.0 | main's bench, run bench-35, with every cold request on a new line: 1.994 at 1.0 ns and 2.048 at the 1.1 GHz grade's clocks (0.909/2.5 ns); 1.983 at 0.909 ns in the mutant build's base run; rel20-a's sign-off: 1.994 | missed at 1.0 GHz |
+| hit latency, every bank | at most 8 cycles | 6 on each of banks 0 to 7, in the RTL bench and in sign-off's gate-level runs of the synthesized and the final netlist (gatesim 22 of 22) | met |
 | hit latency spread between banks and edges | 0 | 0 | met |
 | passing bus latency | exactly 1 cycle | 1 | met |
 | outline | frozen die 263.25 x 210.60 um | 263.25 x 210.60 um (55,440 um2) | met |
-| setup slack, func | at least 0 at SS, TT and FF | +6.8 ps at SS, +189.3 at TT, +263.3 at FF; release 1.4: +6.8, +188.3, +261.9 | met |
-| setup slack, shift | at least 0 | +149.1 ps at SS, +416.4 at TT, +565.5 at FF; release 1.4: +89.0, +371.1, +533.2 (the new scan link) | met |
-| hold slack, both modes | at least 0 | +14.6 ps at SS, +7.9 at TT, +1.6 at FF; release 1.4: +14.7, +7.9, +1.6 | met |
-| setup at SS before the ECO stages, flow's extraction | within 10 ps of zero | -0.99 ps (clean-11: -45.94) | met |
-| hold at FF before the hold ECO, both modes, flow's extraction | at least 0 | -2.97 ps on three D pins in ``u_bank3`` (clean-11: -10.27); four threshold swaps gave +1.56 | missed |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst data slew 318.9 ps against 320 at SS | met |
-| worst data slew | at least 10% under the 320 ps limit | 318.9 ps at SS after the swap ECO; 12 pins over the limit before it (worst 333.4 ps) | missed |
-| clock slew | at most 60 ps at TT | 53.7 ps (at a spare flop), no clock pin over | met |
-| clock skew at port registers | 5% of the period (aim 40 ps) | 35.0 ps at SS (39.4 at FF); at 0.909 ns on global-route parasitics, grade-2 31.8 ps and grade-3 27.6 ps, against 45.45 | met |
-| clock insertion, ``core_clk`` mean at SS | planned well below 478 ps | 375.2 ps | met |
-| SRAM clock lead | about 60 ps (window 50 to 70) ahead of the driving flops | 53.0 to 64.0 ps, all 16 in the window, at the tree stage; 54.4 to 78.2 ps, 11 of 16 in the window, on the routed design (estimate) | met before routing, missed once routed |
-| spare cells | about 1% of the cells, in clusters of about ten | 840 cells in 70 clusters of 12 (0.98% of 85,652), listed in ``views/spare_cells.txt``; release 1.4 uses 21 of them | met |
-| SLVT share | at most 25% | 6.30% (5,396 of 85,652 cells) | met |
+| setup slack, func | at least 0 at SS, TT and FF | +7.2 ps at SS, +179.9 at TT, +270.0 at FF; at the 1.1 GHz grade's 0.909 ns -83.8 ps at SS (1,829 endpoints) | met at 1.0 GHz, missed at 1.1 GHz |
+| setup slack, shift | at least 0 | +125.1 ps at SS, +413.8 at TT, +575.3 at FF, with ``fabric_rst_n`` held high in shift (the first record run failed at -3.12 ns from that pin to ``ahb_hreadyout``) | met |
+| hold slack, both modes | at least 0 | +14.7 ps at SS, +8.7 at TT, +2.5 at FF | met |
+| setup at SS before the ECO stages, flow's extraction | within 10 ps of zero | +7.18 ps | met |
+| hold at FF before the hold ECO, both modes, flow's extraction | at least 0 | -0.66 ps; three threshold swaps in ``u_bank3`` and ``u_bank1`` gave +2.50 (rel-14's database: -2.97) | missed |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst data slew 318.1 ps against 320 at SS | met |
+| worst data slew | at least 10% under the 320 ps limit | 318.1 ps at SS (``output1506/Y``) | missed |
+| clock slew | at most 60 ps at TT | 44.2 ps, no clock pin over | met |
+| clock skew at port registers | 5% of the period (aim 40 ps) | 20.5 ps at SS, 26.5 at FF on ``core_clk``; 1.8 ps on ``fabric_clk`` | met |
+| clock insertion, ``core_clk`` mean at SS | planned well below 478 ps | 368.6 ps | met |
+| SRAM clock lead | about 60 ps (window 50 to 70) ahead of the driving flops | 52.6 to 64.0 ps, all 16 in the window, at the tree stage; not measured once routed (rel-13: 54.4 to 78.2 ps, 11 of 16, an estimate) | met before routing, open once routed |
+| spare cells | about 1% of the cells, in clusters of about ten | 840 cells in 70 clusters of 12 (0.99% of 84,961), listed in ``views/spare_cells.txt`` | met |
+| SLVT share | at most 25% | 7.27% (6,180 of 84,961 cells) | met |
 | routing layers | signals M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker | met |
 | DRC and LVS | no marker beyond a stock block's | DRC passes, 0 opens and 0 shorts | met |
-| static IR drop | within 3% per rail | 1.53% on VDD, 1.80% on VSS (estimate) | met |
-| power, workload run at TT | reported | 132.0 mW (estimate), in both releases | reported |
-| scan | about 16 core chains and one fabric chain | 16 chains of 799 flops and one of 95, scan shift simulation passes; the 70 spare flops are off the chains. Release 1.4: the halt flop is spliced into chain 8 (800 flops, not inverting), and its scan shift simulation passes | met |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches; main's bench (run bench-35): the same in the 1.1 GHz configuration, not measured at 1.0 GHz, where the workload run fails | met in the release; open on main at 1.0 GHz |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20; main's bench (run bench-35): 30 of 30 and 20 of 20 at 1.0 GHz, and at 1.1 GHz the mutant build's base run fails on the workload | met in the release; open on main at 1.1 GHz |
-| hold buffers before detailed routing | below 2,000 | 2,231 (1,151 at the stitch, 1,080 at global route); at 0.909 ns, grade-2 1,966 (932 and 1,034) and grade-3 1,595 (913 and 682); rel20-a at 1.0 GHz 1,429 (937 and 492); none signed off | missed in the release, met on main |
-| detailed routing time, 8 threads | under 1 hour, and the spare cells to add at most 5% to clean-12's 2 h 1 min | 1 h 47 min (6,447 s) on an otherwise idle machine, 0 violations, 862,318 um of wire, 36.8 GB (rel-13: 1 h 54 min) | missed the hour; met against clean-12 |
-| cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,879 synthesized, 85,652 placed and routed | plan corrected |
+| static IR drop | within 3% per rail | 1.51% on VDD, 1.53% on VSS (estimate) | met |
+| power, workload run at TT | reported | 130.9 mW (estimate) | reported |
+| scan | about 16 core chains and one fabric chain | 15 core chains of 799 flops, one of 800 and a fabric chain of 94; scan shift simulation passes on all 17; the 70 spare flops are off the chains | met |
+| coverage | 90% of lines and branches | not measured at 1.0 GHz, where the workload run fails; 99.8% of lines and 98.9% of branches in the 1.1 GHz configuration (run bench-35) | open at 1.0 GHz |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at 1.0 GHz; at 1.1 GHz the mutant build's base run fails on the workload (run bench-35) | met at 1.0 GHz, open at 1.1 GHz |
+| hold buffers before detailed routing | below 2,000 | 1,429 (937 at the stitch, 492 at global route); rel-14's database 2,231 | met |
+| detailed routing time, 8 threads | under 1 hour, and the spare cells to add at most 5% to clean-12's 2 h 1 min | 1 h 57 min (7,046 s), 0 violations, 864,711 um of wire, 36.5 GB, with nothing else running (rel-14: 1 h 47 min) | missed the hour; met against clean-12 |
+| cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,880 synthesized, 84,961 placed and routed | plan corrected |
 | ECO stage that can add a cell | new cells routed with LVS and DRC clean | hold buffers routed alone with LVS clean and hold met, but 353 spacing violations against the parked nets (clean-8); off by default | missed |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS for release 1.3's database (30 passed) and for release 1.4 (32 passed), ``signoff/pending`` empty, own scripts pass on both | met |
+| sign-off | SIGNOFF PASS | rel20-a: SIGNOFF OPEN at 1.0 GHz (26 passed; bench, coverage, crossings and goals open) and SIGNOFF OPEN at 1.1 GHz (24 passed; slack, gatesim, power, ir, mutants and crossings open, all listed); release 1.4: SIGNOFF PASS (run rel-14) | met in release 1.4; open on main |
 
 ## Releases
 
@@ -74,6 +73,7 @@ figures, none of them signed off. The SRAM macros have only a typical view, so p
 | 1.2 | b0ee75e | run clean-11 | SIGNOFF PASS, signed off |
 | 1.3 | 7e4a302 | run rel-13 (``runs/signoff.csv`` records its figures, 0994cda) | SIGNOFF PASS, signed off |
 | 1.4 | 18a479b | run rel-14 (``runs/rel14_signoff.txt``); ``frozen`` against 1.3: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 47 | SIGNOFF PASS, signed off (both configurations) |
+| 2.0, main's layout | 543389b | run rel20-a (``runs/rel20a_signoff.txt``, record *Closing the 1.1 GHz speed grade*) | SIGNOFF OPEN at 1.0 GHz and at 1.1 GHz, not signed off and not released |
 
 Release 1.3 is handed off from rel-13's routed database, built in one straight run from an empty build folder with
 sign-off's ``lock`` check running. Against 1.2 it has 70 clusters of spare cells for metal-only changes (the
@@ -97,8 +97,9 @@ Commit 18a479b keeps the ECO as it was, with its patches, scripts, make targets,
 in ``eco/``. Checking out 18a479b and running ``make signoff`` rebuilds release 1.3 and signs it off, then makes
 release 1.4's ECO on that database and signs off release 1.4 with the ECO's configuration. Main has since taken
 release 1.4's function into its RTL and bench and dropped the ECO, so neither release is rebuilt from main.
-On main, ``runs/signoff.csv`` keeps release 1.3's ``dagupan_dir`` rows until 2.0's record run replaces them.
-Release 1.4's ``dagupan_dir_eco`` rows are kept at 18a479b.
+On main, ``runs/signoff.csv`` holds the figures of rel20-a's record runs in both configurations, which replaced
+release 1.3's. Commit 18a479b keeps release 1.3's rows with release 1.4's ``dagupan_dir_eco`` rows. The release bars (``make signoff-release``) allow nothing open, so they have not been run on
+rel20-a.
 
 A checkout holds branch main and no tags, so each release is named by its commit alone. To rebuild a release, check
 out its commit and run ``make signoff``: every stage is rebuilt from that commit's files, and sign-off judges the
@@ -112,25 +113,31 @@ fails ``lock``, and a rebuild with no locked copy beside the checkout reports ``
 
 Closed:
 
-* sign-off: SIGNOFF PASS for both configurations in run rel-14, the straight release run of 1.4: release 1.3's
-  database 30 passed (``lock``, ``rebuilt`` and ``record`` among them; frozen, antenna, levels and faults not
-  applicable) and the ECO revision 32 passed (``frozen`` with 0 cells added, removed, moved or resized and 47 nets
-  rerouted; antenna and levels not applicable), with ``signoff/pending`` empty and the scan shift, four-state reset
-  and final checks passing on both;
+* sign-off of release 1.4: SIGNOFF PASS for both configurations in run rel-14, the straight release run of 1.4:
+  release 1.3's database 30 passed (``lock``, ``rebuilt`` and ``record`` among them; frozen, antenna, levels and
+  faults not applicable) and the ECO revision 32 passed (``frozen`` with 0 cells added, removed, moved or resized
+  and 47 nets rerouted; antenna and levels not applicable), with ``signoff/pending`` empty and the scan shift,
+  four-state reset and final checks passing on both;
 * release 1.4, halt on error as a metal-only ECO on release 1.3's routed database (run record *Halt on error
   ECO*), with its specification change, bench run, planted faults, ECO script, views and integration notes, all
   kept at 18a479b. Main has its function in the RTL and bench, and its planted faults in ``tests/cases``;
+* main's layout at 1.0 GHz, run rel20-a: routed with 0 violations after 1,429 hold buffers (937 at the stitch, 492
+  at global route, under the 2,000 aimed at; rel-14's database had 2,231), setup +7.18 ps before the ECO stages,
+  and sign-off at 1.0 GHz passing every check but the four listed items (26 passed), the scan shift, four-state
+  reset and final checks included. Its abstract and pin order files are byte for byte those of releases 1.3 and
+  1.4, and ``views/`` holds its timing models, base-layer digest and spare-cell list. The integration notes give
+  what changes for the parent (section *Release 2.0 layout (run rel20-a)*);
+* the shift SDC holds ``fabric_rst_n`` high, as the tester does while it shifts: rel20-a's first record run failed
+  shift setup at -3.12 ns from that pin, past its synchronizer, to ``ahb_hreadyout`` (review row A5);
 * the spare cells: 840 cells in 70 clusters, FIRM through every stage, listed with their places, with the spare
   flops on the clock tree and off the chains;
-* setup before the ECO stages: -0.99 ps at SS where clean-11 read -45.94 ps, from the margins by path class that the
-  timing-drift record derives;
 * the specification (``doc/plan.rst``) with its frozen outline, clock trees, scan order, spare cells, margins and ECO
   stages; the interface (``doc/interface.rst``); the review table (``doc/design_review.rst``) and the integration
   notes (``doc/integration.rst``);
-* the RTL, with one fix since clean-1 (review row T2) and release 1.4's halt on error, and the bench, mutants,
-  coverage and planted faults, all in CI;
-* hold at every corner in both modes, clock slew, port skew and insertion, equivalence, crossings, structure,
-  power, IR drop, DRC and LVS, the outline and the scan chains;
+* the RTL, with one fix since clean-1 (review row T2), release 1.4's halt on error and the AHB-Lite slave's two
+  mends, and the bench, mutants, coverage and planted faults, all in CI;
+* on rel20-a at 1.0 GHz: setup and hold at every corner in both modes, clock slew, port skew and insertion,
+  equivalence, structure, power, IR drop, DRC and LVS, the outline and the scan chains;
 * the hand-off views and releases 1.0 to 1.4;
 * the release bars in ``make signoff``: a layout's first run records its figures, and ``make signoff-release``
   then runs ``signoff run --release`` on the same build. In run bars-14 it gave SIGNOFF PASS for both
@@ -142,10 +149,8 @@ Closed:
   cut loops of the resets run step by time, and the random run's directory tracker no longer fails on the
   eviction of a miss's own fill (seeds 11 and 31 of 40 failed before). Every test passed at nine clock pairs with
   seeds 1 to 10 (990 runs), and each of the three planted faults failed all 90 halt runs;
-* the 1.1 GHz configuration (``signoff/dagupan_dir_fast.toml``) on the bench: bench 15 of 15, coverage 99.8% and
-  98.9%, mutants 30 of 30 and 20 of 20, faults 3 of 3, and gate simulation 22 of 22 on main's synthesized netlist
-  and on release 1.4's final netlist. The 1.0 GHz configuration gives the same bench, coverage, mutant and fault
-  figures;
+* the 1.1 GHz configuration (``signoff/dagupan_dir_fast.toml``) on the bench: bench 15 of 15 and coverage 99.8% and
+  98.9% in rel20-a's sign-off, faults 13 of 13 (run bench-35), and gate simulation 22 of 22;
 * the speed grade's flow mends, each in its own commit (record *Closing the 1.1 GHz speed grade*): the SDC takes
   the core period and every ``set_max_delay`` bound from each configuration's modes (``sdc`` passed in both on
   grade-1's placement); placement gives SLVT to the paths its repair leaves failing (speed-1's -49.0 ps closed at
@@ -155,54 +160,50 @@ Closed:
   read the same way); the passing-bus registers and the pending table get their own setup margins; the hold ECO
   passes over a port (record *Hold ECO on a port path*);
 * one shared sign-off file for both grades, with the eight hand mutants of the halt logic as faults pinned to the
-  runs that caught them (11 of 11 caught in each configuration), and ``make signoff`` for both configurations;
+  runs that caught them, and ``make signoff`` for both configurations;
 * the AHB-Lite slave's two mends for the locked bench of release 2.0 (record *AHB-Lite slave in reset, and the
   workload*): a read that ends with ERROR returns 0, and a transfer taken in a fabric reset while the pin is low
   ends at once. ``errors`` and ``resets`` pass seeds 1 to 3 at both grades, each mend has a planted fault that the
-  bench catches, and faults are 13 of 13 in both configurations (run bench-35);
-* on the 1.0 GHz layout's synthesized netlist (run pre-20): sign-off's design, size, equiv, rtl and gatesim checks
-  pass (gate simulation 22 of 22);
+  bench catches, and faults are 13 of 13 in both configurations (run bench-35; 13 of 13 again in rel20-a's
+  sign-off at 1.0 GHz);
 * the global-route gate: the stage fails and writes no ``5_1_grt.odb`` when setup with the margins is below 0 or a
-  port register is past 40 ps, and ``tests/grt_gate.sh`` shows it stop (run gate-35);
-* CI on a clean checkout of 2b20885 with an empty HOME, 14 min 29 s while a flow run used the machine (see
-  Building and testing).
+  port register is past 40 ps, and ``tests/grt_gate.sh`` shows it stop (run gate-35). Rel20-a passed it at
+  +5.73 ps;
+* CI on a clean checkout with an empty HOME (see Building and testing).
 
 Open:
 
 * the workload on the plan's stream, with every cold request on a new line: 1.994 responses a cycle at 1.0 GHz
-  against 2.0 (run bench-35), 2.048 at the 1.1 GHz grade's clocks, and 1.983 there in the mutant build's base run.
-  The design is unchanged, and ``signoff/pending`` lists the workload run, its goal, the 1.0 GHz coverage run and the
-  1.1 GHz mutant run that it stops;
-* sign-off's ``crossings`` check: the first flop of the fabric reset synchronizer also feeds ``ahb_hreadyout`` and
-  the slave's state, which the locked bench's ``resets`` run needs (review row A2). It is listed in
-  ``signoff/pending``;
-* hold before the hold ECO stage: -2.97 ps at FF on three D pins inside ``u_bank3``, which sat at 10.2 to 11.6 ps at
-  global route, above their class's 8 ps margin, and lost 13.3 ps once routed. The hold ECO's four swaps mended it
-  (+1.56 ps). A D-class margin from the worst drift of three runs (about 14 ps) is the next step
-  (``runs/drift.rst``);
-* hold buffers before detailed routing in the release: 2,231 against the target of 2,000. Since the passing bus's
-  port buffer is a delay cell, grade-2 placed 1,966 and grade-3 1,595 at 0.909 ns; neither was signed off;
-* the worst data slew: 12 hold delay cells (HB4xp67) read 326 to 333 ps once routed and were given the SLVT flavour
-  by the swap ECO; sign-off's worst is 318.9 ps, against the aim of 10% under the limit;
-* detailed routing takes 1 h 47 min in rel-14 (1 h 54 min in rel-13), against the target of one hour
+  against 2.0 (run bench-35 and rel20-a's sign-off), 2.048 at the 1.1 GHz grade's clocks, and 1.983 there in the
+  mutant build's base run. The design is unchanged, and ``signoff/pending`` lists the workload run, its goal, the
+  1.0 GHz coverage run and the 1.1 GHz mutant run that it stops;
+* sign-off's ``crossings`` check, in both configurations: the first flop of the fabric reset synchronizer also
+  feeds ``ahb_hreadyout`` and the slave's state, which the locked bench's ``resets`` run needs (review row A2). It
+  is listed in ``signoff/pending``;
+* the 1.1 GHz speed grade (record *Closing the 1.1 GHz speed grade*): on rel20-a's layout its configuration ends
+  SIGNOFF OPEN (24 passed), with setup at SS -83.8 ps at 0.909 ns on 1,829 endpoints, worst from ``u_spine/u_table/bank[7]``
+  to a snoop queue's clock-gate enable (listed in ``signoff/pending``). Grade-1 and grade-3 stopped at the
+  global-route gate on the pending table's state paths (grade-3: -30.27 ps with the drift margins in, -20.27 ps
+  without), and grade-2, on the RTL before the slave's mends, routed but was lost with its machine before
+  sign-off. The best period on the present RTL is about 0.930 ns at SS on global-route parasitics (an estimate).
+  Closing it needs the RTL change that *Placed timing at 0.909 ns, by path class* lists, the table's offer
+  without the lane's round trip;
+* release 2.0 itself: with items listed open, the release bars can't pass, so no straight release run was made,
+  and its sign-off runs are record runs. Besides sign-off's default draw of DRC windows, seeds 2, 3 and 4 drew
+  other windows and passed (run drc-20);
+* hold before the hold ECO stage: -0.66 ps at FF on rel20-a's flow extraction (rel-14's database: -2.97 ps); the
+  hold ECO's three swaps mended it (+2.50 ps). A D-class margin from the worst drift of three runs (about 14 ps)
+  is the next step (``runs/drift.rst``);
+* the worst data slew: 318.1 ps at SS on rel20-a, against the aim of 10% under the 320 ps limit;
+* detailed routing takes 1 h 57 min in rel20-a (1 h 47 min in rel-14), against the target of one hour
   (``runs/routing_time.rst``);
-* the SRAM clock lead once routed: the branches are aimed on placement parasitics, and 11 of rel-13's 16 routed
-  leads are in the 50 to 70 ps window (54.4 to 78.2 ps; clean-11 had 8). No setup or hold path misses at a macro
-  pin;
+* the SRAM clock lead once routed: the branches are aimed on placement parasitics; rel20-a's leads were not
+  measured once routed, and 11 of rel-13's 16 routed leads were in the 50 to 70 ps window (54.4 to 78.2 ps). No
+  setup or hold path misses at a macro pin;
 * an ECO stage that can add a cell with DRC clean (``runs/eco.rst``); it is off by default;
-* release 2.0 (record *Closing the 1.1 GHz speed grade*). The 1.1 GHz grade is open: grade-1 and grade-3 stopped
-  at the global-route gate on the pending table's state paths (grade-3: -30.27 ps with the drift margins in, -20.27
-  ps without, on 35 SLVT cells from ``u_spine/u_table/state[8]`` through ``g_lane[2]`` into the table's spare
-  registers), and grade-2, on the RTL before the slave's mends, routed to 0 violations and read +5.75 ps after the
-  setup swaps with 31 pins over the slew limit, but was lost with its machine before sign-off. The best period on
-  the present RTL is about 0.930 ns at SS on global-route parasitics (an estimate). Closing it needs the RTL change
-  that *Placed timing at 0.909 ns, by path class* lists, the table's offer without the lane's round trip. The
-  layout of 2.0 is now closed at 1.0 GHz (commit 2b20885, run rel20-a, through the global-route gate); still to
-  come are its detailed routing,
-  both configurations' sign-off, the hand-off views of 2.0 and their integration notes, the record run and the
-  straight release run, and four further DRC seeds;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
-  is optimistic. The integration notes give the margins the parent must add (``make model-check``);
+  is optimistic. The integration notes give the margins the parent must add (``make model-check``); on rel20-a's
+  model the ``fabric_clk`` output margin must rise from 25 to 55 ps;
 * the bench's remaining weaknesses (``runs/bench_clocks.rst``, *Left as they are*): the edge of a ``CONTROL`` write
   is checked in the halt run alone, and the tracker checks a victim write after a miss's own fill by its summary
   alone. Sign-off's mutant draw has no mutant in the halt logic, and the eight hand mutants now run in CI as
@@ -213,7 +214,7 @@ Open:
   longer reach would go unchecked, and they repeat about eleven lines of the flow files.
 
 The design is signed off as release 1.4 (run rel-14, commit 18a479b), and release 1.3 was rebuilt and signed off
-in the same run. Main's own layout is not signed off.
+in the same run. Main's own layout, rel20-a, is not signed off.
 
 ## Building and testing
 
@@ -221,8 +222,8 @@ The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants,faults`` with the planted faults
 and hand mutants of ``tests/cases``, the bench of the 1.1 GHz configuration, the four-state reset simulation, the
 flow through placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan
-check. On a clean checkout of 2b20885 with an empty HOME it passed in 14 min 29 s (7 steps: bench 191 s, placement
-563 s), with a flow run on the same machine. Its bench step reads bench and coverage as open (the workload run at
+check. On a clean checkout of 543389b with an empty HOME it passed in 22 min 41 s (7 steps: bench 345 s, placement
+834 s), while a sign-off run and a DRC run used the same machine. Its bench step reads bench and coverage as open (the workload run at
 1.0 GHz and the coverage run it stops, both in ``signoff/pending``) and mutants and faults as passed.
 
 The 1.1 GHz speed grade's limits are locked (``signoff/dagupan_dir_fast.limits.toml``), and its configuration runs
@@ -267,7 +268,7 @@ KLayout with its Python module (``$PYTHON_EXE``), and rumur from Debian's packag
 | ``flow/`` | synthesis settings and our own OpenROAD stages |
 | ``scripts/`` | CI steps, floorplan and final checks, bump feed points, pin order, model check, sign-off script, layout picture, the speed grade's design description |
 | ``signoff/`` | sign-off configurations at 1.0 GHz and at 1.1 GHz and the file they share, the specification's limits for each, open items |
-| ``views/`` | release 1.3's hand-off abstract, timing models, pin order, base-layer digest and spare-cell list, written by ``make update-views`` |
+| ``views/`` | the hand-off abstract and pin order (unchanged since release 1.0), and rel20-a's timing models, base-layer digest and spare-cell list, written by ``make update-views`` |
 | ``eco/`` | the route of the nets that a metal-only change touched, outside the default flow |
 | ``doc/`` | specification, interface, review table, integration notes |
 | ``runs/`` | run table and records |
