@@ -13,7 +13,8 @@ Three attempts at the 1.1 GHz speed grade (0.909 ns) missed; the last one, grade
 speed grade stays open. That layout, run rel20-a, is routed with 0 violations and has its views. Its sign-off at
 1.0 GHz ends SIGNOFF OPEN (26 passed) on four listed items: the workload run at 1.994 responses a cycle against 2.0,
 the goal and the coverage run that it stops, and the ``crossings`` item of the fabric reset synchronizer. The
-1.1 GHz configuration on the same layout misses setup by 83.8 ps. Main's layout is therefore not signed off.
+1.1 GHz configuration on the same layout misses setup by 83.8 ps, and its gate-level workload runs give 1.981 and
+1.983 a cycle. Main's layout is therefore not signed off.
 
 ![Routed design, run rel20-a](runs/final.png)
 
@@ -25,8 +26,8 @@ spare-cell clusters in black (drawn larger than they are).
 
 Figures are from run rel20-a, main's layout at 1.0 GHz, unless a row names another run. Rel20-a is
 ``make build/flow/final.odb NUM_CORES=8`` from synthesis at commit 2b20885 (the flow files are the same at
-543389b), then ``make views``, ``make update-views`` and ``RECORD=1 make signoff NUM_CORES=8`` at 543389b,
-in the working clone (record *Closing the 1.1 GHz speed grade*, section *Rel20-a, the layout at 1.0 GHz*). It is
+543389b), then ``make views``, ``make update-views`` and ``RECORD=1 make signoff NUM_CORES=8`` with 543389b's files,
+in the working clone, and a second record run of the 1.1 GHz configuration alone (record *Closing the 1.1 GHz speed grade*, section *Rel20-a, the layout at 1.0 GHz*). It is
 not signed off: SIGNOFF OPEN at 1.0 GHz and at 1.1 GHz. Rows that name rel-14 give release 1.4's signed-off figures
 (``runs/rel14_signoff.txt``). The SRAM macros have only a typical view, so power, IR drop and every path through a
 macro are estimates.
