@@ -76,7 +76,6 @@ module dagupan_dir
 
   logic                              core_reset_n;
   logic                              fabric_reset_n;
-  logic                              fabric_reset_pin_seen;
   logic                              accept;
   logic                              all_init_done;
 
@@ -166,18 +165,14 @@ module dagupan_dir
     .clk         (core_clk),
     .reset_pin_n (core_rst_n),
     .scan_mode   (scan_mode),
-    .rst_n       (core_reset_n),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .pin_seen    ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .rst_n       (core_reset_n)
   );
 
   dir_reset_sync u_fabric_reset_sync (
     .clk         (fabric_clk),
     .reset_pin_n (fabric_rst_n),
     .scan_mode   (scan_mode),
-    .rst_n       (fabric_reset_n),
-    .pin_seen    (fabric_reset_pin_seen)
+    .rst_n       (fabric_reset_n)
   );
 
   // request ports
@@ -717,7 +712,6 @@ module dagupan_dir
   dir_ahb_slave u_ahb_slave (
     .clk                (fabric_clk),
     .rst_n              (fabric_reset_n),
-    .reset_pin_seen     (fabric_reset_pin_seen),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),

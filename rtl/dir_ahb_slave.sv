@@ -6,8 +6,6 @@
 module dir_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
-  // the fabric reset pin as its synchronizer's first stage took it
-  input  logic        reset_pin_seen,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   // SEQ and NONSEQ are served alike, so htrans[0] is not read
@@ -48,6 +46,7 @@ module dir_ahb_slave (
   logic        unsupported;
   logic        acknowledge_seen;
   logic        core_down;
+  logic        reset_wait;
 
   // Neither synchronizer is cleared by the fabric reset, so the slave sees
   // the true acknowledge and core reset level as soon as its own reset
@@ -108,28 +107,34 @@ module dir_ahb_slave (
     endcase
   end
 
-  // The address phase is also taken while the synchronized reset is low. A
-  // transfer taken while the pin was low ends at once with no effect, and one
-  // taken once the pin is seen high waits in LAUNCH until the reset releases.
-  // The first synchronizer stage settles for over a nanosecond before either
-  // ahb_hreadyout or this register uses it.
+  // The address phase is also taken while the synchronized reset is low,
+  // and the transfer gets one wait state (reset_wait low). At the next edge
+  // the synchronized reset holds the pin as the synchronizer's first stage
+  // took it at the edge that took the address phase: if it still reads low,
+  // the transfer ends OKAY with no effect; if high, it is served as usual.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (take | (state == LAUNCH & reset_pin_seen)) begin
-        state <= LAUNCH;
+      if (take) begin
+        state      <= LAUNCH;
+        reset_wait <= 1'b0;
+      end else if (state == LAUNCH & ~reset_wait) begin
+        state      <= LAUNCH;
+        reset_wait <= 1'b1;
       end else begin
-        state <= READY;
+        state      <= READY;
+        reset_wait <= 1'b0;
       end
       ahb_hresp      <= 1'b0;
       bridge_request <= 1'b0;
     end else begin
       state          <= state_next;
+      reset_wait     <= 1'b0;
       ahb_hresp      <= (state_next == ERROR_FIRST) | (state == ERROR_FIRST);
       bridge_request <= (state_next == ACCESS);
     end
   end
 
-  assign ahb_hreadyout = (state == READY) | ((state == LAUNCH) & ~rst_n & ~reset_pin_seen);
+  assign ahb_hreadyout = (state == READY) | ((state == LAUNCH) & ~rst_n & reset_wait);
 
   // bridge fields, held while the request is high
   always_ff @(posedge clk) begin

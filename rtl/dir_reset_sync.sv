@@ -3,9 +3,7 @@ module dir_reset_sync (
   input  logic clk,
   input  logic reset_pin_n,
   input  logic scan_mode,
-  output logic rst_n,
-  // the pin as the first stage took it at the last edge
-  output logic pin_seen
+  output logic rst_n
 );
 
   logic first_stage;
@@ -18,7 +16,6 @@ module dir_reset_sync (
     second_stage <= first_stage;
   end
 
-  assign rst_n    = scan_mode ? reset_pin_n : second_stage;
-  assign pin_seen = first_stage;
+  assign rst_n = scan_mode ? reset_pin_n : second_stage;
 
 endmodule
