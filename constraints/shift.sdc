@@ -86,9 +86,9 @@ set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # The reset pins stay asynchronous. With scan_mode high they drive the logic directly instead of through their
 # synchronizers, and the tester holds them still while it shifts, so we bound them like a crossing.
 set_max_delay $max_delay -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-# Past its synchronizer the fabric reset pin also reaches ahb_hreadyout, through the slave's wait term for a
-# transfer taken as a reset ends. Under the bound above that path into an output with a 4 ns budget would have to
-# be done 3 ns before the edge it starts from. The tester holds the pin high while it shifts (integration notes,
+# With scan_mode high the fabric reset pin is the slave's synchronized reset, and so reaches ahb_hreadyout through
+# the slave's reset wait term. Under the bound above that path into an output with a 4 ns budget would have to be
+# done 3 ns before the edge it starts from. The tester holds the pin high while it shifts (integration notes,
 # Scan), so shift takes it at that value.
 set_case_analysis 1 [get_ports fabric_rst_n]
 # A reset pin that the tester holds still has no hold check to meet.

@@ -602,14 +602,12 @@ against the plan's gate.
      - An address phase in a long fabric reset moved the slave to its launch state, so it held ``ahb_hreadyout``
        low for two cycles, and with it every master and slave on the bus.
      - high
-     - In reset, a captured transfer waits only once the first flop of the fabric reset synchronizer has taken
-       the pin high, so a transfer taken at the first edge after the rise still waits. Otherwise
-       ``ahb_hreadyout`` stays high and the transfer has no effect. That flop settles for over a nanosecond before
-       ``ahb_hreadyout`` or the slave's state uses it, but sign-off's ``crossings`` check allows a synchronizer's
-       first stage to feed its second stage alone, so the check is listed as missed.
+     - In reset, a captured transfer gets one wait state. If the synchronized reset still reads low at the next
+       edge, the transfer ends OKAY with no effect; if it reads high, the transfer is served (row A6).
      - Bench ``resets``, case "A write offered while the fabric reset is asserted is not taken", which checks the
-       slave idle from the third edge of each reset: seeds 1 to 3 at both grades (run bench-35). Fault
-       ``fault_reset_wait_states`` fails ``resets`` in 4 of 4 runs.
+       slave idle from the third edge of each reset and allows one wait state after an address phase: seeds 1 to 3
+       at both grades (run bench-40). Fault ``fault_reset_wait_states``, which gives two wait states, fails
+       ``resets`` in 4 of 4 runs.
    * - A3
      - The workload run sent 40% of its cold requests to lines it had used before, so about 2.4% of requests
        went to new lines instead of the plan's 4%, and 2.071 a cycle was read as met.
@@ -636,3 +634,16 @@ against the plan's gate.
        *Scan*). The core reset keeps its bound.
      - Sign-off's ``slack`` on rel20-a: shift setup at SS, TT and FF failed before the change and passed after it
        (run rel20-a, record *Closing the 1.1 GHz speed grade*).
+   * - A6
+     - The slave told a transfer taken in a fabric reset from one taken at the first edge after the rise by the
+       first flop of the fabric reset synchronizer, which so fed ``ahb_hreadyout`` and the slave's state as well as
+       the second flop. A pin rising close to a ``fabric_clk`` edge can leave that flop metastable, and the output
+       and the state register can then resolve it differently. Sign-off's ``crossings`` failed on rel20-a in both
+       configurations.
+     - high
+     - The slave decides from its synchronized reset alone: a transfer taken while it is low gets one wait state,
+       and the next edge, at which the synchronized reset holds the pin as the first flop took it at the edge of
+       the address phase, ends or serves it (row A2). A synchronizer's first flop feeds only its second flop, and
+       in functional mode each reset pin feeds only its synchronizer's first flop.
+     - Sign-off's ``crossings`` in both configurations on run rel40's layout; bench ``errors`` and ``resets``,
+       seeds 1 to 3 at both grades (run bench-40).

@@ -221,9 +221,8 @@ Resets
 Both resets are asserted low and may be asserted and released at any time, asynchronously. Each must stay low for
 its minimum length with both clocks running. The transaction layer and the memory controller's end of the link
 must be reset together with ``core_rst_n``, because the block drops its link credits and every open request at a
-core reset. An AHB-Lite transfer offered from the third ``fabric_clk`` edge of a fabric reset until the pin rises
-ends OKAY at once and has no effect, and one offered from the first edge after the rise is served after wait states
-(*Dagupan-DIR interface*, section *Order and collisions*). After a core reset the request ports stay not ready for
+core reset. *Dagupan-DIR interface*, section *Order and collisions*, gives the outcome of an AHB-Lite transfer
+offered in or just after a fabric reset. After a core reset the request ports stay not ready for
 the 256 cycles of the clearing walk. Software should then set the *hosts clean* bit of ``CONTROL`` only when it knows that no host cache holds a line of this
 slice. Until then every line whose memory summary reads none is answered as owned, which is safe but sends extra
 snoops.
@@ -319,7 +318,7 @@ chains 0 to 14, whose length is odd, and not inverted on chains 15 and 16. These
 release 1.3 had 16 core chains of 799 and a fabric chain of 95, and release 1.4 spliced its halt flop into chain 8. Shift runs with both clocks at 10 ns, with ``scan_en`` and ``scan_mode`` high. With ``scan_mode`` high the
 reset pins drive the logic directly and must be held inactive while shifting. Both ``scan_en`` and ``scan_mode``
 must be held low in functional use. The shift-mode constraints are delivered with the views. They hold
-``fabric_rst_n`` high, since past its synchronizer it also reaches ``ahb_hreadyout``, and bound ``core_rst_n`` at
+``fabric_rst_n`` high, since in scan mode the synchronized reset follows it into ``ahb_hreadyout``, and bound ``core_rst_n`` at
 one core period. In run rel20-a the chains are connected in the routed database, and the scan shift simulation of
 the final netlist passes on all 17.
 
@@ -878,8 +877,8 @@ configuration on the same layout misses setup at SS by 83.8 ps, so rel20-a serve
 What changes for the parent against release 1.4:
 
 * **Function.** Release 1.4's, with two mends of the AHB-Lite slave (*Dagupan-DIR interface*, sections
-  *Registers* and *Order and collisions*): a read that ends with ERROR returns 0, and an address phase while
-  ``fabric_rst_n`` is low, up to the two ``fabric_clk`` cycles before it rises, is not taken and ends OKAY at once.
+  *Registers* and *Order and collisions*): a read that ends with ERROR returns 0, and an address phase offered in a
+  fabric reset is not taken, with the outcome that *Order and collisions* gives.
   ``ID`` reads 0x44495231, as in release 1.4.
 * **Pins, abstract, pin order.** Unchanged: byte for byte the files of releases 1.3 and 1.4.
 * **Base layers and spare cells.** A new layout: the base-layer digest holds 235,466 instances in 240 masters, and
@@ -887,8 +886,9 @@ What changes for the parent against release 1.4:
   1.4 does not apply to it.
 * **Scan.** Chains 0 to 14 have 799 flops, chain 15 has 800 and chain 16 has 94 (see Test_). The halt flop is
   now a flop of the RTL on its chain, not a spare flop.
-* **Shift constraints.** The shift SDC holds ``fabric_rst_n`` high, since past its synchronizer the pin also reaches
-  ``ahb_hreadyout`` through the slave's wait term, and bounds ``core_rst_n`` at one core period.
+* **Shift constraints.** The shift SDC holds ``fabric_rst_n`` high, since in scan mode the synchronized reset
+  follows the pin into ``ahb_hreadyout`` through the slave's reset wait term, and bounds ``core_rst_n`` at one core
+  period.
 * **Timing models.** All three are new. The largest changes against release 1.3's models are at the smallest
   load and slew: the earliest ``scan_out[12]`` clock-to-output at SS is 147.4 ps later (708.98 against
   561.54 ps), and the hold requirement of ``pass_in[141]`` at SS rises from 61.7 to 265.4 ps. A parent built on

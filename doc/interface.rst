@@ -197,12 +197,12 @@ requests meet are these.
        slave is idle (``ahb_hreadyout`` high, OKAY).
    * - AHB-Lite address phase while ``fabric_rst_n`` is low, from the third ``fabric_clk`` edge of the reset up to
        the rise, the last two cycles before it included
-     - not taken, no effect. The data phase ends OKAY at once, because ``ahb_hreadyout`` stays high.
+     - not taken, no effect. The data phase ends OKAY after one wait state.
    * - AHB-Lite transfer in the first cycle after ``fabric_rst_n`` rises (address phase at the first or second
        ``fabric_clk`` edge after the rise)
      - captured, served after wait states. If the pin rises inside the setup and hold window of the first flop of the
-       fabric reset synchronizer at the first edge, a transfer taken at that edge can instead end OKAY at once,
-       with no effect.
+       fabric reset synchronizer at the first edge, a transfer taken at that edge can instead end OKAY after one
+       wait state, with no effect.
    * - ``mc_rsp`` for an entry with no open operation
      - dropped, memory error logged
    * - ``CONTROL`` write at the edge at which an error is counted, with halt on error

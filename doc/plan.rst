@@ -390,9 +390,10 @@ Registers and the passing bus
 The AHB-Lite slave runs on ``fabric_clk``. Each transfer crosses to the core-domain register file by a four-phase
 request and acknowledge handshake through two-flop synchronizers, with address and data held stable while the
 request is high, and the read data held stable while the acknowledge is high. The slave captures address phases even
-while its synchronized reset is low, and reads the first flop of the fabric reset synchronizer to tell whether the
-pin has risen. A transfer taken while the pin is low ends at once with no effect. One taken once the pin has risen
-gets wait states until the synchronized reset has released, and is then served.
+while its synchronized reset is low, gives each such transfer one wait state, and decides at the next edge from the
+synchronized reset alone, which by then holds the pin as the synchronizer's first flop took it at the edge of the
+address phase. In functional mode neither the reset pin nor the synchronizer's first flop reaches the slave. *Dagupan-DIR interface*, section
+*Order and collisions*, gives the outcomes.
 The registers are listed in *Dagupan-DIR interface*, whose section *AHB-Lite timing* gives the core edge at which an
 access is served, the third after the fabric edge that raises the request. The passing bus is 576 flip-flops on
 ``core_clk`` with no enable and no reset, so ``pass_out`` is ``pass_in`` one cycle later.
@@ -440,8 +441,8 @@ fabric chain, chains never mix clocks, and they are stitched once the clock tree
 (``ICGx1_ASAP7_75t_R``) take ``scan_en`` as test enable. In scan mode the synchronized resets follow the reset pins.
 Crossings between the two clocks and the reset pins keep the functional mode's ``set_max_delay`` bound in shift
 (see Clocks and resets), except that the shift SDC holds ``fabric_rst_n`` high, as the tester does while it
-shifts. Past its synchronizer that pin also reaches ``ahb_hreadyout`` through the slave's wait term, and a bound of
-one core period can't hold on a path into an output with a 4 ns budget.
+shifts. In scan mode the synchronized reset follows that pin, which so reaches ``ahb_hreadyout`` through the slave's
+reset wait term, and a bound of one core period can't hold on a path into an output with a 4 ns budget.
 
 Synthesis maps every flop to ``DFFHQN``, and the flow swaps each one for the scan flop ``SDFH`` of the same drive
 before placement. The kit's scan flops have only an inverted output, so each stage of a chain inverts, and the tester

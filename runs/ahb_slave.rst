@@ -74,6 +74,38 @@ input reaches ``ahb_hreadyout`` through the reset multiplexer, and that crossing
 ps bound, so the placement's SLVT rounds ran all twelve (12.3% SLVT). Both modes hold ``scan_mode``, so the path
 is not timed at sign-off. The kept way reads ``rst_n`` in the same gate, so the path is there too.
 
+The slave decides from its synchronized reset
+---------------------------------------------
+
+The third way failed sign-off's ``crossings`` on rel20-a in both configurations (review row A6): a flop that may
+go metastable fed an output port and a state register, which can resolve it differently. The locked bench of
+release 2.0 now allows one wait state after an address phase offered in a fabric reset, and the slave takes it.
+``pin_seen`` is gone from ``dir_reset_sync``, and ``dir_ahb_slave`` has one more flop, ``reset_wait``:
+
+* in reset, an address phase takes the slave to LAUNCH with ``reset_wait`` low, and ``ahb_hreadyout`` is low for
+  that cycle;
+* at the next edge, still in reset, the slave stays in LAUNCH with ``reset_wait`` high. The synchronized reset now
+  holds the pin as the first stage took it at the edge of the address phase;
+* if it reads low, ``ahb_hreadyout`` is high and the transfer ends OKAY with no effect, and the slave goes back
+  to READY; if it reads high, the slave leaves LAUNCH as usual and serves the transfer.
+
+Each reset pin now reaches only its synchronizer's first stage, and, through the scan-mode bypass, the logic. In
+shift that bypass puts ``fabric_rst_n`` on ``ahb_hreadyout`` through the ``reset_wait`` term, so the shift SDC's
+case analysis on it stays. ``fault_reset_wait_states`` now gives two wait states, by dropping the term from
+``ahb_hreadyout``.
+
+.. code-block:: text
+
+   bench-40 (tests/bench_sweep.sh), the slave deciding from its synchronized reset
+   PASS errors and resets, core 1.0 and 0.909 ns, fabric 2.5 core periods, seeds 1 to 3: 12 of 12
+
+   fault_reset_wait_states (two wait states), resets, seeds 1 and 2, both grades: 4 of 4 caught
+     BENCH FAIL resets: AHB-Lite slave not idle in a fabric reset (hreadyout 0, hresp 0)
+   fault_error_read_data, errors, seeds 1 and 2, both grades: 4 of 4 caught
+     BENCH FAIL errors: read of 000 size 0 ended with ERROR and data 44495231, not 0
+
+   make xcheck: XCHECK PASS: no unknown control output in 685 core cycles after reset
+
 Workload
 --------
 
