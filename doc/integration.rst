@@ -23,10 +23,11 @@ release 1.3's database equal to rel-13's: its views and netlist byte for byte, i
 figures of rel-13 below therefore hold for it too. Section `Halt-on-error revision (release 1.4)`_ gives what
 release 1.4 changes for the parent.
 
-Run rel20-a is main's layout for release 2.0, at 1.0 GHz. It is not signed off: sign-off ends OPEN on items in the
-pending list. ``views/`` now holds its timing models, base-layer digest and spare-cell list, and its abstract and
-pin order files are those of releases 1.3 and 1.4. Section `Release 2.0 layout (run rel20-a)`_ gives what changes
-for the parent. The other sections keep rel-13's figures unless they name rel20-a.
+Run rel20-b is main's layout for release 2.0, at 1.0 GHz. It is not signed off: sign-off fails on a clock slew
+miss, listed with the other open items in the pending list. ``views/`` now holds its timing models, base-layer
+digest and spare-cell list, and its abstract and pin order files are those of releases 1.3 and 1.4. Section
+`Release 2.0 layout (run rel20-b)`_ gives what changes for the parent. The other sections keep rel-13's figures
+unless they name rel20-b.
 
 Clocks
 ------
@@ -310,16 +311,16 @@ Scan is full and uses the scan flop ``SDFH``, whose only output is inverted, so 
      - ``scan_in[15]``, ``scan_out[15]``
    * - 16
      - ``fabric_clk``
-     - 94
+     - 95
      - ``scan_in[16]``, ``scan_out[16]``
 
 The tester sees ``scan_out[i]`` as ``scan_in[i]`` from L cycles before, where L is the chain's length: inverted on
-chains 0 to 14, whose length is odd, and not inverted on chains 15 and 16. These are the chains of run rel20-a;
+chains 0 to 14 and 16, whose lengths are odd, and not inverted on chain 15. These are the chains of run rel20-b;
 release 1.3 had 16 core chains of 799 and a fabric chain of 95, and release 1.4 spliced its halt flop into chain 8. Shift runs with both clocks at 10 ns, with ``scan_en`` and ``scan_mode`` high. With ``scan_mode`` high the
 reset pins drive the logic directly and must be held inactive while shifting. Both ``scan_en`` and ``scan_mode``
 must be held low in functional use. The shift-mode constraints are delivered with the views. They hold
 ``fabric_rst_n`` high, since in scan mode the synchronized reset follows it into ``ahb_hreadyout``, and bound ``core_rst_n`` at
-one core period. In run rel20-a the chains are connected in the routed database, and the scan shift simulation of
+one core period. In run rel20-b the chains are connected in the routed database, and the scan shift simulation of
 the final netlist passes on all 17.
 
 Power
@@ -383,7 +384,7 @@ team can start without a build. Their first line names the command that writes t
 them from the final database and copies them into ``views/``, and the sign-off run compares the committed files with
 the rebuilt ones. The other views are too large to commit and are built on demand.
 
-.. list-table:: Views (run rel20-a)
+.. list-table:: Views (run rel20-b)
    :header-rows: 1
 
    * - view
@@ -392,19 +393,19 @@ the rebuilt ones. The other views are too large to commit and are built on deman
      - committed
    * - GDS
      - KLayout, from the final DEF with the kit's cell layouts (the SRAMs are empty cells)
-     - 138.2 MB
+     - 137.4 MB
      - no
    * - netlist
      - ``write_verilog`` of the final database, without filler, decap and tap cells
-     - 16.3 MB
+     - 16.2 MB
      - no
    * - SPEF at SS, TT and FF
      - OpenRCX on the final database. ASAP7 has one set of extraction rules, so the three are the same file.
-     - 156.1 MB each
+     - 154.7 MB each
      - no
    * - SDC of the functional and the shift mode
      - ``write_sdc`` after the block's constraints are read on the extracted design, as sign-off reads them
-     - 0.78 MB (functional) and 0.76 MB (shift)
+     - 0.86 MB (functional) and 0.75 MB (shift)
      - no
    * - LEF abstract
      - ``write_abstract_lef -bloat_occupied_layers``, with the M9 obstruction taken out so that the supply pins
@@ -427,7 +428,7 @@ the rebuilt ones. The other views are too large to commit and are built on deman
 
 The abstract is checked as it is written. Every port must have exactly one pin on the edge that the flow settings
 give it and on a layer from M4 to M7, at the place that the database has, the supply pins must be on M9 only, and
-M1 to M8 must be obstructed. The committed views are those of run rel20-a, and its sign-off found every one equal
+M1 to M8 must be obstructed. The committed views are those of run rel20-b, and its sign-off found every one equal
 to the view that the run had built. Against releases 1.3 and 1.4 the three timing models, the base-layer digest and
 the spare-cell list have changed, and the abstract and the pin order files are the same.
 
@@ -865,14 +866,14 @@ What changes for the parent:
   as in release 1.3. Shift-mode setup at SS falls from +149.1 to +89.0 ps (+371.1 ps at TT, +533.2 ps at FF). Clock arrivals move by under 0.01 ps,
   and the power estimate stays at 132.0 mW.
 
-Release 2.0 layout (run rel20-a)
+Release 2.0 layout (run rel20-b)
 --------------------------------
 
-Run rel20-a lays out main's RTL at 1.0 GHz from synthesis in the same outline, pins and floorplan (record *Closing
-the 1.1 GHz speed grade*, section *Rel20-a, the layout at 1.0 GHz*). Its sign-off at 1.0 GHz ends OPEN, not signed
-off, on the items in the pending list: the workload run (1.994 responses a cycle against 2.0), its goal and the
-coverage run it stops, and the ``crossings`` item of the fabric reset synchronizer. The 1.1 GHz grade's
-configuration on the same layout misses setup at SS by 83.8 ps, so rel20-a serves at 1.0 GHz only.
+Run rel20-b lays out main's RTL at 1.0 GHz from synthesis in the same outline, pins and floorplan (record *Closing
+the 1.1 GHz speed grade*, section *Rel20-b, the layout after the slave's mend*). Its sign-off at 1.0 GHz failed,
+not signed off, on one clock slew miss, which the pending list now lists with the other open items: the workload
+run (1.994 responses a cycle against 2.0), its goal and the coverage run it stops. The 1.1 GHz grade's
+configuration on the same layout misses setup at SS, so rel20-b serves at 1.0 GHz only.
 
 What changes for the parent against release 1.4:
 
@@ -881,31 +882,32 @@ What changes for the parent against release 1.4:
   fabric reset is not taken, with the outcome that *Order and collisions* gives.
   ``ID`` reads 0x44495231, as in release 1.4.
 * **Pins, abstract, pin order.** Unchanged: byte for byte the files of releases 1.3 and 1.4.
-* **Base layers and spare cells.** A new layout: the base-layer digest holds 235,466 instances in 240 masters, and
+* **Base layers and spare cells.** A new layout: the base-layer digest holds 234,892 instances in 239 masters, and
   the 840 spare cells stand in new places (``views/spare_cells.txt``). A metal-only change made for release 1.3 or
   1.4 does not apply to it.
-* **Scan.** Chains 0 to 14 have 799 flops, chain 15 has 800 and chain 16 has 94 (see Test_). The halt flop is
-  now a flop of the RTL on its chain, not a spare flop.
+* **Scan.** Chains 0 to 14 have 799 flops, chain 15 has 800 and chain 16 has 95 (see Test_). The halt flop is
+  a flop of the RTL on its chain, not a spare flop.
 * **Shift constraints.** The shift SDC holds ``fabric_rst_n`` high, since in scan mode the synchronized reset
   follows the pin into ``ahb_hreadyout`` through the slave's reset wait term, and bounds ``core_rst_n`` at one core
   period.
 * **Timing models.** All three are new. The largest changes against release 1.3's models are at the smallest
-  load and slew: the earliest ``scan_out[12]`` clock-to-output at SS is 147.4 ps later (708.98 against
-  561.54 ps), and the hold requirement of ``pass_in[141]`` at SS rises from 61.7 to 265.4 ps. A parent built on
+  load and slew: the earliest ``scan_out[12]`` clock-to-output at SS is 160.1 ps later (721.69 against
+  561.54 ps), and the hold requirement of ``pass_in[141]`` at SS rises from 61.7 to 279.6 ps. A parent built on
   release 1.3's or 1.4's models must be timed again.
-* **Model against the block.** ``make model-check`` on rel20-a's SS model: 25 of 32 figures differ from the flat
-  block by more than 2% of the period. The model's setup and hold requirements are up to 37.1 ps smaller than the
-  flat block's with the sign-off derates (``req3_data[55]``), its latest clock-to-output up to 38.7 ps earlier
-  (``scan_out[14]``) and its earliest clock-to-output up to 64.1 ps later (``scan_out[14]``; 51.0 ps at
-  ``ahb_hreadyout``). The check compared ``ahb_hready`` and ``ahb_hreadyout`` on the fabric side, where rel-13's
-  compared ``ahb_haddr[10]`` and ``ahb_hrdata[27]``. The margins of `Timing model against the block`_ (model
-  without derate) cover these differences except output hold on ``fabric_clk``, which needs 55 ps in place of 25.
-  The column for a model with the parent's 5% derate was not worked out again for rel20-a.
-* **Timing, clocks, power.** Sign-off at 1.0 GHz: worst setup +7.18 ps at SS in func (+125.1 ps in shift), worst
-  hold +2.50 ps at FF in both modes; ``core_clk`` mean insertion 368.6 ps at SS and 237.7 ps at FF (rel-13: 375.2
-  at SS), ``fabric_clk`` 65.5 and 40.6 ps; port registers within 20.5 ps of the mean at SS and 26.5 ps at FF; clock
-  slew 44.2 ps at TT. Power on the workload run at TT is 130.9 mW, and static IR drop 1.51% on ``VDD`` and 1.53%
-  on ``VSS`` (estimates), so the parent's share of the 3% limit is 1.49% on ``VDD`` and 1.47% on ``VSS``.
+* **Model against the block.** ``make model-check`` on rel20-b's SS model: 26 of 32 figures differ from the flat
+  block by more than 2% of the period. The model's setup and hold requirements are up to 39.5 ps smaller than the
+  flat block's with the sign-off derates (``req2_data[30]``), its latest clock-to-output up to 41.2 ps earlier
+  (``scan_out[11]``) and its earliest clock-to-output up to 75.9 ps later (``scan_out[11]``; 72.5 ps at
+  ``ahb_hreadyout``). The margins of `Timing model against the block`_ (model without derate) cover these
+  differences except three: input setup on ``fabric_clk`` needs 25 ps in place of 20 (``ahb_htrans[1]``, 20.1 ps),
+  output hold on ``scan_out`` 80 ps in place of 70, and output hold on ``fabric_clk`` 75 ps in place of 25. The
+  column for a model with the parent's 5% derate was not worked out again for rel20-b.
+* **Timing, clocks, power.** Sign-off at 1.0 GHz: worst setup +9.27 ps at SS in func (+173.9 ps in shift), worst
+  hold +0.01 ps at FF in both modes (+2.66 ps at SS, +2.15 ps at TT); ``core_clk`` mean insertion 382.6 ps at SS and
+  247.4 ps at FF (rel-13: 375.2 at SS), ``fabric_clk`` 63.1 and 38.9 ps; port registers within 22.0 ps of the mean
+  at SS and 30.4 ps at FF. Clock slew at TT misses on one leaf net: 87.8 ps against 60 on 13 flops of ``u_bank2``.
+  Power on the workload run at TT is 131.1 mW, and static IR drop 1.51% on ``VDD`` and 1.57% on ``VSS``
+  (estimates), so the parent's share of the 3% limit is 1.49% on ``VDD`` and 1.43% on ``VSS``.
 
 Open items
 ----------

@@ -449,7 +449,7 @@ before placement. The kit's scan flops have only an inverted output, so each sta
 sees ``scan_out[i]`` as ``scan_in[i]`` from L cycles before, inverted when the chain length L is odd. Until the
 chains are stitched, each SI reads its own flop's output. After the clock trees are built, the 12,785 core flops are
 cut into four columns of equal count and each column into four regions of equal count, so chains 0 to 14 have 799
-flops and chain 15 has 800. The 94 fabric flops form chain 16.
+flops and chain 15 has 800. The 95 fabric flops form chain 16.
 
 Within a region the flops are ordered for hold, not only for wire length. A QN to SI connection of a few microns
 has only about 17 ps of hold slack when both flops share a leaf net (run clean-1, fast corner, 8 ps uncertainty

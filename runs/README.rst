@@ -557,6 +557,19 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 
      - 
+   * - bench-40
+     - a75ea38, ``tests/bench_sweep.sh`` (errors and resets, seeds 1 to 3, and the two AHB-Lite faults, seeds 1 and
+       2, at 1.0 and 0.909 ns), ``make xcheck``, crossings on the placement of rel20-b, then ``signoff run --only
+       lock,design,bench,coverage,mutants,faults`` in both configurations
+     - bench only: errors and resets 12 of 12, each fault caught 4 of 4, xcheck passes, crossings 8 of 8; bench
+       14 of 15 at 1.0 GHz (workload) and 15 of 15 at 1.1 GHz, faults 13 of 13 in both, mutants 2 of 2 at 1.0 GHz
+       and open at 1.1 GHz on the listed base run (``ahb_slave.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - pre-20
      - 2b20885, ``signoff run --only design,gatesim,equiv,rtl,size`` on rel20-a's synthesized netlist, in a
        configuration of its own outside the tree
@@ -617,6 +630,17 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 0
      - 
+   * - rel20-b
+     - a75ea38, ``make build/flow/final.odb NUM_CORES=8`` from synthesis at 1.0 GHz with rel20-a's flow files; views,
+       ``make model-check`` and ``RECORD=1 make signoff NUM_CORES=8`` at 181981d
+     - final, 0 router violations; SIGNOFF FAIL in both configurations on clock slew at TT (87.8 ps on 13 pins of
+       one leaf net), now listed; crossings 8 of 8 in both (``speed_closure.rst``, ``rel20b_signoff.txt``)
+     - +9.3
+     - 0.0
+     - +0.01 (FF)
+     - 0
+     - 0
+     - 28,942
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the
@@ -625,7 +649,7 @@ was fast-forwarded to 35f2b15 during its global route, before any stage whose in
 (``eco.rst``). At global route, route-2 read
 -7.54 ps (TNS -14 ps) and +7.81 ps of hold.
 
-For rel20-a the slacks, DRC and area are sign-off's at 1.0 GHz, as for route-2; fast-slack's TNS is in ps.
+For rel20-a and rel20-b the slacks, DRC and area are sign-off's at 1.0 GHz, as for route-2; fast-slack's TNS is in ps.
 
 For grade-1 to grade-3 the slacks are the global-route stage's own at its end, on global-route parasitics with
 propagated clocks, and hold counts the 18 ps input-port margin.

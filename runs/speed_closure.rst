@@ -527,3 +527,97 @@ period, as in rel-13; the largest earliest clock-to-output difference is +64.1 p
 Run drc-20: ``signoff run signoff/dagupan_dir.toml --only drc --seed N -j 4`` on rel20-a's GDS for seeds 2, 3
 and 4, each drawing 119 other windows of the 594: all passed, with 80,984, 81,276 and 78,160 markers in the rules
 that stock blocks break too, against 82,394 on the default draw.
+
+Rel20-b, the layout after the slave's mend
+------------------------------------------
+
+Run rel20-b lays out the RTL of commit a75ea38, in which the AHB-Lite slave decides from its synchronized reset
+(review row A6), at 1.0 GHz with rel20-a's flow files, from synthesis (``make build/flow/final.odb NUM_CORES=8``).
+Every stage ran again, since synthesis's input changed. Nothing else heavy ran on the machine during detailed
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synthesis
+     - 99 s
+     -
+   * - placement
+     - 338 s
+     - 3.1% SLVT (2,451 of 80,240 cells); the only failing endpoint is again ``ahb_hreadyout`` through
+       ``scan_mode`` (-516 ps under the 1,000 ps crossing bound), which neither mode times
+   * - tree
+     - 692 s
+     - port registers +32.2 ps; SRAM leads 51.6 to 63.7 ps, 16 of 16 in the window; setup +4.75 ps
+   * - stitch
+     - 1,093 s
+     - chains of 799 (0 to 14), 800 (15) and 95 (16, ``fabric_clk``); 980 hold buffers; setup +20.12 ps after its
+       repair with the margins in; port registers +32.2 ps
+   * - global route
+     - 886 s
+     - no overflow, 1,023,727 um; 511 hold buffers; setup +5.18 ps with the drift margins in, hold +4.00 ps; no
+       slew violation; port registers +35.1 ps on ``core_clk``, -1.2 ps on ``fabric_clk``; ``grt: gate passed``
+   * - detailed route
+     - 9,282 s, 36.9 GB
+     - violations 26,030 after the initial route, then 4,150, 2,995, 109, 9, 1, 1 and 0 after the seventh
+       optimization pass; 865,262 um of wire, 941,423 vias. Each of the first three passes took about a quarter
+       longer than in rel20-a (35, 53 and 34 min against 28, 41 and 27)
+   * - fill
+     - 14 s
+     -
+   * - swap ECO
+     - 317 s
+     - on the flow's extraction: setup +4.46 ps before, +9.26 ps after one input buffer (``input870``) was swapped
+       to SLVT; hold +0.01 ps; no slew or capacitance violation; 5,973 SLVT cells of 84,562 (7.06%)
+   * - hold ECO
+     - 199 s
+     - no hold miss with the test inputs free (+0.01 ps), so the database is unchanged
+   * - final
+     - 162 s
+     - port registers +30.4 ps on ``core_clk`` (0 of 1,350 over 40 ps) and +1.1 ps on ``fabric_clk`` (0 of 82)
+
+So 1,491 hold buffers stood before detailed routing (980 at the stitch, 511 at global route).
+
+``make views`` wrote the abstract and the pin order of the four edges equal, byte for byte, to the committed ones.
+The timing models, the base-layer digest (234,892 instances in 239 masters, 840 spare cells) and the spare-cell
+list changed with the layout, and ``make update-views`` committed them.
+
+Sign-off of rel20-b
+~~~~~~~~~~~~~~~~~~~
+
+``RECORD=1 make signoff NUM_CORES=8`` at commit 181981d, in the working clone, recorded both configurations'
+figures in ``runs/signoff.csv``:
+
+- 1.0 GHz: SIGNOFF FAIL, 26 passed; failed: ``clocks``; open: ``bench`` (the workload run, 1.994 a cycle),
+  ``coverage`` (the run it stops) and ``goals`` (no lookups figure); frozen, antenna, levels and record not
+  applicable. ``crossings`` passed 8 of 8: the fabric reset synchronizer's first stage now feeds its second stage
+  alone. Setup +9.27 ps at SS, +175.2 at TT and +268.6 at FF in func, +173.9, +437.6 and +585.5 in shift; hold
+  +2.66, +2.15 and +0.01 ps in both modes; port registers within 22.0 ps at SS and 30.4 ps at FF of the
+  ``core_clk`` mean (382.6 ps at SS); worst data slew 304.6 ps against 320; IR drop 1.51% on VDD and 1.57% on VSS;
+  131.1 mW on the workload run at TT (both estimates); DRC clean beyond 81,484 stock markers on the default draw;
+  0 router violations; gate simulation 22 of 22, faults 13 of 13, mutants 30 of 30 and 20 of 20.
+- ``clocks`` failed on slew at TT in both modes: 87.8 ps against 60 at ``u_bank2/write_tag_words[40]``, 13 of
+  12,955 clock pins over. All 13 are the flops of one leaf net, ``clknet_4_2__leaf_u_bank2/write_clk`` (15.6 fF in
+  the final SPEF, against 4.6 and 6.9 fF for two of its sibling leaves), whose ``BUFx16f`` the tree placed at
+  (176.5, 148.8) um, about 28 um from its flops at x 145.8 to 153.6 um and y 158.5 to 168.5 um. The buffer has not
+  moved since the tree stage, whose check on estimated parasitics read 56.8 ps at worst at SS, under 60. No later
+  stage checks the clock slew, so the routed figure was first seen at sign-off. The row is now in
+  ``signoff/pending``; the mend is a scripted ECO that moves the buffer to its flops and routes its two nets again.
+- 1.1 GHz on the same build: SIGNOFF FAIL, 24 passed, on the same ``clocks`` item; open and listed: ``slack`` (setup at SS
+  -81.7 ps at 0.909 ns, 1,429 of 27,599 endpoints, -34.76 ns in all, worst from ``u_spine/u_table/state[17]`` to a
+  snoop queue's clock-gate enable), ``gatesim`` (the workload run at 1.981 a cycle on the synthesized netlist and
+  1.983 on the final one), ``power`` and ``ir`` (no activity), ``mutants`` (the base run at 1.983). ``crossings``
+  passed 8 of 8.
+
+``make model-check`` on rel20-b's SS model: 26 of 32 figures differ from the flat block by more than 2% of the
+period; the largest earliest clock-to-output difference is +75.9 ps (``scan_out[11]``), and ``ahb_hreadyout``'s
+is +72.5 ps.
+- Own scripts: scan shift simulation through all 17 chains (chain 16 of 95 flops included), four-state reset
+  simulation and final checks passed (SLVT 7.06%, 5,973 of 84,562 cells; outline; straps; 17 chains with the 70
+  spare flops off them).
+
+The pending row for the clock slew was written after this record run, so the run reads ``clocks`` as failed;
+``runs/rel20b_signoff.txt`` has both consoles.
