@@ -7,16 +7,17 @@ credit-based link to the memory controller, and has AHB-Lite registers. A 576-bi
 crosses it with one register stage. The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 Release 1.4 (commit 18a479b) is the release that is signed off. Main carries release 1.4's function in its RTL,
-with two mends of the AHB-Lite slave that the locked bench of release 2.0 asks for, and the flow of release 2.0.
-Three attempts at the 1.1 GHz speed grade (0.909 ns) missed; the last one, grade-3, stopped at the global-route gate
-20.3 ps short on the pending table's offer through a spine lane. So the flow closes the layout at 1.0 GHz, and the
-speed grade stays open. That layout, run rel20-a, is routed with 0 violations and has its views. Its sign-off at
-1.0 GHz ends SIGNOFF OPEN (26 passed) on four listed items: the workload run at 1.994 responses a cycle against 2.0,
-the goal and the coverage run that it stops, and the ``crossings`` item of the fabric reset synchronizer. The
-1.1 GHz configuration on the same layout misses setup by 83.8 ps, and its gate-level workload runs give 1.981 and
-1.983 a cycle. Main's layout is therefore not signed off.
+with the AHB-Lite slave's mends that the locked bench of release 2.0 asks for (the slave now decides a fabric
+reset from its synchronized reset alone), and the flow of release 2.0. Three attempts at the 1.1 GHz speed grade
+(0.909 ns) missed; the last one, grade-3, stopped at the global-route gate 20.3 ps short on the pending table's
+offer through a spine lane. So the flow closes the layout at 1.0 GHz, and the speed grade stays open. That layout,
+run rel20-b, is routed with 0 violations and has its views. Its sign-off at 1.0 GHz ends SIGNOFF FAIL (26 passed)
+on one clock slew miss, 87.8 ps against 60 at TT on the 13 flops of one leaf net, now listed, besides the listed
+workload run at 1.994 responses a cycle against 2.0 and the goal and coverage run that it stops. ``crossings``
+passes in both configurations. The 1.1 GHz configuration on the same layout misses setup by 81.7 ps, and its
+gate-level workload runs give 1.981 and 1.983 a cycle. Main's layout is therefore not signed off.
 
-![Routed design, run rel20-a](runs/final.png)
+![Routed design, run rel20-b](runs/final.png)
 
 Cells of the routed design by unit: macros in grey, banks in blue, the pending table in red, the spine lanes in pink,
 crossbar and snoop generator in orange, ports in green, registers in purple, the passing bus in brown, and the 70
@@ -24,46 +25,47 @@ spare-cell clusters in black (drawn larger than they are).
 
 ## Targets and results
 
-Figures are from run rel20-a, main's layout at 1.0 GHz, unless a row names another run. Rel20-a is
-``make build/flow/final.odb NUM_CORES=8`` from synthesis at commit 2b20885 (the flow files are the same at
-543389b), then ``make views``, ``make update-views`` and ``RECORD=1 make signoff NUM_CORES=8`` with 543389b's files,
-in the working clone, and a second record run of the 1.1 GHz configuration alone (record *Closing the 1.1 GHz speed grade*, section *Rel20-a, the layout at 1.0 GHz*). It is
-not signed off: SIGNOFF OPEN at 1.0 GHz and at 1.1 GHz. Rows that name rel-14 give release 1.4's signed-off figures
+Figures are from run rel20-b, main's layout at 1.0 GHz, unless a row names another run. Rel20-b is
+``make build/flow/final.odb NUM_CORES=8`` from synthesis at commit a75ea38, then ``make views``, ``make
+update-views`` and ``RECORD=1 make signoff NUM_CORES=8`` at commit 181981d in the working clone (the flow files and
+RTL are the same; record *Closing the 1.1 GHz speed grade*, section *Rel20-b, the layout after the slave's mend*).
+It is not signed off: SIGNOFF FAIL at 1.0 GHz and at 1.1 GHz on the clock slew miss, which is now listed. The
+figures and records are committed at 061aa66. Rows that name rel-14 give release 1.4's signed-off figures
 (``runs/rel14_signoff.txt``). The SRAM macros have only a typical view, so power, IR drop and every path through a
 macro are estimates.
 
 | target | limit | result | status |
 |---|---|---|---|
-| sustained lookups per cycle, workload run | at least 2.0 | main's bench, run bench-35, with every cold request on a new line: 1.994 at 1.0 ns and 2.048 at the 1.1 GHz grade's clocks (0.909/2.5 ns); 1.983 at 0.909 ns in the mutant build's base run; rel20-a's sign-off: 1.994 | missed at 1.0 GHz |
+| sustained lookups per cycle, workload run | at least 2.0 | main's bench, runs bench-35 and bench-40, with every cold request on a new line: 1.994 at 1.0 ns and 2.048 at the 1.1 GHz grade's clocks (0.909/2.5 ns); 1.983 at 0.909 ns in the mutant build's base run; rel20-b's sign-off: 1.994 | missed at 1.0 GHz |
 | hit latency, every bank | at most 8 cycles | 6 on each of banks 0 to 7, in the RTL bench and in sign-off's gate-level runs of the synthesized and the final netlist (gatesim 22 of 22) | met |
 | hit latency spread between banks and edges | 0 | 0 | met |
 | passing bus latency | exactly 1 cycle | 1 | met |
 | outline | frozen die 263.25 x 210.60 um | 263.25 x 210.60 um (55,440 um2) | met |
-| setup slack, func | at least 0 at SS, TT and FF | +7.2 ps at SS, +179.9 at TT, +270.0 at FF; at the 1.1 GHz grade's 0.909 ns -83.8 ps at SS (1,829 endpoints) | met at 1.0 GHz, missed at 1.1 GHz |
-| setup slack, shift | at least 0 | +125.1 ps at SS, +413.8 at TT, +575.3 at FF, with ``fabric_rst_n`` held high in shift (the first record run failed at -3.12 ns from that pin to ``ahb_hreadyout``) | met |
-| hold slack, both modes | at least 0 | +14.7 ps at SS, +8.7 at TT, +2.5 at FF | met |
-| setup at SS before the ECO stages, flow's extraction | within 10 ps of zero | +7.18 ps | met |
-| hold at FF before the hold ECO, both modes, flow's extraction | at least 0 | -0.66 ps; three threshold swaps in ``u_bank3`` and ``u_bank1`` gave +2.50 (rel-14's database: -2.97) | missed |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst data slew 318.1 ps against 320 at SS | met |
-| worst data slew | at least 10% under the 320 ps limit | 318.1 ps at SS (``output1506/Y``) | missed |
-| clock slew | at most 60 ps at TT | 44.2 ps, no clock pin over | met |
-| clock skew at port registers | 5% of the period (aim 40 ps) | 20.5 ps at SS, 26.5 at FF on ``core_clk``; 1.8 ps on ``fabric_clk`` | met |
-| clock insertion, ``core_clk`` mean at SS | planned well below 478 ps | 368.6 ps | met |
-| SRAM clock lead | about 60 ps (window 50 to 70) ahead of the driving flops | 52.6 to 64.0 ps, all 16 in the window, at the tree stage; not measured once routed (rel-13: 54.4 to 78.2 ps, 11 of 16, an estimate) | met before routing, open once routed |
-| spare cells | about 1% of the cells, in clusters of about ten | 840 cells in 70 clusters of 12 (0.99% of 84,961), listed in ``views/spare_cells.txt`` | met |
-| SLVT share | at most 25% | 7.27% (6,180 of 84,961 cells) | met |
+| setup slack, func | at least 0 at SS, TT and FF | +9.3 ps at SS, +175.2 at TT, +268.6 at FF; at the 1.1 GHz grade's 0.909 ns -81.7 ps at SS (1,429 endpoints) | met at 1.0 GHz, missed at 1.1 GHz |
+| setup slack, shift | at least 0 | +173.9 ps at SS, +437.6 at TT, +585.5 at FF, with ``fabric_rst_n`` held high in shift (review row A5) | met |
+| hold slack, both modes | at least 0 | +2.66 ps at SS, +2.15 at TT, +0.01 at FF | met, with almost no margin at FF |
+| setup at SS before the ECO stages, flow's extraction | within 10 ps of zero | +4.46 ps | met |
+| hold at FF before the hold ECO, both modes, flow's extraction | at least 0 | +0.01 ps, so the hold ECO changed nothing (rel20-a: -0.66; rel-14's database: -2.97) | met, with almost no margin |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst data slew 304.6 ps against 320 at SS | met |
+| worst data slew | at least 10% under the 320 ps limit | 304.6 ps at SS (``input248/A``) | missed |
+| clock slew | at most 60 ps at TT | 87.8 ps on 13 of 12,955 clock pins, all on one leaf net (``u_bank2`` tag write registers); listed | missed |
+| clock skew at port registers | 5% of the period (aim 40 ps) | 22.0 ps at SS, 30.4 at FF on ``core_clk``; 1.1 ps on ``fabric_clk`` | met |
+| clock insertion, ``core_clk`` mean at SS | planned well below 478 ps | 382.6 ps | met |
+| SRAM clock lead | about 60 ps (window 50 to 70) ahead of the driving flops | 51.6 to 63.7 ps, all 16 in the window, at the tree stage; not measured once routed (rel-13: 54.4 to 78.2 ps, 11 of 16, an estimate) | met before routing, open once routed |
+| spare cells | about 1% of the cells, in clusters of about ten | 840 cells in 70 clusters of 12 (0.99% of 84,562), listed in ``views/spare_cells.txt`` | met |
+| SLVT share | at most 25% | 7.06% (5,973 of 84,562 cells) | met |
 | routing layers | signals M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker | met |
 | DRC and LVS | no marker beyond a stock block's | DRC passes, 0 opens and 0 shorts | met |
-| static IR drop | within 3% per rail | 1.51% on VDD, 1.53% on VSS (estimate) | met |
-| power, workload run at TT | reported | 130.9 mW (estimate) | reported |
-| scan | about 16 core chains and one fabric chain | 15 core chains of 799 flops, one of 800 and a fabric chain of 94; scan shift simulation passes on all 17; the 70 spare flops are off the chains | met |
+| static IR drop | within 3% per rail | 1.51% on VDD, 1.57% on VSS (estimate) | met |
+| power, workload run at TT | reported | 131.1 mW (estimate) | reported |
+| scan | about 16 core chains and one fabric chain | 15 core chains of 799 flops, one of 800 and a fabric chain of 95; scan shift simulation passes on all 17; the 70 spare flops are off the chains | met |
 | coverage | 90% of lines and branches | not measured at 1.0 GHz, where the workload run fails; 99.8% of lines and 98.9% of branches in the 1.1 GHz configuration (run bench-35) | open at 1.0 GHz |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at 1.0 GHz; at 1.1 GHz the mutant build's base run fails on the workload (run bench-35) | met at 1.0 GHz, open at 1.1 GHz |
-| hold buffers before detailed routing | below 2,000 | 1,429 (937 at the stitch, 492 at global route); rel-14's database 2,231 | met |
-| detailed routing time, 8 threads | under 1 hour, and the spare cells to add at most 5% to clean-12's 2 h 1 min | 1 h 57 min (7,046 s), 0 violations, 864,711 um of wire, 36.5 GB, with nothing else running (rel-14: 1 h 47 min) | missed the hour; met against clean-12 |
-| cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,880 synthesized, 84,961 placed and routed | plan corrected |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at 1.0 GHz; at 1.1 GHz the mutant build's base run fails on the workload (runs bench-35 and bench-40) | met at 1.0 GHz, open at 1.1 GHz |
+| hold buffers before detailed routing | below 2,000 | 1,491 (980 at the stitch, 511 at global route); rel-14's database 2,231 | met |
+| detailed routing time, 8 threads | under 1 hour, and the spare cells to add at most 5% to clean-12's 2 h 1 min | 2 h 35 min (9,282 s), 0 violations, 865,262 um of wire, 36.9 GB, with nothing heavy beside it; each of the first three passes took about a quarter longer than in rel20-a (1 h 57 min) | missed |
+| cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,590 synthesized, 84,562 placed and routed | plan corrected |
 | ECO stage that can add a cell | new cells routed with LVS and DRC clean | hold buffers routed alone with LVS clean and hold met, but 353 spacing violations against the parked nets (clean-8); off by default | missed |
-| sign-off | SIGNOFF PASS | rel20-a: SIGNOFF OPEN at 1.0 GHz (26 passed; bench, coverage, crossings and goals open) and SIGNOFF OPEN at 1.1 GHz (24 passed; slack, gatesim, power, ir, mutants and crossings open, all listed); release 1.4: SIGNOFF PASS (run rel-14) | met in release 1.4; open on main |
+| sign-off | SIGNOFF PASS | rel20-b: SIGNOFF FAIL at 1.0 GHz (26 passed; clocks failed on the slew miss, now listed; bench, coverage and goals open) and SIGNOFF FAIL at 1.1 GHz (clocks as at 1.0 GHz; slack, gatesim, power, ir and mutants open, all listed); ``crossings`` passes in both; release 1.4: SIGNOFF PASS (run rel-14) | met in release 1.4; open on main |
 
 ## Releases
 
@@ -74,7 +76,7 @@ macro are estimates.
 | 1.2 | b0ee75e | run clean-11 | SIGNOFF PASS, signed off |
 | 1.3 | 7e4a302 | run rel-13 (``runs/signoff.csv`` records its figures, 0994cda) | SIGNOFF PASS, signed off |
 | 1.4 | 18a479b | run rel-14 (``runs/rel14_signoff.txt``); ``frozen`` against 1.3: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 47 | SIGNOFF PASS, signed off (both configurations) |
-| 2.0, main's layout | 543389b | run rel20-a (``runs/rel20a_signoff.txt``, record *Closing the 1.1 GHz speed grade*) | SIGNOFF OPEN at 1.0 GHz and at 1.1 GHz, not signed off and not released |
+| 2.0, main's layout | 061aa66 | run rel20-b (``runs/rel20b_signoff.txt``, record *Closing the 1.1 GHz speed grade*) | SIGNOFF FAIL at 1.0 GHz and at 1.1 GHz on a clock slew miss, now listed; not signed off and not released |
 
 Release 1.3 is handed off from rel-13's routed database, built in one straight run from an empty build folder with
 sign-off's ``lock`` check running. Against 1.2 it has 70 clusters of spare cells for metal-only changes (the
@@ -98,9 +100,9 @@ Commit 18a479b keeps the ECO as it was, with its patches, scripts, make targets,
 in ``eco/``. Checking out 18a479b and running ``make signoff`` rebuilds release 1.3 and signs it off, then makes
 release 1.4's ECO on that database and signs off release 1.4 with the ECO's configuration. Main has since taken
 release 1.4's function into its RTL and bench and dropped the ECO, so neither release is rebuilt from main.
-On main, ``runs/signoff.csv`` holds the figures of rel20-a's record runs in both configurations, which replaced
-release 1.3's. Commit 18a479b keeps release 1.3's rows with release 1.4's ``dagupan_dir_eco`` rows. The release bars (``make signoff-release``) allow nothing open, so they have not been run on
-rel20-a.
+On main, ``runs/signoff.csv`` holds the figures of rel20-b's record runs in both configurations, which replaced
+rel20-a's and, before them, release 1.3's. Commit 18a479b keeps release 1.3's rows with release 1.4's ``dagupan_dir_eco`` rows. The release bars (``make signoff-release``) allow nothing open, so they have not been run on
+rel20-a or rel20-b.
 
 A checkout holds branch main and no tags, so each release is named by its commit alone. To rebuild a release, check
 out its commit and run ``make signoff``: every stage is rebuilt from that commit's files, and sign-off judges the
@@ -122,22 +124,28 @@ Closed:
 * release 1.4, halt on error as a metal-only ECO on release 1.3's routed database (run record *Halt on error
   ECO*), with its specification change, bench run, planted faults, ECO script, views and integration notes, all
   kept at 18a479b. Main has its function in the RTL and bench, and its planted faults in ``tests/cases``;
-* main's layout at 1.0 GHz, run rel20-a: routed with 0 violations after 1,429 hold buffers (937 at the stitch, 492
-  at global route, under the 2,000 aimed at; rel-14's database had 2,231), setup +7.18 ps before the ECO stages,
-  and sign-off at 1.0 GHz passing every check but the four listed items (26 passed), the scan shift, four-state
-  reset and final checks included. Its abstract and pin order files are byte for byte those of releases 1.3 and
-  1.4, and ``views/`` holds its timing models, base-layer digest and spare-cell list. The integration notes give
-  what changes for the parent (section *Release 2.0 layout (run rel20-a)*);
-* the shift SDC holds ``fabric_rst_n`` high, as the tester does while it shifts: rel20-a's first record run failed
-  shift setup at -3.12 ns from that pin, past its synchronizer, to ``ahb_hreadyout`` (review row A5);
+* the AHB-Lite slave decides a fabric reset from its synchronized reset alone (review row A6): a transfer taken in
+  the reset gets one wait state, as the locked bench now allows, and no reset pin or synchronizer first stage
+  reaches anything but its next stage. ``crossings`` passes 8 of 8 in both configurations on rel20-b, and its row
+  is gone from ``signoff/pending``. ``errors`` and ``resets`` pass seeds 1 to 3 at both grades, the new
+  ``fault_reset_wait_states`` (two wait states) fails ``resets`` 4 of 4, and faults are 13 of 13 in both
+  configurations (run bench-40 and rel20-b's sign-off);
+* main's layout at 1.0 GHz, run rel20-b: routed with 0 violations after 1,491 hold buffers (980 at the stitch, 511
+  at global route, under the 2,000 aimed at), setup +4.46 ps before the ECO stages and hold +0.01 ps before the
+  hold ECO, and sign-off at 1.0 GHz passing every check but clocks and the listed items (26 passed), the scan
+  shift, four-state reset and final checks included. Its abstract and pin order files are byte for byte those of
+  releases 1.3 and 1.4, and ``views/`` holds its timing models, base-layer digest and spare-cell list. The
+  integration notes give what changes for the parent (section *Release 2.0 layout (run rel20-b)*);
+* the shift SDC holds ``fabric_rst_n`` high, as the tester does while it shifts, since in scan mode the pin reaches
+  ``ahb_hreadyout`` through the slave's reset wait term (review row A5);
 * the spare cells: 840 cells in 70 clusters, FIRM through every stage, listed with their places, with the spare
   flops on the clock tree and off the chains;
 * the specification (``doc/plan.rst``) with its frozen outline, clock trees, scan order, spare cells, margins and ECO
   stages; the interface (``doc/interface.rst``); the review table (``doc/design_review.rst``) and the integration
   notes (``doc/integration.rst``);
-* the RTL, with one fix since clean-1 (review row T2), release 1.4's halt on error and the AHB-Lite slave's two
+* the RTL, with one fix since clean-1 (review row T2), release 1.4's halt on error and the AHB-Lite slave's
   mends, and the bench, mutants, coverage and planted faults, all in CI;
-* on rel20-a at 1.0 GHz: setup and hold at every corner in both modes, clock slew, port skew and insertion,
+* on rel20-b at 1.0 GHz: setup and hold at every corner in both modes, port skew and insertion, crossings,
   equivalence, structure, power, IR drop, DRC and LVS, the outline and the scan chains;
 * the hand-off views and releases 1.0 to 1.4;
 * the release bars in ``make signoff``: a layout's first run records its figures, and ``make signoff-release``
@@ -151,7 +159,7 @@ Closed:
   eviction of a miss's own fill (seeds 11 and 31 of 40 failed before). Every test passed at nine clock pairs with
   seeds 1 to 10 (990 runs), and each of the three planted faults failed all 90 halt runs;
 * the 1.1 GHz configuration (``signoff/dagupan_dir_fast.toml``) on the bench: bench 15 of 15 and coverage 99.8% and
-  98.9% in rel20-a's sign-off, faults 13 of 13 (run bench-35), and gate simulation 22 of 22;
+  98.9% in rel20-b's sign-off, faults 13 of 13 (runs bench-35 and bench-40);
 * the speed grade's flow mends, each in its own commit (record *Closing the 1.1 GHz speed grade*): the SDC takes
   the core period and every ``set_max_delay`` bound from each configuration's modes (``sdc`` passed in both on
   grade-1's placement); placement gives SLVT to the paths its repair leaves failing (speed-1's -49.0 ps closed at
@@ -162,28 +170,29 @@ Closed:
   passes over a port (record *Hold ECO on a port path*);
 * one shared sign-off file for both grades, with the eight hand mutants of the halt logic as faults pinned to the
   runs that caught them, and ``make signoff`` for both configurations;
-* the AHB-Lite slave's two mends for the locked bench of release 2.0 (record *AHB-Lite slave in reset, and the
-  workload*): a read that ends with ERROR returns 0, and a transfer taken in a fabric reset while the pin is low
-  ends at once. ``errors`` and ``resets`` pass seeds 1 to 3 at both grades, each mend has a planted fault that the
-  bench catches, and faults are 13 of 13 in both configurations (run bench-35; 13 of 13 again in rel20-a's
-  sign-off at 1.0 GHz);
+* the AHB-Lite slave's mends for the locked bench of release 2.0 (record *AHB-Lite slave in reset, and the
+  workload*): a read that ends with ERROR returns 0, and a transfer taken in a fabric reset ends OKAY with no
+  effect after one wait state. Each mend has a planted fault that the bench catches (runs bench-35 and bench-40);
 * the global-route gate: the stage fails and writes no ``5_1_grt.odb`` when setup with the margins is below 0 or a
-  port register is past 40 ps, and ``tests/grt_gate.sh`` shows it stop (run gate-35). Rel20-a passed it at
-  +5.73 ps;
+  port register is past 40 ps, and ``tests/grt_gate.sh`` shows it stop (run gate-35). Rel20-b passed it at
+  +5.18 ps;
 * CI on a clean checkout with an empty HOME (see Building and testing).
 
 Open:
 
 * the workload on the plan's stream, with every cold request on a new line: 1.994 responses a cycle at 1.0 GHz
-  against 2.0 (run bench-35 and rel20-a's sign-off), 2.048 at the 1.1 GHz grade's clocks, and 1.983 there in the
+  against 2.0 (runs bench-35 and bench-40 and rel20-b's sign-off), 2.048 at the 1.1 GHz grade's clocks, and 1.983 there in the
   mutant build's base run. The design is unchanged, and ``signoff/pending`` lists the workload run, its goal, the
   1.0 GHz coverage run and the 1.1 GHz mutant run that it stops;
-* sign-off's ``crossings`` check, in both configurations: the first flop of the fabric reset synchronizer also
-  feeds ``ahb_hreadyout`` and the slave's state, which the locked bench's ``resets`` run needs (review row A2). It
-  is listed in ``signoff/pending``;
-* the 1.1 GHz speed grade (record *Closing the 1.1 GHz speed grade*): on rel20-a's layout its configuration ends
-  SIGNOFF OPEN (24 passed), with setup at SS -83.8 ps at 0.909 ns on 1,829 endpoints, worst from ``u_spine/u_table/bank[7]``
-  to a snoop queue's clock-gate enable (listed in ``signoff/pending``). Grade-1 and grade-3 stopped at the
+* clock slew on rel20-b: 87.8 ps at TT against 60 on 13 of 12,955 clock pins, all the flops of one leaf net of
+  the ``u_bank2`` tag write registers' gated clock (``clknet_4_2__leaf_u_bank2/write_clk``, 15.6 fF). The tree
+  put that net's ``BUFx16f`` about 28 um from its flops; the tree stage's estimate read under 60 ps at SS, and
+  no flow stage checks the routed clock slew. It fails ``clocks`` in both configurations and is listed in
+  ``signoff/pending``. The mend is a scripted ECO on the routed database that moves the buffer to its flops and
+  routes its two nets again, then a sign-off run; neither was made in this session;
+* the 1.1 GHz speed grade (record *Closing the 1.1 GHz speed grade*): on rel20-b's layout its configuration misses
+  setup at SS by 81.7 ps at 0.909 ns on 1,429 endpoints, worst from ``u_spine/u_table/state[17]`` to a snoop
+  queue's clock-gate enable (listed in ``signoff/pending``; rel20-a: -83.8 ps). Grade-1 and grade-3 stopped at the
   global-route gate on the pending table's state paths (grade-3: -30.27 ps with the drift margins in, -20.27 ps
   without), and grade-2, on the RTL before the slave's mends, routed but was lost with its machine before
   sign-off. The best period on the present RTL is about 0.930 ns at SS on global-route parasitics (an estimate).
@@ -192,30 +201,31 @@ Open:
 * release 2.0 itself: with items listed open, the release bars can't pass, so no straight release run was made,
   and its sign-off runs are record runs. Besides sign-off's default draw of DRC windows, seeds 2, 3 and 4 drew
   other windows and passed (run drc-20);
-* hold before the hold ECO stage: -0.66 ps at FF on rel20-a's flow extraction (rel-14's database: -2.97 ps); the
-  hold ECO's three swaps mended it (+2.50 ps). A D-class margin from the worst drift of three runs (about 14 ps)
-  is the next step (``runs/drift.rst``);
-* the worst data slew: 318.1 ps at SS on rel20-a, against the aim of 10% under the 320 ps limit;
-* detailed routing takes 1 h 57 min in rel20-a (1 h 47 min in rel-14), against the target of one hour
-  (``runs/routing_time.rst``);
-* the SRAM clock lead once routed: the branches are aimed on placement parasitics; rel20-a's leads were not
+* hold margin: rel20-b's worst hold at FF is +0.01 ps at sign-off and on the flow's extraction, so the hold ECO
+  had nothing to do (rel20-a: -0.66 ps before it; rel-14's database: -2.97 ps). A D-class margin from the worst
+  drift of three runs (about 14 ps) is the next step (``runs/drift.rst``);
+* the worst data slew: 304.6 ps at SS on rel20-b, against the aim of 10% under the 320 ps limit;
+* detailed routing takes 2 h 35 min in rel20-b (1 h 57 min in rel20-a, 1 h 47 min in rel-14), against the target
+  of one hour (``runs/routing_time.rst``);
+* the SRAM clock lead once routed: the branches are aimed on placement parasitics; rel20-b's leads were not
   measured once routed, and 11 of rel-13's 16 routed leads were in the 50 to 70 ps window (54.4 to 78.2 ps). No
   setup or hold path misses at a macro pin;
 * an ECO stage that can add a cell with DRC clean (``runs/eco.rst``); it is off by default;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
-  is optimistic. The integration notes give the margins the parent must add (``make model-check``); on rel20-a's
-  model the ``fabric_clk`` output margin must rise from 25 to 55 ps;
+  is optimistic. The integration notes give the margins the parent must add (``make model-check``); on rel20-b's
+  model the ``fabric_clk`` output margin must rise from 25 to 75 ps, the ``scan_out`` one from 70 to 80 ps and the
+  ``fabric_clk`` input setup one from 20 to 25 ps;
 * the bench's remaining weaknesses (``runs/bench_clocks.rst``, *Left as they are*): the edge of a ``CONTROL`` write
   is checked in the halt run alone, and the tracker checks a victim write after a miss's own fill by its summary
   alone. Sign-off's mutant draw has no mutant in the halt logic, and the eight hand mutants now run in CI as
   faults;
 * the route scripts for a metal-only change in ``eco/`` (*Routing a metal-only change*). They were last run in
-  release 1.4's ECO stage and not since in their present form, with the change in a session of its own. The 60 nm
+  release 1.4's ECO stage, at commit 18a479b, and not since in their present form, with the change in a session of its own. The 60 nm
   reach of their parked-net check covers the spacing rules of M2 to M7 as read from the LEF, so a rule with a
   longer reach would go unchecked, and they repeat about eleven lines of the flow files.
 
 The design is signed off as release 1.4 (run rel-14, commit 18a479b), and release 1.3 was rebuilt and signed off
-in the same run. Main's own layout, rel20-a, is not signed off.
+in the same run. Main's own layout, rel20-b, is not signed off.
 
 ## Building and testing
 
@@ -223,8 +233,8 @@ The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants,faults`` with the planted faults
 and hand mutants of ``tests/cases``, the bench of the 1.1 GHz configuration, the four-state reset simulation, the
 flow through placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan
-check. On a clean checkout of 543389b with an empty HOME it passed in 22 min 41 s (7 steps: bench 345 s, placement
-834 s), while a sign-off run and a DRC run used the same machine. Its bench step reads bench and coverage as open (the workload run at
+check. On a clean checkout of 181981d with an empty HOME it passed in 17 min 57 s (7 steps: bench 296 s, placement
+662 s), while the flow's clock tree and scan stitch stages ran on the same machine. Its bench step reads bench and coverage as open (the workload run at
 1.0 GHz and the coverage run it stops, both in ``signoff/pending``) and mutants and faults as passed.
 
 The 1.1 GHz speed grade's limits are locked (``signoff/dagupan_dir_fast.limits.toml``), and its configuration runs
@@ -269,7 +279,7 @@ KLayout with its Python module (``$PYTHON_EXE``), and rumur from Debian's packag
 | ``flow/`` | synthesis settings and our own OpenROAD stages |
 | ``scripts/`` | CI steps, floorplan and final checks, bump feed points, pin order, model check, sign-off script, layout picture, the speed grade's design description |
 | ``signoff/`` | sign-off configurations at 1.0 GHz and at 1.1 GHz and the file they share, the specification's limits for each, open items |
-| ``views/`` | the hand-off abstract and pin order (unchanged since release 1.0), and rel20-a's timing models, base-layer digest and spare-cell list, written by ``make update-views`` |
+| ``views/`` | the hand-off abstract and pin order (unchanged since release 1.0), and rel20-b's timing models, base-layer digest and spare-cell list, written by ``make update-views`` |
 | ``eco/`` | the route of the nets that a metal-only change touched, outside the default flow |
 | ``doc/`` | specification, interface, review table, integration notes |
 | ``runs/`` | run table and records |
