@@ -645,5 +645,5 @@ against the plan's gate.
        and the next edge, at which the synchronized reset holds the pin as the first flop took it at the edge of
        the address phase, ends or serves it (row A2). A synchronizer's first flop feeds only its second flop, and
        in functional mode each reset pin feeds only its synchronizer's first flop.
-     - Sign-off's ``crossings`` in both configurations on run rel20-b's layout; bench ``errors`` and ``resets``,
-       seeds 1 to 3 at both grades (run bench-40).
+     - Sign-off's ``crossings``: 8 of 8 in both configurations on run rel20-b's layout, where rel20-a's failed;
+       bench ``errors`` and ``resets``, seeds 1 to 3 at both grades (run bench-40).

@@ -233,8 +233,8 @@ The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants,faults`` with the planted faults
 and hand mutants of ``tests/cases``, the bench of the 1.1 GHz configuration, the four-state reset simulation, the
 flow through placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan
-check. On a clean checkout of 181981d with an empty HOME it passed in 17 min 57 s (7 steps: bench 296 s, placement
-662 s), while the flow's clock tree and scan stitch stages ran on the same machine. Its bench step reads bench and coverage as open (the workload run at
+check. On a clean checkout of df9bca0 with an empty HOME it passed in 21 min 53 s (7 steps: bench 261 s, placement
+864 s), while a sign-off run of ``clocks`` used the same machine (181981d: 17 min 57 s). Its bench step reads bench and coverage as open (the workload run at
 1.0 GHz and the coverage run it stops, both in ``signoff/pending``) and mutants and faults as passed.
 
 The 1.1 GHz speed grade's limits are locked (``signoff/dagupan_dir_fast.limits.toml``), and its configuration runs
