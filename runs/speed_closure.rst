@@ -620,4 +620,5 @@ is +72.5 ps.
   spare flops off them).
 
 The pending row for the clock slew was written after this record run, so the run reads ``clocks`` as failed;
-``runs/rel20b_signoff.txt`` has both consoles.
+``runs/rel20b_signoff.txt`` has both consoles. With the row in, ``signoff run signoff/dagupan_dir.toml --only
+clocks`` on the same build reads ``clocks`` OPEN, 14 of 16, the two TT slew items listed (SIGNOFF PARTIAL).
