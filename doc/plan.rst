@@ -484,7 +484,7 @@ shift order, is written with the stitched database.
      - ``scan_in[15]``, ``scan_out[15]``
    * - 16
      - ``fabric_clk``
-     - 94
+     - 95
      - ``scan_in[16]``, ``scan_out[16]``
 
 Floorplan
