@@ -563,7 +563,9 @@ flops spread over 30 x 16 um, had 89 ps of slew while its BUFx12 driver's output
 came from the leaf wire. A wire's delay grows with the square of its length, so a leaf spread over at most 20 um
 should see less than half of that wire's share. Leaves are therefore limited to 10 flops within 20 um, and they
 are driven by SLVT buffers from BUFx8 to BUFx16f. The SLVT buffers also shorten the insertion delay, which is the
-part of every path that the 5% derates act on. On placement parasitics the mean insertion delay at SS is 452 ps.
+part of every path that the 5% derates act on. On placement parasitics the mean insertion delay at SS is 452 ps. The
+tree builder may still leave a leaf's buffer far from its flops, and only routing shows what that costs: the
+clock ECO stage on the routed database mends such leaves (see Routing and ECO).
 
 The tree builder leaves a few flops on trunk nets that drive many leaf buffers. Such a net is long and heavily
 loaded, so its flop missed the slew limit (114 ps at TT in run clean-6). After the tree is built, each flop that
@@ -711,7 +713,18 @@ above the implant, so no wire and no logic cell moves. It runs in two sessions:
    driver of every pin over its slew limit the SLVT flavour of its cell, for up to three rounds. It stops with an
    error if any cell was added, removed or resized to another drive, and places the fillers again.
 
-The hold ECO stage after it (``5_5_eco_hold``, ``flow/eco_hold.tcl`` and its helpers) extracts the swapped database
+The clock ECO stage (``5_4_eco_clock``, ``flow/eco_clock.tcl``) follows. No earlier stage sees routed clock slew,
+which the tree stage only estimates from placement. The stage extracts the database and reads the slew at every
+register clock pin at TT, the corner at which the specification limits it to 60 ps (``flow/eco_clock_slew.tcl``).
+For each clock net with a pin over 55 ps it places a buffer of the net's driver's master at the middle of the net's
+register clock pins, every other cell locked, moves those pins onto the new buffer's output and leaves the old net
+to drive the new buffer and the tree's load cells. Moving the old buffer to its flops instead would clock them
+earlier, and with the sharper edge their clock-to-output falls too. Only the touched nets are routed, by the route
+of a metal-only change (``eco/route_nets.tcl``: the nets near the change kept as fixed wiring, the others parked,
+and every new shape checked for reach against the parked ones). The fillers then go back in, and the result is
+extracted and read again. With no pin over 55 ps the stage writes the database unchanged.
+
+The hold ECO stage after it (``5_5_eco_hold``, ``flow/eco_hold.tcl`` and its helpers) extracts the database
 in a session of its own and reads hold with the test inputs free, so that shift paths count. With no hold miss it
 writes the database unchanged. Otherwise it repairs hold by threshold swaps as well, in the other direction: each
 cell on a path under 1 ps, the launching flop first and never the capturing flop (whose hold time and clock pin
@@ -744,8 +757,8 @@ On clean-7's database this added 70 buffers, released 992 nets and routed 1,132 
 spacing violations (140 DRC markers) between the rerouted nets and the parked ones, which the router does not
 check against special wiring (clean-8). The buffer path is therefore off by default.
 
-The swap stage writes its swaps and slack to ``5_4_eco.txt``, the hold stage its swaps, buffers and slack to
-``5_5_eco_hold.txt``. The final database, netlist, parasitics and GDS are written from the hold stage's result.
+The swap stage writes its swaps and slack to ``5_4_eco.txt``, the clock stage its buffers and clock slew to
+``5_4_eco_clock.txt``, the hold stage its swaps, buffers and slack to ``5_5_eco_hold.txt``. The final database, netlist, parasitics and GDS are written from the hold stage's result.
 
 Spare cells
 -----------

@@ -20,11 +20,12 @@ and is routed too, up to five sessions in all. The script writes its database an
 whatever the router leaves, and fails only on a crash or a net without wire, so that sign-off still runs and names
 what is left.
 
-These scripts are not part of the default flow. No make target and no CI step runs them, and ``make signoff``
-does not either. They were last run in release 1.4's ECO stage (run eco-14, in the run record *Halt on error
-ECO*; the earlier parked-route runs are in the record *ECO on the routed database*). There the change and the
-route ran in one session under other names. They have not been run since in this form, in which the change is
-made in a session of its own and the route reads its database.
+The flow's clock ECO stage (``flow/eco_clock.tcl``, stage ``5_4_eco_clock``) routes its new clock buffers' nets
+with ``route_nets.tcl``, so these scripts are inputs of that stage and run whenever it changes something. In run
+rel20-c they routed its two nets in one round and one session, 573 s at 8 threads, with 0 violations and no parked
+net within reach of a new shape. A metal-only change of its own also calls them, as below; ``make signoff`` does
+not. Release 1.4's ECO stage (run eco-14, in the run record *Halt on error ECO*; the earlier parked-route runs are
+in the record *ECO on the routed database*) ran the change and the route in one session under other names.
 
 Calling them
 ------------

@@ -1,7 +1,7 @@
-# ECO hold stage, extraction session: the routed database's parasitics, written as SPEF, and with FLOW_ECO_REPORT
+# ECO stages, extraction session: the routed database's parasitics, written as SPEF, and with FLOW_ECO_REPORT
 # set, hold and setup on them. This session writes no database, since extraction drops the router's patches from
 # the wires in memory.
-# Called by flow/eco_hold.tcl with FLOW_ECO_ODB and FLOW_ECO_SPEF set.
+# Called by flow/eco_clock.tcl and flow/eco_hold.tcl with FLOW_ECO_ODB and FLOW_ECO_SPEF set.
 source flow/corners.tcl
 set ::clock_tree_built 1
 load_corners $::env(FLOW_ECO_ODB)

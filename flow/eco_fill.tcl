@@ -1,6 +1,6 @@
-# ECO hold stage, last session: fillers in the free sites around the new cells, supplies connected, on the database
+# ECO stages, fill session: fillers in the free sites around the new cells, supplies connected, on the database
 # with the routed ECO nets spliced in.
-# Called by flow/eco_hold.tcl with FLOW_ECO_ODB and FLOW_ECO_FILLED set.
+# Called by flow/eco_clock.tcl and flow/eco_hold.tcl with FLOW_ECO_ODB and FLOW_ECO_FILLED set.
 source flow/settings.tcl
 load_stage $::env(FLOW_ECO_ODB) 0
 set fillers {}

@@ -1,6 +1,6 @@
-# ECO hold stage on the routed, filled and swapped database, judged on its own extraction. Hold misses are first
-# repaired by threshold swaps to slower flavours, which keep every wire. Only with FLOW_ECO_HOLD_BUFFERS set, and
-# where the swaps do not reach, it adds hold buffers and routes their nets alone.
+# ECO hold stage on the routed, filled and swapped database after the clock ECO, judged on its own extraction.
+# Hold misses are first repaired by threshold swaps to slower flavours, which keep every wire. Only with
+# FLOW_ECO_HOLD_BUFFERS set, and where the swaps do not reach, it adds hold buffers and routes their nets alone.
 #
 # A detailed route of the whole routed design costs a full first pass (eco-5 and eco-6 in the run record "ECO on the
 # routed database": 36 GB, and the router stopped on a pin that no ECO cell touched). For the buffers, every other
@@ -10,7 +10,7 @@
 # not used by default. With no hold miss the stage writes the database unchanged.
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_corners $build_dir/5_4_eco.odb
+load_corners $build_dir/5_4_eco_clock.odb
 set_thread_count $num_threads
 set block [ord::get_db_block]
 set report [open $build_dir/reports/5_5_eco_hold.txt w]
@@ -25,7 +25,7 @@ proc run {log args} {
 }
 
 # parasitics, from a session of their own
-set ::env(FLOW_ECO_ODB) $build_dir/5_4_eco.odb
+set ::env(FLOW_ECO_ODB) $build_dir/5_4_eco_clock.odb
 set ::env(FLOW_ECO_SPEF) $build_dir/5_5_eco_hold_before.spef
 run $build_dir/logs/5_5_eco_extract.log openroad -no_init -no_splash -threads $num_threads -exit flow/eco_extract.tcl
 read_spef -corner slow $::env(FLOW_ECO_SPEF)
