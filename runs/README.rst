@@ -641,6 +641,17 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 0
      - 0
      - 28,942
+   * - rel20-c
+     - 5eed66c, ``make build/flow/final.odb NUM_CORES=8`` on rel20-b's build, so that the clock ECO stage and the
+       stages after it ran; views at 392f2b9
+     - final, one clock buffer added and its two nets routed with 0 violations; worst clock slew at TT 47.9 ps on the
+       flow's extraction (87.8 before); no sign-off on record (``speed_closure.rst``)
+     - +9.26
+     - 
+     - +0.01 (FF)
+     - 
+     - 
+     - 
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the
@@ -650,6 +661,7 @@ was fast-forwarded to 35f2b15 during its global route, before any stage whose in
 -7.54 ps (TNS -14 ps) and +7.81 ps of hold.
 
 For rel20-a and rel20-b the slacks, DRC and area are sign-off's at 1.0 GHz, as for route-2; fast-slack's TNS is in ps.
+For rel20-c they are the final stage's, on the flow's extraction.
 
 For grade-1 to grade-3 the slacks are the global-route stage's own at its end, on global-route parasitics with
 propagated clocks, and hold counts the 18 ps input-port margin.

@@ -622,3 +622,47 @@ is +72.5 ps.
 The pending row for the clock slew was written after this record run, so the run reads ``clocks`` as failed;
 ``runs/rel20b_signoff.txt`` has both consoles. With the row in, ``signoff run signoff/dagupan_dir.toml --only
 clocks`` on the same build reads ``clocks`` OPEN, 14 of 16, the two TT slew items listed (SIGNOFF PARTIAL).
+
+Rel20-c, the clock ECO on rel20-b's routed database
+---------------------------------------------------
+
+Run rel20-c adds the flow stage ``5_4_eco_clock`` (``flow/eco_clock.tcl``, commit 5eed66c) to rel20-b's build:
+``make build/flow/final.odb NUM_CORES=8`` at 5eed66c on rel20-b's databases, so that only the new stage and the
+stages after it ran. The stage reads clock slew at TT over every register clock pin on the flow's extraction, with
+an aim of 55 ps against the limit of 60. For a leaf net with pins over the aim it places a buffer of the driver's
+master at the centroid of those pins, moves them onto it, legalizes it with every other cell locked, and routes the
+two touched nets with the route scripts of ``eco/`` (*Routing a metal-only change*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - clock ECO
+     - 1,123 s, 9.8 GB
+     - before: setup +9.26 ps, hold +0.01 ps; worst clock slew 87.8 ps at ``u_bank2/write_tag_words[40]``, 13 of
+       12,971 register clock pins over 55 ps. One ``BUFx16f_ASAP7_75t_SL`` (``eco_clkbuf_0``) placed at
+       (147.744, 162.810) um, 1.1 um from the centroid of the 13 flops, driving them on ``eco_clknet_0``; the old
+       leaf keeps its other load and the new buffer. 757 nets kept near the change, 84,305 parked; one round and
+       one router session, 512 s, 0 violations, no parked net within reach. After: worst clock slew 47.9 ps
+       (``u_bank6/write_tag_words[98]``, another leaf), none over 55 ps; setup +9.26 ps, hold +0.01 ps
+   * - hold ECO
+     - 257 s
+     - no hold miss, so the database is unchanged
+   * - final
+     - 217 s
+     - setup +9.26 ps, hold +0.01 ps; port registers 0 of 1,350 over 40 ps on ``core_clk`` (+30.4 ps at worst) and
+       +1.1 ps on ``fabric_clk``
+
+The buffer is a new level, not the tree's buffer moved onto the flops. Moved, it would clock the 13 flops about
+27 ps earlier at FF, and the scan link from ``u_bank2/write_tag_words[5]`` to
+``u_spine/g_lane[1].u_lane/stage_tag[20]/SI``, which holds by 27.2 ps at FF, would fall below zero. With the new
+level that link holds by 16.2 ps.
+
+``make update-views`` then wrote new timing models and a new base-layer digest (commit 392f2b9). The abstract and
+the pin order were unchanged. Against rel20-b's models the largest change is the setup requirement of
+``scan_in[11]`` at SS, -164.4 to -154.6 ps; clock-to-output arcs moved by under 0.1 ps.
+
+A sign-off of rel20-c (``RECORD=1 make signoff NUM_CORES=8`` at 392f2b9) was started, and its build, logs and
+reports were lost with the machine before they were read, so rel20-c has no sign-off on record.

@@ -10,14 +10,17 @@ Release 1.4 (commit 18a479b) is the release that is signed off. Main carries rel
 with the AHB-Lite slave's mends that the locked bench of release 2.0 asks for (the slave now decides a fabric
 reset from its synchronized reset alone), and the flow of release 2.0. Three attempts at the 1.1 GHz speed grade
 (0.909 ns) missed; the last one, grade-3, stopped at the global-route gate 20.3 ps short on the pending table's
-offer through a spine lane. So the flow closes the layout at 1.0 GHz, and the speed grade stays open. That layout,
-run rel20-b, is routed with 0 violations and has its views. Its sign-off at 1.0 GHz ends SIGNOFF FAIL (26 passed)
-on one clock slew miss, 87.8 ps against 60 at TT on the 13 flops of one leaf net, now listed, besides the listed
-workload run at 1.994 responses a cycle against 2.0 and the goal and coverage run that it stops. ``crossings``
-passes in both configurations. The 1.1 GHz configuration on the same layout misses setup by 81.7 ps, and its
-gate-level workload runs give 1.981 and 1.983 a cycle. Main's layout is therefore not signed off.
+offer through a spine lane. So the flow closes the layout at 1.0 GHz, and the speed grade stays open. Main's
+layout is run rel20-c: rel20-b's routed database with one clock buffer that the flow's clock ECO stage adds for
+the 13 flops of one leaf net, routed with 0 violations, and ``views/`` holds its timing models and base-layer
+digest. Rel20-c is not signed off, since no sign-off of it finished on record. The last layout with a finished
+sign-off is rel20-b, built from commit a75ea38 with its views and records at 061aa66: SIGNOFF FAIL at 1.0 GHz
+(26 passed) on that clock slew miss, 87.8 ps against 60 at TT, which is listed, besides the listed workload run at
+1.994 responses a cycle against 2.0 and the goal and coverage run that it stops. ``crossings`` passes in both
+configurations. The 1.1 GHz configuration on rel20-b misses setup by 81.7 ps, and its gate-level workload runs give
+1.981 and 1.983 a cycle. Main's layout is therefore not signed off.
 
-![Routed design, run rel20-b](runs/final.png)
+![Routed design, run rel20-c](runs/final.png)
 
 Cells of the routed design by unit: macros in grey, banks in blue, the pending table in red, the spine lanes in pink,
 crossbar and snoop generator in orange, ports in green, registers in purple, the passing bus in brown, and the 70
@@ -25,7 +28,9 @@ spare-cell clusters in black (drawn larger than they are).
 
 ## Targets and results
 
-Figures are from run rel20-b, main's layout at 1.0 GHz, unless a row names another run. Rel20-b is
+Figures are from run rel20-b, the last layout with a finished sign-off, unless a row names another run. Main's
+layout, rel20-c, is rel20-b's with one clock buffer added and has no sign-off on record (record *Closing the 1.1
+GHz speed grade*, section *Rel20-c, the clock ECO on rel20-b's routed database*). Rel20-b is
 ``make build/flow/final.odb NUM_CORES=8`` from synthesis at commit a75ea38, then ``make views``, ``make
 update-views`` and ``RECORD=1 make signoff NUM_CORES=8`` at commit 181981d in the working clone (the flow files and
 RTL are the same; record *Closing the 1.1 GHz speed grade*, section *Rel20-b, the layout after the slave's mend*).
@@ -48,7 +53,7 @@ macro are estimates.
 | hold at FF before the hold ECO, both modes, flow's extraction | at least 0 | +0.01 ps, so the hold ECO changed nothing (rel20-a: -0.66; rel-14's database: -2.97) | met, with almost no margin |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst data slew 304.6 ps against 320 at SS | met |
 | worst data slew | at least 10% under the 320 ps limit | 304.6 ps at SS (``input248/A``) | missed |
-| clock slew | at most 60 ps at TT | 87.8 ps on 13 of 12,955 clock pins, all on one leaf net (``u_bank2`` tag write registers); listed | missed |
+| clock slew | at most 60 ps at TT | rel20-b's sign-off: 87.8 ps on 13 of 12,955 clock pins, all on one leaf net (``u_bank2`` tag write registers); listed. Rel20-c adds a buffer for them: 47.9 ps at worst on the flow's extraction, not signed off | missed |
 | clock skew at port registers | 5% of the period (aim 40 ps) | 22.0 ps at SS, 30.4 at FF on ``core_clk``; 1.1 ps on ``fabric_clk`` | met |
 | clock insertion, ``core_clk`` mean at SS | planned well below 478 ps | 382.6 ps | met |
 | SRAM clock lead | about 60 ps (window 50 to 70) ahead of the driving flops | 51.6 to 63.7 ps, all 16 in the window, at the tree stage; not measured once routed (rel-13: 54.4 to 78.2 ps, 11 of 16, an estimate) | met before routing, open once routed |
@@ -65,7 +70,7 @@ macro are estimates.
 | detailed routing time, 8 threads | under 1 hour, and the spare cells to add at most 5% to clean-12's 2 h 1 min | 2 h 35 min (9,282 s), 0 violations, 865,262 um of wire, 36.9 GB, with nothing heavy beside it; each of the first three passes took about a quarter longer than in rel20-a (1 h 57 min) | missed |
 | cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,590 synthesized, 84,562 placed and routed | plan corrected |
 | ECO stage that can add a cell | new cells routed with LVS and DRC clean | hold buffers routed alone with LVS clean and hold met, but 353 spacing violations against the parked nets (clean-8); off by default | missed |
-| sign-off | SIGNOFF PASS | rel20-b: SIGNOFF FAIL at 1.0 GHz (26 passed; clocks failed on the slew miss, now listed; bench, coverage and goals open) and SIGNOFF FAIL at 1.1 GHz (clocks as at 1.0 GHz; slack, gatesim, power, ir and mutants open, all listed); ``crossings`` passes in both; release 1.4: SIGNOFF PASS (run rel-14) | met in release 1.4; open on main |
+| sign-off | SIGNOFF PASS | rel20-c: none on record. Rel20-b: SIGNOFF FAIL at 1.0 GHz (26 passed; clocks failed on the slew miss, listed; bench, coverage and goals open) and SIGNOFF FAIL at 1.1 GHz (clocks as at 1.0 GHz; slack, gatesim, power, ir and mutants open, all listed); ``crossings`` passes in both; release 1.4: SIGNOFF PASS (run rel-14) | met in release 1.4; open on main |
 
 ## Releases
 
@@ -76,7 +81,8 @@ macro are estimates.
 | 1.2 | b0ee75e | run clean-11 | SIGNOFF PASS, signed off |
 | 1.3 | 7e4a302 | run rel-13 (``runs/signoff.csv`` records its figures, 0994cda) | SIGNOFF PASS, signed off |
 | 1.4 | 18a479b | run rel-14 (``runs/rel14_signoff.txt``); ``frozen`` against 1.3: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 47 | SIGNOFF PASS, signed off (both configurations) |
-| 2.0, main's layout | 061aa66 | run rel20-b (``runs/rel20b_signoff.txt``, record *Closing the 1.1 GHz speed grade*) | SIGNOFF FAIL at 1.0 GHz and at 1.1 GHz on a clock slew miss, now listed; not signed off and not released |
+| 2.0, rel20-b's layout | 061aa66 | run rel20-b (``runs/rel20b_signoff.txt``, record *Closing the 1.1 GHz speed grade*) | SIGNOFF FAIL at 1.0 GHz and at 1.1 GHz on a clock slew miss, listed; not signed off and not released |
+| 2.0, main's layout | 392f2b9 | run rel20-c (record *Closing the 1.1 GHz speed grade*) | no sign-off on record; not signed off and not released |
 
 Release 1.3 is handed off from rel-13's routed database, built in one straight run from an empty build folder with
 sign-off's ``lock`` check running. Against 1.2 it has 70 clusters of spare cells for metal-only changes (the
@@ -130,12 +136,16 @@ Closed:
   is gone from ``signoff/pending``. ``errors`` and ``resets`` pass seeds 1 to 3 at both grades, the new
   ``fault_reset_wait_states`` (two wait states) fails ``resets`` 4 of 4, and faults are 13 of 13 in both
   configurations (run bench-40 and rel20-b's sign-off);
-* main's layout at 1.0 GHz, run rel20-b: routed with 0 violations after 1,491 hold buffers (980 at the stitch, 511
-  at global route, under the 2,000 aimed at), setup +4.46 ps before the ECO stages and hold +0.01 ps before the
-  hold ECO, and sign-off at 1.0 GHz passing every check but clocks and the listed items (26 passed), the scan
-  shift, four-state reset and final checks included. Its abstract and pin order files are byte for byte those of
-  releases 1.3 and 1.4, and ``views/`` holds its timing models, base-layer digest and spare-cell list. The
-  integration notes give what changes for the parent (section *Release 2.0 layout (run rel20-b)*);
+* the layout of release 2.0 at 1.0 GHz, run rel20-b: routed with 0 violations after 1,491 hold buffers (980 at
+  the stitch, 511 at global route, under the 2,000 aimed at), setup +4.46 ps before the ECO stages and hold
+  +0.01 ps before the hold ECO, and sign-off at 1.0 GHz passing every check but clocks and the listed items (26
+  passed), the scan shift, four-state reset and final checks included. Its abstract and pin order files are byte
+  for byte those of releases 1.3 and 1.4;
+* the flow's clock ECO stage (``5_4_eco_clock``): run rel20-c added one buffer on rel20-b's routed database and
+  routed its two nets with 0 violations, and the flow's extraction read 47.9 ps of clock slew at worst at TT.
+  ``views/`` holds rel20-c's timing models and base-layer digest, and rel20-b's spare-cell list, which the stage
+  left unchanged. The integration notes give what changes for the parent (section *Release 2.0 layout (run
+  rel20-c)*);
 * the shift SDC holds ``fabric_rst_n`` high, as the tester does while it shifts, since in scan mode the pin reaches
   ``ahb_hreadyout`` through the slave's reset wait term (review row A5);
 * the spare cells: 840 cells in 70 clusters, FIRM through every stage, listed with their places, with the spare
@@ -184,12 +194,9 @@ Open:
   against 2.0 (runs bench-35 and bench-40 and rel20-b's sign-off), 2.048 at the 1.1 GHz grade's clocks, and 1.983 there in the
   mutant build's base run. The design is unchanged, and ``signoff/pending`` lists the workload run, its goal, the
   1.0 GHz coverage run and the 1.1 GHz mutant run that it stops;
-* clock slew on rel20-b: 87.8 ps at TT against 60 on 13 of 12,955 clock pins, all the flops of one leaf net of
-  the ``u_bank2`` tag write registers' gated clock (``clknet_4_2__leaf_u_bank2/write_clk``, 15.6 fF). The tree
-  put that net's ``BUFx16f`` about 28 um from its flops; the tree stage's estimate read under 60 ps at SS, and
-  no flow stage checks the routed clock slew. It fails ``clocks`` in both configurations and is listed in
-  ``signoff/pending``. The mend is a scripted ECO on the routed database that moves the buffer to its flops and
-  routes its two nets again, then a sign-off run; neither was made in this session;
+* the sign-off of rel20-c: none finished on record, so the clock slew miss of rel20-b's sign-off (87.8 ps at TT
+  against 60 on the 13 flops of one leaf net of the ``u_bank2`` tag write registers' gated clock) stays listed in
+  ``signoff/pending``, and the 47.9 ps of rel20-c is the flow's reading, not sign-off's;
 * the 1.1 GHz speed grade (record *Closing the 1.1 GHz speed grade*): on rel20-b's layout its configuration misses
   setup at SS by 81.7 ps at 0.909 ns on 1,429 endpoints, worst from ``u_spine/u_table/state[17]`` to a snoop
   queue's clock-gate enable (listed in ``signoff/pending``; rel20-a: -83.8 ps). Grade-1 and grade-3 stopped at the
@@ -219,13 +226,14 @@ Open:
   is checked in the halt run alone, and the tracker checks a victim write after a miss's own fill by its summary
   alone. Sign-off's mutant draw has no mutant in the halt logic, and the eight hand mutants now run in CI as
   faults;
-* the route scripts for a metal-only change in ``eco/`` (*Routing a metal-only change*). They were last run in
-  release 1.4's ECO stage, at commit 18a479b, and not since in their present form, with the change in a session of its own. The 60 nm
+* the route scripts for a metal-only change in ``eco/`` (*Routing a metal-only change*). The flow's clock ECO
+  stage runs them (rel20-c: two nets, 0 violations); a metal-only change of its own has not called them since
+  release 1.4's ECO stage, at commit 18a479b, which ran the change and the route in one session. The 60 nm
   reach of their parked-net check covers the spacing rules of M2 to M7 as read from the LEF, so a rule with a
   longer reach would go unchecked, and they repeat about eleven lines of the flow files.
 
 The design is signed off as release 1.4 (run rel-14, commit 18a479b), and release 1.3 was rebuilt and signed off
-in the same run. Main's own layout, rel20-b, is not signed off.
+in the same run. Main's own layout, rel20-c, is not signed off.
 
 ## Building and testing
 
@@ -279,7 +287,7 @@ KLayout with its Python module (``$PYTHON_EXE``), and rumur from Debian's packag
 | ``flow/`` | synthesis settings and our own OpenROAD stages |
 | ``scripts/`` | CI steps, floorplan and final checks, bump feed points, pin order, model check, sign-off script, layout picture, the speed grade's design description |
 | ``signoff/`` | sign-off configurations at 1.0 GHz and at 1.1 GHz and the file they share, the specification's limits for each, open items |
-| ``views/`` | the hand-off abstract and pin order (unchanged since release 1.0), and rel20-b's timing models, base-layer digest and spare-cell list, written by ``make update-views`` |
+| ``views/`` | the hand-off abstract and pin order (unchanged since release 1.0), and rel20-c's timing models, base-layer digest and spare-cell list, written by ``make update-views`` |
 | ``eco/`` | the route of the nets that a metal-only change touched, outside the default flow |
 | ``doc/`` | specification, interface, review table, integration notes |
 | ``runs/`` | run table and records |
