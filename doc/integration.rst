@@ -23,13 +23,12 @@ release 1.3's database equal to rel-13's: its views and netlist byte for byte, i
 figures of rel-13 below therefore hold for it too. Section `Halt-on-error revision (release 1.4)`_ gives what
 release 1.4 changes for the parent.
 
-Run rel20-c is main's layout for release 2.0, at 1.0 GHz: run rel20-b's routed layout with one clock buffer
-added by the flow's clock ECO stage. ``views/`` holds rel20-c's timing models, base-layer digest and spare-cell
-list, and its abstract and pin order files are those of releases 1.3 and 1.4. Rel20-c is not signed off: no
-sign-off of it finished on record. The last layout with a finished sign-off is rel20-b, built from commit a75ea38
-with its views and records at 061aa66, and that sign-off failed on a clock slew miss, listed with the other open
-items in the pending list. Section `Release 2.0 layout (run rel20-c)`_ gives what changes for the parent. The
-other sections keep rel-13's figures unless they name rel20-b or rel20-c.
+Run rel20-d is main's layout for release 2.0, at 1.0 GHz: main's flow from synthesis, which gives run rel20-b's
+layout with one clock buffer added by the flow's clock ECO stage. Its views equal byte for byte those of run
+rel20-c, the first run of that stage, which ``views/`` holds, and its abstract and pin order files are those of
+releases 1.3 and 1.4. It is not signed off: its sign-off at 1.0 GHz ends SIGNOFF OPEN (27 passed) on the workload run and the two
+items that it stops, all in the pending list. Section `Release 2.0 layout (run rel20-d)`_ gives what changes for
+the parent. The other sections keep rel-13's figures unless they name rel20-b or rel20-d.
 
 Clocks
 ------
@@ -317,13 +316,13 @@ Scan is full and uses the scan flop ``SDFH``, whose only output is inverted, so 
      - ``scan_in[16]``, ``scan_out[16]``
 
 The tester sees ``scan_out[i]`` as ``scan_in[i]`` from L cycles before, where L is the chain's length: inverted on
-chains 0 to 14 and 16, whose lengths are odd, and not inverted on chain 15. These are the chains of runs rel20-b and rel20-c;
+chains 0 to 14 and 16, whose lengths are odd, and not inverted on chain 15. These are the chains of runs rel20-b and rel20-d;
 release 1.3 had 16 core chains of 799 and a fabric chain of 95, and release 1.4 spliced its halt flop into chain 8. Shift runs with both clocks at 10 ns, with ``scan_en`` and ``scan_mode`` high. With ``scan_mode`` high the
 reset pins drive the logic directly and must be held inactive while shifting. Both ``scan_en`` and ``scan_mode``
 must be held low in functional use. The shift-mode constraints are delivered with the views. They hold
 ``fabric_rst_n`` high, since in scan mode the synchronized reset follows it into ``ahb_hreadyout``, and bound ``core_rst_n`` at
-one core period. In run rel20-b the chains are connected in the routed database, and the scan shift simulation of
-the final netlist passes on all 17 (rel20-b's sign-off; rel20-c changes no chain).
+one core period. In run rel20-d the chains are connected in the routed database, and the scan shift simulation of
+the final netlist passes on all 17.
 
 Power
 -----
@@ -386,7 +385,7 @@ team can start without a build. Their first line names the command that writes t
 them from the final database and copies them into ``views/``, and the sign-off run compares the committed files with
 the rebuilt ones. The other views are too large to commit and are built on demand.
 
-.. list-table:: Views (run rel20-c)
+.. list-table:: Views (run rel20-d)
    :header-rows: 1
 
    * - view
@@ -430,8 +429,8 @@ the rebuilt ones. The other views are too large to commit and are built on deman
 
 The abstract is checked as it is written. Every port must have exactly one pin on the edge that the flow settings
 give it and on a layer from M4 to M7, at the place that the database has, the supply pins must be on M9 only, and
-M1 to M8 must be obstructed. The committed views are those of run rel20-c, which has no sign-off on record, so no
-sign-off has compared them with a rebuilt view. Against releases 1.3 and 1.4 the three timing models, the base-layer digest and
+M1 to M8 must be obstructed. The committed views were written by run rel20-c, and run rel20-d, main's flow from
+an empty build, wrote every one equal byte for byte; its sign-off's ``rebuilt`` check passed 10 of 10. Against releases 1.3 and 1.4 the three timing models, the base-layer digest and
 the spare-cell list have changed, and the abstract and the pin order files are the same.
 
 The timing models leave out what the parent supplies: the driver of every input, clock pins included, the port
@@ -868,17 +867,19 @@ What changes for the parent:
   as in release 1.3. Shift-mode setup at SS falls from +149.1 to +89.0 ps (+371.1 ps at TT, +533.2 ps at FF). Clock arrivals move by under 0.01 ps,
   and the power estimate stays at 132.0 mW.
 
-Release 2.0 layout (run rel20-c)
+Release 2.0 layout (run rel20-d)
 --------------------------------
 
 Run rel20-b lays out main's RTL at 1.0 GHz from synthesis in the same outline, pins and floorplan (record *Closing
 the 1.1 GHz speed grade*, section *Rel20-b, the layout after the slave's mend*). Its sign-off at 1.0 GHz failed,
 not signed off, on one clock slew miss, which the pending list lists with the other open items: the workload
 run (1.994 responses a cycle against 2.0), its goal and the coverage run it stops. The 1.1 GHz grade's
-configuration on the same layout misses setup at SS, so rel20-b serves at 1.0 GHz only. Run rel20-c is rel20-b's
-routed layout with one clock buffer that the flow's clock ECO stage adds for the 13 flops of that miss (same
-record, section *Rel20-c, the clock ECO on rel20-b's routed database*). No sign-off of rel20-c finished on record,
-so the figures below are rel20-b's sign-off unless they name rel20-c.
+configuration on the same layout misses setup at SS, so rel20-b serves at 1.0 GHz only. The flow's clock ECO stage
+now gives the 13 flops of that miss a buffer of their own (same record, section *Rel20-c, the clock ECO on
+rel20-b's routed database*). Run rel20-d runs that flow from synthesis and gives rel20-b's layout with that buffer
+(section *Rel20-d, main's flow from an empty build, and its sign-off*). Its sign-off at 1.0 GHz ends SIGNOFF OPEN (27 passed), with
+``clocks`` passing and the workload run, its goal and the coverage run open and listed. The figures below are
+rel20-d's unless they name another run.
 
 What changes for the parent against release 1.4:
 
@@ -887,8 +888,8 @@ What changes for the parent against release 1.4:
   fabric reset is not taken, with the outcome that *Order and collisions* gives.
   ``ID`` reads 0x44495231, as in release 1.4.
 * **Pins, abstract, pin order.** Unchanged: byte for byte the files of releases 1.3 and 1.4.
-* **Base layers and spare cells.** A new layout: rel20-c's base-layer digest holds 234,892 instances in 239
-  masters (rel20-b's had one ``BUFx16f_ASAP7_75t_SL`` fewer and one ``DECAPx10_ASAP7_75t_R`` more), and the 840
+* **Base layers and spare cells.** A new layout: the base-layer digest holds 234,892 instances in 239 masters
+  (rel20-b's had one ``BUFx16f_ASAP7_75t_SL`` fewer and one ``DECAPx10_ASAP7_75t_R`` more), and the 840
   spare cells stand in new places (``views/spare_cells.txt``). A metal-only change made for release 1.3 or
   1.4 does not apply to it.
 * **Scan.** Chains 0 to 14 have 799 flops, chain 15 has 800 and chain 16 has 95 (see Test_). The halt flop is
@@ -896,24 +897,24 @@ What changes for the parent against release 1.4:
 * **Shift constraints.** The shift SDC holds ``fabric_rst_n`` high, since in scan mode the synchronized reset
   follows the pin into ``ahb_hreadyout`` through the slave's reset wait term, and bounds ``core_rst_n`` at one core
   period.
-* **Timing models.** All three are new, and those in ``views/`` are rel20-c's. Against rel20-b's they differ most
-  in the setup requirement of ``scan_in[11]`` at SS (-164.4 to -154.6 ps), and clock-to-output by under 0.1 ps. The largest changes against release 1.3's models are at the smallest
+* **Timing models.** All three are new. Against rel20-b's they differ most in the setup requirement of
+  ``scan_in[11]`` at SS (-164.4 to -154.6 ps), and clock-to-output by under 0.1 ps. The largest changes against release 1.3's models are at the smallest
   load and slew: the earliest ``scan_out[12]`` clock-to-output at SS is 160.1 ps later (721.69 against
   561.54 ps), and the hold requirement of ``pass_in[141]`` at SS rises from 61.7 to 279.6 ps. A parent built on
   release 1.3's or 1.4's models must be timed again.
-* **Model against the block.** ``make model-check`` on rel20-b's SS model (rel20-c's was not compared): 26 of 32 figures differ from the flat
+* **Model against the block.** ``make model-check`` on rel20-d's SS model: 26 of 32 figures differ from the flat
   block by more than 2% of the period. The model's setup and hold requirements are up to 39.5 ps smaller than the
-  flat block's with the sign-off derates (``req2_data[30]``), its latest clock-to-output up to 41.2 ps earlier
-  (``scan_out[11]``) and its earliest clock-to-output up to 75.9 ps later (``scan_out[11]``; 72.5 ps at
+  flat block's with the sign-off derates (``req2_data[30]``), its latest clock-to-output up to 40.7 ps earlier
+  (``scan_out[11]``) and its earliest clock-to-output up to 74.3 ps later (``scan_out[11]``; 72.5 ps at
   ``ahb_hreadyout``). The margins of `Timing model against the block`_ (model without derate) cover these
   differences except three: input setup on ``fabric_clk`` needs 25 ps in place of 20 (``ahb_htrans[1]``, 20.1 ps),
   output hold on ``scan_out`` 80 ps in place of 70, and output hold on ``fabric_clk`` 75 ps in place of 25. The
-  column for a model with the parent's 5% derate was not worked out again for rel20-b.
-* **Timing, clocks, power.** Sign-off at 1.0 GHz: worst setup +9.27 ps at SS in func (+173.9 ps in shift), worst
+  column for a model with the parent's 5% derate was not worked out again for rel20-b or rel20-d.
+* **Timing, clocks, power.** Sign-off at 1.0 GHz: worst setup +9.26 ps at SS in func (+173.9 ps in shift), worst
   hold +0.01 ps at FF in both modes (+2.66 ps at SS, +2.15 ps at TT); ``core_clk`` mean insertion 382.6 ps at SS and
   247.4 ps at FF (rel-13: 375.2 at SS), ``fabric_clk`` 63.1 and 38.9 ps; port registers within 22.0 ps of the mean
-  at SS and 30.4 ps at FF. Clock slew at TT misses on one leaf net: 87.8 ps against 60 on 13 flops of ``u_bank2``;
-  in rel20-c, with their own buffer, the flow's extraction reads 47.9 ps at worst, not signed off.
+  at SS and 30.4 ps at FF. Clock slew at TT is 47.9 ps at worst against 60 (rel20-b: 87.8 ps on 13 flops of
+  ``u_bank2``, which now have a buffer of their own).
   Power on the workload run at TT is 131.1 mW, and static IR drop 1.51% on ``VDD`` and 1.57% on ``VSS``
   (estimates), so the parent's share of the 3% limit is 1.49% on ``VDD`` and 1.43% on ``VSS``.
 

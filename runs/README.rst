@@ -652,6 +652,17 @@ change. Area is the design area with the 16 macros (16,854 µm²) from ``report_
      - 
      - 
      - 
+   * - rel20-d
+     - 392f2b9, ``make build/flow/final.odb NUM_CORES=8`` from synthesis in an empty build; ``make views``,
+       ``RECORD=1 make signoff NUM_CORES=8`` and ``make model-check`` at 9b4096a
+     - final, views equal to rel20-c's; SIGNOFF OPEN (27 passed) at 1.0 GHz and SIGNOFF OPEN (25 passed) at 1.1 GHz, every open item listed;
+       ``clocks`` passed, clock slew 47.9 ps at TT (``speed_closure.rst``, ``rel20d_signoff.txt``)
+     - +9.3
+     - 0.0
+     - +0.01 (FF)
+     - 0
+     - 0
+     - 28,943
 
 For route-2, eco-4 and clean-1, slacks are sign-off's on the extracted layout, setup in func at SS and hold at SS,
 DRC is sign-off's deck, and area is the cells with the macros from sign-off's placement check. The eco runs are the
@@ -660,7 +671,7 @@ was fast-forwarded to 35f2b15 during its global route, before any stage whose in
 (``eco.rst``). At global route, route-2 read
 -7.54 ps (TNS -14 ps) and +7.81 ps of hold.
 
-For rel20-a and rel20-b the slacks, DRC and area are sign-off's at 1.0 GHz, as for route-2; fast-slack's TNS is in ps.
+For rel20-a, rel20-b and rel20-d the slacks, DRC and area are sign-off's at 1.0 GHz, as for route-2; fast-slack's TNS is in ps.
 For rel20-c they are the final stage's, on the flow's extraction.
 
 For grade-1 to grade-3 the slacks are the global-route stage's own at its end, on global-route parasitics with

@@ -665,4 +665,94 @@ the pin order were unchanged. Against rel20-b's models the largest change is the
 ``scan_in[11]`` at SS, -164.4 to -154.6 ps; clock-to-output arcs moved by under 0.1 ps.
 
 A sign-off of rel20-c (``RECORD=1 make signoff NUM_CORES=8`` at 392f2b9) was started, and its build, logs and
-reports were lost with the machine before they were read, so rel20-c has no sign-off on record.
+reports were lost with the machine before they were read, so rel20-c has no sign-off on record. Run rel20-d
+rebuilt its layout from committed files and signed it off (next section).
+
+Rel20-d, main's flow from an empty build, and its sign-off
+----------------------------------------------------------
+
+Run rel20-d runs main's flow, clock ECO stage included, from synthesis in an empty build folder on a new machine:
+``make build/flow/final.odb NUM_CORES=8`` at commit 392f2b9, then ``make views``, then ``RECORD=1 make signoff
+NUM_CORES=8`` and ``make model-check``, all at commit 9b4096a, which changes only records and documents against 392f2b9 (the README's CI sentence was
+also being edited in the working tree). CI ran on
+the same machine from synthesis into the tree stage, and nothing else heavy ran beside the flow.
+
+Every stage gave the figures of rel20-b, and the clock ECO stage those of rel20-c: the same 2,451 SLVT cells at
+placement, 980 hold buffers at the stitch, +5.18 ps at global route, 26,030 violations after the router's initial
+route and 0 after its optimization passes, +4.46 to +9.26 ps in the swap ECO. ``make views`` wrote the abstract,
+the three timing models, the pin order files, the base-layer digest and the spare-cell list equal, byte for byte,
+to the committed views of rel20-c, so rel20-d is rel20-c's layout rebuilt from committed files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synthesis to placement
+     - 604 s
+     - 2,451 of 80,240 cells SLVT (3.1%)
+   * - tree and stitch
+     - 725 s and 987 s
+     - 980 hold buffers at the stitch
+   * - global route
+     - 817 s
+     - setup +5.18 ps with the drift margins in; ``grt: gate passed``
+   * - detailed route
+     - 6,330 s, 36.5 GB
+     - 26,030 violations after the initial route, 0 after the last optimization pass; rel20-b took 9,282 s on the
+       machine of that run
+   * - fill and swap ECO
+     - 13 s and 291 s
+     - setup +4.46 ps before the swaps and +9.26 ps after, hold +0.01 ps, no slew or capacitance violation
+   * - clock ECO
+     - 803 s, 9.6 GB
+     - before: worst clock slew 87.8 ps at TT, 13 of 12,971 register clock pins over 55 ps; ``eco_clkbuf_0``
+       placed at (147.744, 162.810) um; 757 nets kept near the change, 84,305 parked; one round, one router
+       session of 323 s with 0 violations; no parked net within reach. After: 47.9 ps at worst, none over 55 ps;
+       setup +9.26 ps, hold +0.01 ps
+   * - hold ECO
+     - 201 s
+     - no hold miss, so the database is unchanged
+   * - final
+     - 162 s
+     - port registers +30.4 ps on ``core_clk`` (0 of 1,350 over 40 ps) and +1.1 ps on ``fabric_clk`` (0 of 82)
+
+``make model-check`` on the SS model: 26 of 32 figures differ from the flat block by more than 2% of the period,
+as on rel20-b's model. The largest earliest clock-to-output difference is +74.3 ps at ``scan_out[11]`` (rel20-b:
++75.9 ps) and +72.5 ps at ``ahb_hreadyout`` (unchanged); the latest clock-to-output is up to 40.7 ps earlier than
+the flat block's (``scan_out[11]``; rel20-b: 41.2 ps), and the setup and hold requirements up to 39.5 ps smaller
+(``req2_data[30]``, unchanged). The three margins that rel20-b's model needed raised still suffice: 25 ps of input
+setup on ``fabric_clk`` (``ahb_htrans[1]``, 20.1 ps), 80 ps of output hold on ``scan_out`` and 75 ps on
+``fabric_clk``.
+
+Sign-off of rel20-d
+~~~~~~~~~~~~~~~~~~~
+
+The first ``RECORD=1 make signoff NUM_CORES=8`` at 9b4096a ran with the clock slew row back in the pending list,
+as the records had it while no sign-off of rel20-c was on record. Every slew item passed, at 47.906 ps against 60
+with 0 of 12,955 pins over, and ``clocks`` failed in both configurations on the row alone ("nothing fails under
+the pending row ...: remove the row"); everything else read as below. The row was taken out, and the record run
+repeated on the same build (68 min 31 s for both configurations side by side and the project's scripts), which
+recorded both configurations' figures in ``runs/signoff.csv``:
+
+- 1.0 GHz: SIGNOFF OPEN, 27 passed; open: ``bench`` (the workload run, 1.994 a cycle), ``coverage`` (the run it stops) and
+  ``goals`` (no lookups figure); frozen, antenna, levels and record not applicable. ``clocks`` passed 16 of 16:
+  clock slew at TT 47.906 ps at worst at ``u_bank6/write_tag_words[98]``, 0 of 12,955 pins over, in both modes
+  (rel20-b: 87.807 ps, 13 over); port registers within 22.0 ps at SS, 26.6 ps at TT and 30.4 ps at FF of the
+  ``core_clk`` mean (382.6 ps at SS). ``rebuilt`` passed 10 of 10 against the views of rel20-c, and ``crossings``
+  8 of 8. Setup +9.26 ps at SS, +176.6 at TT and +268.3 at FF in func, +173.9, +437.6 and +585.5 in shift; hold
+  +2.66, +2.15 and +0.01 ps in both modes; worst data slew 304.6 ps against 320; IR drop 1.51% on VDD and 1.57%
+  on VSS; 131.1 mW on the workload run at TT (both estimates); DRC clean beyond 81,485 stock-rule markers on the
+  default draw; 0 router violations, opens and shorts; gate simulation 22 of 22, faults 13 of 13, mutants 30 of 30 and 20 of 20.
+- 1.1 GHz on the same build: SIGNOFF OPEN, 25 passed; open and listed: ``slack`` (setup at SS -81.7 ps at 0.909 ns, 1,429 of
+  27,599 endpoints, -34.76 ns in all, worst from ``u_spine/u_table/state[17]`` to a snoop queue's clock-gate
+  enable), ``gatesim`` (the workload run at 1.981 a cycle on the synthesized netlist and 1.983 on the final one),
+  ``power`` and ``ir`` (no activity), ``mutants`` (the base run at 1.983). ``clocks`` passed 16 of 16 and
+  ``crossings`` 8 of 8.
+- Own scripts: scan shift simulation through all 17 chains, four-state reset simulation and final checks passed
+  (SLVT 7.07%, 5,974 of 84,563 cells; outline; straps; 17 chains with the 70 spare flops off them).
+
+Not run on rel20-d: the release bars, since items are listed open; DRC windows other than the default draw; the
+SRAM clock leads once routed. ``runs/rel20d_signoff.txt`` has the consoles and the clock slew lines of rel20-b's
+sign-off and of both record runs.

@@ -11,16 +11,15 @@ with the AHB-Lite slave's mends that the locked bench of release 2.0 asks for (t
 reset from its synchronized reset alone), and the flow of release 2.0. Three attempts at the 1.1 GHz speed grade
 (0.909 ns) missed; the last one, grade-3, stopped at the global-route gate 20.3 ps short on the pending table's
 offer through a spine lane. So the flow closes the layout at 1.0 GHz, and the speed grade stays open. Main's
-layout is run rel20-c: rel20-b's routed database with one clock buffer that the flow's clock ECO stage adds for
-the 13 flops of one leaf net, routed with 0 violations, and ``views/`` holds its timing models and base-layer
-digest. Rel20-c is not signed off, since no sign-off of it finished on record. The last layout with a finished
-sign-off is rel20-b, built from commit a75ea38 with its views and records at 061aa66: SIGNOFF FAIL at 1.0 GHz
-(26 passed) on that clock slew miss, 87.8 ps against 60 at TT, which is listed, besides the listed workload run at
-1.994 responses a cycle against 2.0 and the goal and coverage run that it stops. ``crossings`` passes in both
-configurations. The 1.1 GHz configuration on rel20-b misses setup by 81.7 ps, and its gate-level workload runs give
-1.981 and 1.983 a cycle. Main's layout is therefore not signed off.
+layout is run rel20-d, main's flow run from synthesis in an empty build: rel20-b's layout with one clock buffer
+that the flow's clock ECO stage adds for the 13 flops whose clock slew failed rel20-b's sign-off. Its views equal
+byte for byte those in ``views/``, written by rel20-c, the first run of that stage. Its sign-off at 1.0 GHz ends
+SIGNOFF OPEN (27 passed): the clock slew is 47.9 ps at worst against 60, and what stays open is the listed workload run at 1.994
+responses a cycle against 2.0 and the goal and coverage run that it stops. The 1.1 GHz configuration on the same
+layout ends SIGNOFF OPEN (25 passed): it misses setup by 81.7 ps, and its gate-level workload runs give 1.981 and 1.983 a cycle.
+Main's layout is therefore not signed off.
 
-![Routed design, run rel20-c](runs/final.png)
+![Routed design, run rel20-c, equal to rel20-d](runs/final.png)
 
 Cells of the routed design by unit: macros in grey, banks in blue, the pending table in red, the spine lanes in pink,
 crossbar and snoop generator in orange, ports in green, registers in purple, the passing bus in brown, and the 70
@@ -28,14 +27,12 @@ spare-cell clusters in black (drawn larger than they are).
 
 ## Targets and results
 
-Figures are from run rel20-b, the last layout with a finished sign-off, unless a row names another run. Main's
-layout, rel20-c, is rel20-b's with one clock buffer added and has no sign-off on record (record *Closing the 1.1
-GHz speed grade*, section *Rel20-c, the clock ECO on rel20-b's routed database*). Rel20-b is
-``make build/flow/final.odb NUM_CORES=8`` from synthesis at commit a75ea38, then ``make views``, ``make
-update-views`` and ``RECORD=1 make signoff NUM_CORES=8`` at commit 181981d in the working clone (the flow files and
-RTL are the same; record *Closing the 1.1 GHz speed grade*, section *Rel20-b, the layout after the slave's mend*).
-It is not signed off: SIGNOFF FAIL at 1.0 GHz and at 1.1 GHz on the clock slew miss, which is now listed. The
-figures and records are committed at 061aa66. Rows that name rel-14 give release 1.4's signed-off figures
+Figures are from run rel20-d, main's layout at 1.0 GHz, unless a row names another run. Rel20-d is ``make
+build/flow/final.odb NUM_CORES=8`` from synthesis in an empty build at commit 392f2b9, then ``make views``, ``RECORD=1
+make signoff NUM_CORES=8`` and ``make model-check`` at commit 9b4096a, which changes only records and documents
+(record *Closing the 1.1 GHz speed grade*, section *Rel20-d, main's flow from an empty build, and its sign-off*;
+``runs/rel20d_signoff.txt``). It is not signed off: SIGNOFF OPEN (27 passed) at 1.0 GHz and SIGNOFF OPEN (25 passed) at 1.1 GHz,
+each on items that ``signoff/pending`` lists. Rows that name rel-14 give release 1.4's signed-off figures
 (``runs/rel14_signoff.txt``). The SRAM macros have only a typical view, so power, IR drop and every path through a
 macro are estimates.
 
@@ -46,19 +43,19 @@ macro are estimates.
 | hit latency spread between banks and edges | 0 | 0 | met |
 | passing bus latency | exactly 1 cycle | 1 | met |
 | outline | frozen die 263.25 x 210.60 um | 263.25 x 210.60 um (55,440 um2) | met |
-| setup slack, func | at least 0 at SS, TT and FF | +9.3 ps at SS, +175.2 at TT, +268.6 at FF; at the 1.1 GHz grade's 0.909 ns -81.7 ps at SS (1,429 endpoints) | met at 1.0 GHz, missed at 1.1 GHz |
+| setup slack, func | at least 0 at SS, TT and FF | +9.3 ps at SS, +176.6 at TT, +268.3 at FF; at the 1.1 GHz grade's 0.909 ns -81.7 ps at SS (1,429 endpoints) | met at 1.0 GHz, missed at 1.1 GHz |
 | setup slack, shift | at least 0 | +173.9 ps at SS, +437.6 at TT, +585.5 at FF, with ``fabric_rst_n`` held high in shift (review row A5) | met |
 | hold slack, both modes | at least 0 | +2.66 ps at SS, +2.15 at TT, +0.01 at FF | met, with almost no margin at FF |
-| setup at SS before the ECO stages, flow's extraction | within 10 ps of zero | +4.46 ps | met |
+| setup at SS before the ECO stages, flow's extraction | within 10 ps of zero | +4.46 ps; +9.26 ps after the swap ECO and after the clock ECO | met |
 | hold at FF before the hold ECO, both modes, flow's extraction | at least 0 | +0.01 ps, so the hold ECO changed nothing (rel20-a: -0.66; rel-14's database: -2.97) | met, with almost no margin |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst data slew 304.6 ps against 320 at SS | met |
 | worst data slew | at least 10% under the 320 ps limit | 304.6 ps at SS (``input248/A``) | missed |
-| clock slew | at most 60 ps at TT | rel20-b's sign-off: 87.8 ps on 13 of 12,955 clock pins, all on one leaf net (``u_bank2`` tag write registers); listed. Rel20-c adds a buffer for them: 47.9 ps at worst on the flow's extraction, not signed off | missed |
+| clock slew | at most 60 ps at TT | 47.9 ps at worst, 0 of 12,955 clock pins over (``u_bank6/write_tag_words[98]``), in both modes and both configurations; rel20-b: 87.8 ps on 13 pins of one leaf net, which the clock ECO stage gives a buffer of its own | met |
 | clock skew at port registers | 5% of the period (aim 40 ps) | 22.0 ps at SS, 30.4 at FF on ``core_clk``; 1.1 ps on ``fabric_clk`` | met |
 | clock insertion, ``core_clk`` mean at SS | planned well below 478 ps | 382.6 ps | met |
 | SRAM clock lead | about 60 ps (window 50 to 70) ahead of the driving flops | 51.6 to 63.7 ps, all 16 in the window, at the tree stage; not measured once routed (rel-13: 54.4 to 78.2 ps, 11 of 16, an estimate) | met before routing, open once routed |
-| spare cells | about 1% of the cells, in clusters of about ten | 840 cells in 70 clusters of 12 (0.99% of 84,562), listed in ``views/spare_cells.txt`` | met |
-| SLVT share | at most 25% | 7.06% (5,973 of 84,562 cells) | met |
+| spare cells | about 1% of the cells, in clusters of about ten | 840 cells in 70 clusters of 12 (0.99% of 84,563), listed in ``views/spare_cells.txt`` | met |
+| SLVT share | at most 25% | 7.07% (5,974 of 84,563 cells) | met |
 | routing layers | signals M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker | met |
 | DRC and LVS | no marker beyond a stock block's | DRC passes, 0 opens and 0 shorts | met |
 | static IR drop | within 3% per rail | 1.51% on VDD, 1.57% on VSS (estimate) | met |
@@ -67,10 +64,10 @@ macro are estimates.
 | coverage | 90% of lines and branches | not measured at 1.0 GHz, where the workload run fails; 99.8% of lines and 98.9% of branches in the 1.1 GHz configuration (run bench-35) | open at 1.0 GHz |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at 1.0 GHz; at 1.1 GHz the mutant build's base run fails on the workload (runs bench-35 and bench-40) | met at 1.0 GHz, open at 1.1 GHz |
 | hold buffers before detailed routing | below 2,000 | 1,491 (980 at the stitch, 511 at global route); rel-14's database 2,231 | met |
-| detailed routing time, 8 threads | under 1 hour, and the spare cells to add at most 5% to clean-12's 2 h 1 min | 2 h 35 min (9,282 s), 0 violations, 865,262 um of wire, 36.9 GB, with nothing heavy beside it; each of the first three passes took about a quarter longer than in rel20-a (1 h 57 min) | missed |
-| cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,590 synthesized, 84,562 placed and routed | plan corrected |
+| detailed routing time, 8 threads | under 1 hour, and the spare cells to add at most 5% to clean-12's 2 h 1 min | 1 h 45 min (6,330 s), 0 violations, 941,423 vias, 36.5 GB, with nothing heavy beside it; rel20-b routed the same layout in 2 h 35 min (9,282 s) on the machine of that run | missed |
+| cell count | about 50,000 (estimate) | plan now 75,879 by unit; 75,590 synthesized, 84,563 placed and routed | plan corrected |
 | ECO stage that can add a cell | new cells routed with LVS and DRC clean | hold buffers routed alone with LVS clean and hold met, but 353 spacing violations against the parked nets (clean-8); off by default | missed |
-| sign-off | SIGNOFF PASS | rel20-c: none on record. Rel20-b: SIGNOFF FAIL at 1.0 GHz (26 passed; clocks failed on the slew miss, listed; bench, coverage and goals open) and SIGNOFF FAIL at 1.1 GHz (clocks as at 1.0 GHz; slack, gatesim, power, ir and mutants open, all listed); ``crossings`` passes in both; release 1.4: SIGNOFF PASS (run rel-14) | met in release 1.4; open on main |
+| sign-off | SIGNOFF PASS | rel20-d: SIGNOFF OPEN (27 passed) at 1.0 GHz and SIGNOFF OPEN (25 passed) at 1.1 GHz (slack, gatesim, power, ir and mutants open), all listed; ``clocks``, ``rebuilt``, ``crossings``, DRC and LVS pass in both; release 1.4: SIGNOFF PASS (run rel-14) | met in release 1.4; open on main |
 
 ## Releases
 
@@ -81,8 +78,7 @@ macro are estimates.
 | 1.2 | b0ee75e | run clean-11 | SIGNOFF PASS, signed off |
 | 1.3 | 7e4a302 | run rel-13 (``runs/signoff.csv`` records its figures, 0994cda) | SIGNOFF PASS, signed off |
 | 1.4 | 18a479b | run rel-14 (``runs/rel14_signoff.txt``); ``frozen`` against 1.3: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 47 | SIGNOFF PASS, signed off (both configurations) |
-| 2.0, rel20-b's layout | 061aa66 | run rel20-b (``runs/rel20b_signoff.txt``, record *Closing the 1.1 GHz speed grade*) | SIGNOFF FAIL at 1.0 GHz and at 1.1 GHz on a clock slew miss, listed; not signed off and not released |
-| 2.0, main's layout | 392f2b9 | run rel20-c (record *Closing the 1.1 GHz speed grade*) | no sign-off on record; not signed off and not released |
+| 2.0, main's layout | 392f2b9 (flow), 9b4096a (sign-off) | run rel20-d, whose views equal rel20-c's (``runs/rel20d_signoff.txt``, record *Closing the 1.1 GHz speed grade*) | SIGNOFF OPEN (27 passed) at 1.0 GHz and SIGNOFF OPEN (25 passed) at 1.1 GHz, on listed items; not signed off and not released |
 
 Release 1.3 is handed off from rel-13's routed database, built in one straight run from an empty build folder with
 sign-off's ``lock`` check running. Against 1.2 it has 70 clusters of spare cells for metal-only changes (the
@@ -106,9 +102,9 @@ Commit 18a479b keeps the ECO as it was, with its patches, scripts, make targets,
 in ``eco/``. Checking out 18a479b and running ``make signoff`` rebuilds release 1.3 and signs it off, then makes
 release 1.4's ECO on that database and signs off release 1.4 with the ECO's configuration. Main has since taken
 release 1.4's function into its RTL and bench and dropped the ECO, so neither release is rebuilt from main.
-On main, ``runs/signoff.csv`` holds the figures of rel20-b's record runs in both configurations, which replaced
-rel20-a's and, before them, release 1.3's. Commit 18a479b keeps release 1.3's rows with release 1.4's ``dagupan_dir_eco`` rows. The release bars (``make signoff-release``) allow nothing open, so they have not been run on
-rel20-a or rel20-b.
+On main, ``runs/signoff.csv`` holds the figures of rel20-d's record runs in both configurations, which replaced
+rel20-b's, rel20-a's and, before them, release 1.3's. Commit 18a479b keeps release 1.3's rows with release 1.4's ``dagupan_dir_eco`` rows. The release bars (``make signoff-release``) allow nothing open, so they have not been run on
+rel20-a, rel20-b or rel20-d.
 
 A checkout holds branch main and no tags, so each release is named by its commit alone. To rebuild a release, check
 out its commit and run ``make signoff``: every stage is rebuilt from that commit's files, and sign-off judges the
@@ -141,11 +137,14 @@ Closed:
   +0.01 ps before the hold ECO, and sign-off at 1.0 GHz passing every check but clocks and the listed items (26
   passed), the scan shift, four-state reset and final checks included. Its abstract and pin order files are byte
   for byte those of releases 1.3 and 1.4;
-* the flow's clock ECO stage (``5_4_eco_clock``): run rel20-c added one buffer on rel20-b's routed database and
-  routed its two nets with 0 violations, and the flow's extraction read 47.9 ps of clock slew at worst at TT.
-  ``views/`` holds rel20-c's timing models and base-layer digest, and rel20-b's spare-cell list, which the stage
-  left unchanged. The integration notes give what changes for the parent (section *Release 2.0 layout (run
-  rel20-c)*);
+* clock slew, with the flow's clock ECO stage (``5_4_eco_clock``): it gives the 13 flops that missed in rel20-b a
+  buffer of their own and routes its two nets with 0 violations. In rel20-d's sign-off ``clocks`` passes 16 of 16
+  in both configurations, at 47.9 ps at worst against 60 (87.8 ps in rel20-b's), with port skew and setup and
+  hold unchanged;
+* main's layout, run rel20-d, main's flow from synthesis in an empty build: every view equal byte for byte to the
+  committed ones of rel20-c, ``rebuilt`` 10 of 10, and the scan shift, four-state reset and final checks
+  passing. ``views/`` holds its timing models, base-layer digest and spare-cell list. The integration notes give
+  what changes for the parent (section *Release 2.0 layout (run rel20-d)*);
 * the shift SDC holds ``fabric_rst_n`` high, as the tester does while it shifts, since in scan mode the pin reaches
   ``ahb_hreadyout`` through the slave's reset wait term (review row A5);
 * the spare cells: 840 cells in 70 clusters, FIRM through every stage, listed with their places, with the spare
@@ -155,7 +154,7 @@ Closed:
   notes (``doc/integration.rst``);
 * the RTL, with one fix since clean-1 (review row T2), release 1.4's halt on error and the AHB-Lite slave's
   mends, and the bench, mutants, coverage and planted faults, all in CI;
-* on rel20-b at 1.0 GHz: setup and hold at every corner in both modes, port skew and insertion, crossings,
+* on rel20-d at 1.0 GHz: setup and hold at every corner in both modes, clock slew, port skew and insertion, crossings,
   equivalence, structure, power, IR drop, DRC and LVS, the outline and the scan chains;
 * the hand-off views and releases 1.0 to 1.4;
 * the release bars in ``make signoff``: a layout's first run records its figures, and ``make signoff-release``
@@ -194,10 +193,7 @@ Open:
   against 2.0 (runs bench-35 and bench-40 and rel20-b's sign-off), 2.048 at the 1.1 GHz grade's clocks, and 1.983 there in the
   mutant build's base run. The design is unchanged, and ``signoff/pending`` lists the workload run, its goal, the
   1.0 GHz coverage run and the 1.1 GHz mutant run that it stops;
-* the sign-off of rel20-c: none finished on record, so the clock slew miss of rel20-b's sign-off (87.8 ps at TT
-  against 60 on the 13 flops of one leaf net of the ``u_bank2`` tag write registers' gated clock) stays listed in
-  ``signoff/pending``, and the 47.9 ps of rel20-c is the flow's reading, not sign-off's;
-* the 1.1 GHz speed grade (record *Closing the 1.1 GHz speed grade*): on rel20-b's layout its configuration misses
+* the 1.1 GHz speed grade (record *Closing the 1.1 GHz speed grade*): on rel20-d's layout its configuration misses
   setup at SS by 81.7 ps at 0.909 ns on 1,429 endpoints, worst from ``u_spine/u_table/state[17]`` to a snoop
   queue's clock-gate enable (listed in ``signoff/pending``; rel20-a: -83.8 ps). Grade-1 and grade-3 stopped at the
   global-route gate on the pending table's state paths (grade-3: -30.27 ps with the drift margins in, -20.27 ps
@@ -208,32 +204,32 @@ Open:
 * release 2.0 itself: with items listed open, the release bars can't pass, so no straight release run was made,
   and its sign-off runs are record runs. Besides sign-off's default draw of DRC windows, seeds 2, 3 and 4 drew
   other windows and passed (run drc-20);
-* hold margin: rel20-b's worst hold at FF is +0.01 ps at sign-off and on the flow's extraction, so the hold ECO
+* hold margin: rel20-d's worst hold at FF is +0.01 ps at sign-off and on the flow's extraction, so the hold ECO
   had nothing to do (rel20-a: -0.66 ps before it; rel-14's database: -2.97 ps). A D-class margin from the worst
   drift of three runs (about 14 ps) is the next step (``runs/drift.rst``);
-* the worst data slew: 304.6 ps at SS on rel20-b, against the aim of 10% under the 320 ps limit;
-* detailed routing takes 2 h 35 min in rel20-b (1 h 57 min in rel20-a, 1 h 47 min in rel-14), against the target
+* the worst data slew: 304.6 ps at SS on rel20-d, against the aim of 10% under the 320 ps limit;
+* detailed routing takes 1 h 45 min in rel20-d (2 h 35 min for the same layout in rel20-b on the machine of that run; 1 h 57 min in rel20-a, 1 h 47 min in rel-14), against the target
   of one hour (``runs/routing_time.rst``);
-* the SRAM clock lead once routed: the branches are aimed on placement parasitics; rel20-b's leads were not
+* the SRAM clock lead once routed: the branches are aimed on placement parasitics; rel20-d's leads were not
   measured once routed, and 11 of rel-13's 16 routed leads were in the 50 to 70 ps window (54.4 to 78.2 ps). No
   setup or hold path misses at a macro pin;
 * an ECO stage that can add a cell with DRC clean (``runs/eco.rst``); it is off by default;
 * the SS timing model's earliest clock-to-output is later than the flat block's, so output hold timed on the model
-  is optimistic. The integration notes give the margins the parent must add (``make model-check``); on rel20-b's
-  model the ``fabric_clk`` output margin must rise from 25 to 75 ps, the ``scan_out`` one from 70 to 80 ps and the
+  is optimistic. The integration notes give the margins the parent must add (``make model-check``); on rel20-d's
+  model, as on rel20-b's, the ``fabric_clk`` output margin must rise from 25 to 75 ps, the ``scan_out`` one from 70 to 80 ps and the
   ``fabric_clk`` input setup one from 20 to 25 ps;
 * the bench's remaining weaknesses (``runs/bench_clocks.rst``, *Left as they are*): the edge of a ``CONTROL`` write
   is checked in the halt run alone, and the tracker checks a victim write after a miss's own fill by its summary
   alone. Sign-off's mutant draw has no mutant in the halt logic, and the eight hand mutants now run in CI as
   faults;
 * the route scripts for a metal-only change in ``eco/`` (*Routing a metal-only change*). The flow's clock ECO
-  stage runs them (rel20-c: two nets, 0 violations); a metal-only change of its own has not called them since
+  stage runs them (rel20-c and rel20-d: two nets, 0 violations); a metal-only change of its own has not called them since
   release 1.4's ECO stage, at commit 18a479b, which ran the change and the route in one session. The 60 nm
   reach of their parked-net check covers the spacing rules of M2 to M7 as read from the LEF, so a rule with a
   longer reach would go unchecked, and they repeat about eleven lines of the flow files.
 
 The design is signed off as release 1.4 (run rel-14, commit 18a479b), and release 1.3 was rebuilt and signed off
-in the same run. Main's own layout, rel20-c, is not signed off.
+in the same run. Main's own layout, rel20-d, is not signed off.
 
 ## Building and testing
 
@@ -241,8 +237,8 @@ The test command is ``make ci``, which ``.ci/run`` calls on a clean checkout. It
 ``signoff run signoff/dagupan_dir.toml --only lock,design,bench,coverage,mutants,faults`` with the planted faults
 and hand mutants of ``tests/cases``, the bench of the 1.1 GHz configuration, the four-state reset simulation, the
 flow through placement with the spare cells, ``signoff run --early`` on the placed database and the floorplan
-check. On a clean checkout of df9bca0 with an empty HOME it passed in 21 min 53 s (7 steps: bench 261 s, placement
-864 s), while a sign-off run of ``clocks`` used the same machine (181981d: 17 min 57 s). Its bench step reads bench and coverage as open (the workload run at
+check. On a clean checkout of 392f2b9 with an empty HOME it passed in 16 min 15 s (7 steps: bench 188 s, placement
+645 s), while the flow of run rel20-d used the same machine at 8 threads. Its bench step reads bench and coverage as open (the workload run at
 1.0 GHz and the coverage run it stops, both in ``signoff/pending``) and mutants and faults as passed.
 
 The 1.1 GHz speed grade's limits are locked (``signoff/dagupan_dir_fast.limits.toml``), and its configuration runs
@@ -287,7 +283,7 @@ KLayout with its Python module (``$PYTHON_EXE``), and rumur from Debian's packag
 | ``flow/`` | synthesis settings and our own OpenROAD stages |
 | ``scripts/`` | CI steps, floorplan and final checks, bump feed points, pin order, model check, sign-off script, layout picture, the speed grade's design description |
 | ``signoff/`` | sign-off configurations at 1.0 GHz and at 1.1 GHz and the file they share, the specification's limits for each, open items |
-| ``views/`` | the hand-off abstract and pin order (unchanged since release 1.0), and rel20-c's timing models, base-layer digest and spare-cell list, written by ``make update-views`` |
+| ``views/`` | the hand-off abstract and pin order (unchanged since release 1.0), and the timing models, base-layer digest and spare-cell list of rel20-c, equal to rel20-d's, written by ``make update-views`` |
 | ``eco/`` | the route of the nets that a metal-only change touched, outside the default flow |
 | ``doc/`` | specification, interface, review table, integration notes |
 | ``runs/`` | run table and records |
